@@ -1,0 +1,94 @@
+Forktail-OMS design review
+==========================
+
+The plan was reviewed twice against the requirements before design work, by working concrete cases through it. The first review (R1 to R10) covered ordinary operation, limits and mode changes, and budgets. The second (S1 to S5) read the plan's ordering, reset and interface rules again. Each finding below holds for the plan as it then stood. The fix is now in the specification, and the last column names the testbench run (``+test=NAME``) or flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Context 0 alone, 16x16 blocks at (64,0) and (80,0). Entries became pending only when the first block's result left, after the second block had already read left-column entries 0 and 1, so 96 of its 256 target pixels were blended with the previous superblock's vector.
+     - high
+     - A block's own entries become pending when its header is taken, and its finalized-motion beat clears them (refined by S1).
+     - ``adjacent``: consecutive adjacent blocks in one context with late finalized-motion beats, every result against the model
+   * - R2
+     - Full 64x64 segments in context 0 with late patches. Segment k+2 was admitted while block k+1 still waited for its target and overwrote about 29 of its rows before the search read them.
+     - high
+     - One loaded flag per context, set by ``win_last`` and cleared when that block's search ends. A beat for a loaded context waits.
+     - ``window``: late patches with a fill stream that never stalls, ``win_ready`` and every result checked
+   * - R3
+     - 8x8 block, corner pixel, weights 39 on both sides, source 0 and both neighbors 255 give a target of −656,625 and a mask of 1,521, while source 255 elsewhere gives +1,044,480 and 4,096. Target and mask need 34 bits, which do not fit four pixels in a 128-bit word.
+     - medium
+     - Store the 21-bit target and the two weights as 5-bit codes (31 bits) and form the mask beside candidate fetch.
+     - ``extremes``: pixels 0 and 255 for every block size and overlap, including the range-end case
+   * - R4
+     - At P = 3 a 16-pixel row takes 6 cycles, so a block takes about 835 cycles against 755. A 3-pixel group can also cross rows and target words.
+     - medium
+     - P is 4 or 2 only, with an elaboration check.
+     - elaboration check seen to fail at P = 3; ``workload`` measures the goal at the chosen P
+   * - R5
+     - At power-up a gate's enable is unknown and the gated registers miss the synchronous reset. A target former stalled on a pending entry keeps its gate closed through a reset and resumes the old block.
+     - high
+     - Each gate's enable is ORed with its domain's synchronized reset; valid flags and control state stay on the ungated clock.
+     - four-state simulation with no control output unknown after reset; ``reset_core``: reset while the target former is stalled
+   * - R6
+     - A STEPS write of 4 at step 6 of 8 made an equality stop miss and the block run 254 more steps. STEPS = 0 left the result undefined, and a λ write landed in cycle t or t+1.
+     - medium
+     - STEPS (1 to 15), λ, bias and the B0 margin are copied per block at block start; rate-table writes take effect only between blocks (refined by S4).
+     - ``regs`` and ``random``: writes during blocks, STEPS written with 0 and 15, results against the model
+   * - R7
+     - B0: center cost 5 and margin 16 wrapped the threshold to near 2^20, and at step 1 the threshold still held the previous block's value.
+     - medium
+     - The threshold saturates at 0 and is set to the maximum at block start.
+     - B0 test plan: center costs below the margin, and blocks whose start vector is best
+   * - R8
+     - ``rst_n`` after beat 10 of a 32-beat source block: the fetch side resumed at beat 11 and the unit took pixels as a header. Finalized-motion beats for results sent before the reset were matched by order to later results.
+     - medium
+     - Each finalized-motion beat carries its result's tag, and a beat for no waiting result is dropped. Stream framing after ``rst_n`` became an integration rule (S2).
+     - ``reset_core``: ``rst_n`` alone in mid-block with finalized-motion beats in flight, and an access in the first cycle after the reset
+   * - R9
+     - The next-block address set was picked in cycle 9, but the target halves swapped only when the result left, so the first groups of every block were costed against the previous block's target.
+     - high
+     - The halves swap in the compare-select cycle that picks the next-block set, which is eligible only once the next target is complete and its segment loaded. The boundary adds at most 8 cycles.
+     - model scoreboard on every block; ``workload`` block_cycles figure
+   * - R10
+     - The ECO as planned (four new 20-bit comparators, a subtractor, 28 flops) came to 375 to 475 cells before hold fixing, against 400.
+     - medium
+     - B0 adds no comparator: the existing center comparators take their operand from a register holding max(center cost − margin, 0).
+     - B0 ECO run: cells added, moved and resized against 400, and equivalence to the changed RTL
+   * - S1
+     - Blocks A, B and C side by side in one context. A block's neighbor entries are also its own, so marking on header acceptance made a block wait on itself. Checking before marking still let C read A's vector: B's mark shared A's entries and was cleared by A's beat.
+     - high
+     - A block waits until no pending block covers its entries, reads its neighbors, and only then is marked. The mark clears after its own finalized-motion beat, and the next header is taken after the mark.
+     - ``adjacent``: the A, B, C case, C's target built from B's vector
+   * - S2
+     - After a reset of the core and its neighbor together the unit dropped block 0 up to ``src_last`` and never answered. After a core-only reset midway through a window segment the remaining beats set the loaded flag, and every later context 0 block was searched in the wrong window.
+     - high
+     - No re-framing: the integration rule makes ``rst_n`` restart every neighbor stream at a block start.
+     - ``reset_core`` and ``reset_both``: resets in mid-block on every stream, results after the reset against the model
+   * - S3
+     - Start vector with plain cost 900, overlapped search ending at V with cost 1,000: the unit returned V, 1,000 and plain, a plain cost that was never measured at V.
+     - medium
+     - When plain prediction wins, the result carries the start vector and the plain cost.
+     - ``edges``: headers whose plain cost beats the overlapped cost; every result against the model
+   * - S4
+     - Under continuous traffic a block is always running, so a rate-table write waited for a gap in traffic (up to about 20 ms for a frame), blocking every other register access.
+     - medium
+     - A waiting rate-table write holds the next block back at the boundary for the cycle it needs.
+     - ``regs``: rate-table write under continuous traffic acknowledged within one block time
+   * - S5
+     - A block at a tile's left edge in the second superblock row found stale left-column entries from the tile's right end, took them as its left neighbor and waited for a patch that never came.
+     - high
+     - Above and left availability bits in the block header; an unavailable side reads no entry and expects no patch.
+     - ``edges``: tile-edge blocks with LEFT_AVAIL and ABOVE_AVAIL clear after their context's entries were written
+
+Checked and held
+----------------
+
+Macro areas (6,448 um2) and the outline (about 211 x 132 um at 52%), pin counts on both edges, the SRAM read paths (218 ps clock to output, 50 ps setup, 10% derate), port budgets against the edge registers, window addressing at P = 2 and 4 for every alignment, and the fill rate at 16x16 were recomputed and held. The loop was recounted at about 15 gate levels and closes at 1 GHz only with LVT on it.

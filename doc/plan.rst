@@ -1,0 +1,262 @@
+Forktail-OMS design plan
+========================
+
+Forktail-OMS is the overlapped-block motion search and decision unit of the AV1 encoder core. For one 8x8 to 32x32 block of 8-bit luma at a time it reads the above and left neighbors' finalized motion, builds their predictions over the overlap regions, forms the weighted target and mask of overlapped block motion compensation (OBMC), refines an integer-pel small diamond on that target and reports the best vector, its cost and whether overlapped or plain prediction is cheaper. It runs at 1.0 GHz in ASAP7 as one flat block with 12 SRAM macros.
+
+This document is the specification. Ports, registers and field layouts are in the interface document (doc/interface.rst). The south-edge pin order is in doc/integration.rst.
+
+Block pipeline
+--------------
+
+Two stages work on different blocks at the same time.
+
+- The front end forms block k+1. It checks and reads the neighbors' motion, builds the neighbor predictions from the reference patches and writes the block's target and mask into the idle half of the ping-pong target store.
+- The search runs block k. It reads the other half of the target store and the block's window segment, costs four diamond candidates a step and keeps the best.
+
+The halves swap in the cycle in which the search picks the next block's first addresses (see the search loop below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - job
+   * - neighbor motion fetch
+     - ``nbr_motion``
+     - above-row motion line (two 256x34 macros), left-column motion (flops), finalized-motion writes, neighbor reads with the pending interlock
+   * - neighbor prediction builder
+     - ``nbr_pred``
+     - 1/8-pel bilinear prediction of each neighbor tile from its reference patch, 8 pixels a cycle
+   * - target former
+     - ``target_former``
+     - source pass and blending passes into the target store (two 256x128 macros), ping-pong select
+   * - window store with candidate fetch
+     - ``window_store``
+     - eight 128x64 macros, fill path, read address muxes, read capture, pixel alignment, loaded flags
+   * - cost array
+     - ``cost_array``
+     - 4 candidates by P pixels: mask times prediction, difference, absolute value, sum, accumulate
+   * - search control
+     - ``search_ctrl``
+     - step sequencing, rate lookup, rounding, compare-select, next-address drive, decision, result queue
+   * - register port
+     - ``reg_port``
+     - request/acknowledge port in ``reg_clk``, crossing into ``clk``, register file, rate table
+
+P is the top-level parameter ``PIXELS_PER_CYCLE``. It is 4 or 2, and an elaboration check rejects any other value. A group of 3 pixels would cross rows and target words, so 3 is excluded. The ID register reports P.
+
+SRAMs sit behind ``window_ram``, ``target_ram`` and ``motion_ram``, clock gates behind ``clock_gate`` and synchronizers behind ``sync_2ff``. Every ready output comes from a register, and every stream input lands in a skid register at the edge.
+
+Overlapped target and cost
+--------------------------
+
+We follow the overlapped motion compensation of the AV1 specification (AV1 Bitstream and Decoding Process Specification, section 7.11.3.10, and its Obmc_Mask tables). A block of width w and height h blends its own prediction C with the above neighbor's prediction A over the top h/2 rows and then with the left neighbor's prediction L over the left w/2 columns. With the above weight a(r) of row r and the left weight l(c) of column c (64 outside the overlap or on an unavailable side), the blended prediction is
+
+   B = (l·(a·C + (64 − a)·A) + 64·(64 − l)·L) / 4096
+
+so the weighted error against the source S is
+
+   4096·(S − B) = T − M·C,  with  T = 4096·S − l·(64 − a)·A − 64·(64 − l)·L  and  M = a·l.
+
+The target T and the mask M depend only on the block, its source and its neighbors, so we form them once a block and cost every candidate prediction C against them. The cost of a candidate is
+
+   cost = (Σ |T − M·C| + 2048) >> 12 + λ · rate
+
+summed over the block's pixels, with the vector rate from the rate table. The weights are the AV1 ramps for overlaps of 4, 8 and 16 pixels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - overlap
+     - weights from the block edge inwards
+   * - 4
+     - 39 50 59 64
+   * - 8
+     - 36 42 48 53 57 61 64 64
+   * - 16
+     - 34 37 40 43 46 49 52 54 56 58 60 61 64 64 64 64
+
+Ranges
+~~~~~~
+
+Every weight lies in 33 to 64, so we store it as a 5-bit code (weight − 33). The target is largest with S = 255 and no neighbor, 4096·255 = 1,044,480. It is smallest with S = 0, both neighbors 255 and a = l = 39 at the corner pixel of an 8x8 block: −39·25·255 − 64·25·255 = −656,625. Both fit 21 signed bits. The mask reaches 64·64 = 4096 and needs 13 bits, so the target and the two codes (31 bits) are stored instead of target and mask (34 bits). This keeps the arithmetic exact in a 32-bit pixel slot, four pixels to a 128-bit word.
+
+For one pixel |T − M·C| ≤ 1,044,480 + 656,625 = 1,701,105, under 2^21. A 32x32 block sums 1,024 of them, under 2^31, so the lane accumulators are 31 bits. After the rounded shift the distortion is at most 415,309. The rate of a vector is at most 2·255 and λ at most 255, so λ·rate ≤ 130,050 and every cost fits 20 bits with room to spare. The all-ones value 1,048,575 is kept for a candidate outside the window.
+
+Front end
+---------
+
+The front end handles one block at a time, in the order of the block headers.
+
+1. It accepts the two header beats of the source packet.
+2. It waits until no pending block covers the block's neighbor entries (see block contexts below), reads the neighbors' motion (up to four above entries from the motion macros, up to four left entries from flops) and then marks the block's own entries pending.
+3. It waits until the idle half of the target store is free, that is until the search has taken the previous block.
+4. Source pass: each source beat of 8 pixels becomes two target words, T = 4096·S with the block's weight codes.
+5. Blending passes: for each neighbor tile in the order of the interface document the neighbor prediction builder produces one row of 8 predicted pixels a cycle, and the target former reads the row's target words, subtracts the neighbor's term and writes them back. The target macro has one port, so a row of 8 pixels takes four cycles.
+6. The block is then complete, and its parameters wait in the next-block slot for the search.
+
+A side whose availability bit in the header is clear is skipped entirely: no motion entry is read, no patch is expected and its weights are 64. This is how the fetch side tells the unit about frame and tile edges. Each patch starts with a header beat naming the neighbor and the vector it was fetched at; a header that does not match the unit's own entry sets ``STATUS.PATCH_MISMATCH``, and the unit still predicts with its own entry's fraction. The patch is consumed in either case, so the stream stays framed.
+
+A 16x16 block with both neighbors needs 34 source beats and four tiles of 12 beats. The source pass takes 64 cycles and the blending passes 128, so the front end finishes a block in about 250 cycles, well inside the 576 cycles of the search it overlaps.
+
+Search algorithm and its loop
+-----------------------------
+
+A step costs the four diamond neighbors (up, left, right, down) of the current center over the whole block, N/P cycles for an N-pixel block. The four lanes of the cost array take 4 candidates by P pixels a cycle in raster order. The center then moves to the cheapest of the center and the four neighbors. A neighbor moves the center only if it is strictly cheaper, and among equal neighbors the first in the order up, left, right, down wins.
+
+- The start position has no cost on the first step (its cost register holds the maximum), so step 1 moves to its best valid neighbor. Step 2 costs the start position again as a neighbor of the new center and returns to it if it is best.
+- A candidate is costed only if the whole block at that position lies inside the context's 64x64 window segment. Others get the maximum cost and can never win.
+- A block runs exactly STEPS steps (register field, 1 to 15, default 8). A step whose center does not move costs the same neighbors again.
+- The result is the final center and its cost. The decision compares that cost plus the bias register with the plain-prediction cost of the start vector from the block header. If overlapped prediction is strictly cheaper, the result carries the final vector and its cost with the decision bit set. Otherwise it carries the start vector and the plain cost from the header with the decision bit clear, because that is the choice that was made. Both are kept per block and selected in the result register, outside the loop.
+
+STEPS, λ, the bias and (in B0) the margin are copied into per-block registers when a block starts, so a register write never changes a block in flight. The rate table is read during a block. A rate-table write therefore waits for a cycle with no block running: while one waits, the search holds the next block back at the boundary for the cycle that the write needs. The boundary allowance below covers it, and a write is acknowledged within one block time even under continuous traffic.
+
+Cycle plan
+~~~~~~~~~~
+
+From a step's last window read to the next step's first read is at most 9 cycles. We use 8 and keep the ninth as margin. Cycle 0 is the cycle whose addresses the macros sample.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+   * - 1
+     - SRAM access, read data registered beside the macros (window and target)
+   * - 2
+     - candidate fetch: byte alignment of three rows into 4 x P pixels; mask from the two weight codes
+   * - 3, 4
+     - mask times prediction and difference
+   * - 5
+     - absolute value and lane sum
+   * - 6
+     - accumulate; the last accumulation of the step completes
+   * - 7
+     - round, add λ·rate, force the maximum for a candidate outside the window; totals registered
+   * - 8
+     - compare-select: new center, next addresses to all eight macros
+
+A step of an N-pixel block therefore takes N/P + 8 cycles. At P = 4 a 16x16 block takes 8 x (64 + 8) = 576 cycles for eight steps, and the block boundary may add at most 8, for 584. At P = 2 the same block takes 8 x (128 + 8) = 1,088 against a goal of 1,096.
+
+The next-step addresses for all five possible centers, and the next block's first addresses, are computed during the step and registered. Compare-select only picks one set: the loop is the comparators, a one-hot decode, an AND-OR mux with its fanout to eight macros and the wires, about 15 gate levels. The four neighbor-against-center comparators take the center cost from a register. Whether the loop picks a next-step set or the next-block set comes from the registered step count and a registered eligibility flag, at the last mux level. The next block is eligible when its target is complete, its window segment is loaded, the result queue is empty and no rate-table write waits.
+
+The fill/read address mux in front of each window macro uses a select registered a cycle earlier, and fill is never granted in a compare-select cycle, because the rows that the next step reads are not known before it.
+
+Block boundary
+~~~~~~~~~~~~~~
+
+The target halves swap in the compare-select cycle that picks the next-block set, so the next block's first target read already goes to its own half. The result register takes the finished block's center and cost in that cycle, and the result queue (two entries) takes the decided result in the next. The finished block's context loses its loaded flag in the same cycle, which frees that half of the window for the next segment.
+
+If the next block is not eligible, the search idles and starts it in the first cycle after it becomes eligible, with the same next-block set.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - kit cell
+     - use
+     - organization
+   * - 8
+     - fakeram7_128x64
+     - window, 64 rows x 128 pixels
+     - macro = 2 x (row mod 4) + word parity; word = 8 pixels; address = 8 x (row div 4) + (word div 2)
+   * - 2
+     - fakeram_256x128
+     - target and codes, ping-pong
+     - 256 words of 4 pixels x 32 bits; one block of up to 32x32 each
+   * - 2
+     - fakeram7_256x34
+     - above-row motion, 4,096-pixel line
+     - 512 entries of 8 pixels; entry e in macro (e mod 2) at address (e div 2)
+
+The window holds 128 pixels a row. Context 0 owns columns 0 to 63 and context 1 columns 64 to 127, each as four pairs of words. A search cycle reads rows R − 1, R and R + 1, with R the center row plus the group's row. The six pixels that the four candidates need of a group lie in at most two adjacent words of different parity, so each of those rows reads both of its parity macros, six macros in all. The fourth row bank is free. A fill beat writes 16 pixels, an even and an odd word of one row, into the two macros of one bank; it is granted only in a cycle in which that bank is free. At 16x16 and P = 4 the search spends four cycles on each row, and a segment sent in row order then fills four beats a row in step with the free bank, so a full 256-beat segment takes about 300 of the 576 cycles.
+
+Target words hold pixels in raster order, word i holding pixels 4i to 4i + 3 of the block, pixel k of a word in bits 32k + 31 to 32k. A pixel slot holds T in bits 20 to 0, the above weight code in bits 25 to 21 and the left weight code in bits 30 to 26; bit 31 is zero.
+
+All three macro types have a typical view only. Their timing carries a 10% derate, and every figure that depends on them is an estimate.
+
+Block contexts and ordering
+---------------------------
+
+A block's target needs its left neighbor's finalized motion, and in coding order the left neighbor is often the block just before it. The unit therefore keeps two block contexts, named in each block header. Each context has its own left-column motion (8 entries, one 64-pixel superblock column) and owns one 64-column half of the window. The fetch side alternates contexts, as it does for two tile columns, so each block's neighbors are final while the other context searches.
+
+- Each block gets a 6-bit tag, its header count modulo 64 since reset, which its result carries.
+- Exactly one finalized-motion beat follows each result, in result order, and carries that result's tag. It writes the above-row entries under the block and the left-column entries beside it. A beat whose tag is not that of the oldest result still waiting for its beat is dropped and sets ``STATUS.FMV_DROPPED``.
+- A block's own entries are the same entries that hold its neighbors' motion: the above-row entries over its columns and the left-column entries of its rows. The front end waits until no pending block covers any of them, reads the neighbors, and only then marks the block pending. The mark holds until the block's finalized-motion beat has been written, and the next header is taken only after the mark is set. A block therefore never waits on its own mark, and a block that shares entries with an earlier one always reads that block's final motion.
+- Pending blocks are kept in a queue of up to 8, in header order, each with its context, column range and row range. A check covers the above-row entries of every pending block and the left-column entries of pending blocks in the same context. With the queue full, the next header waits.
+- A block's window segment ends with ``win_last``, which sets that context's loaded flag. The flag clears when the block's search ends. A ``win_`` beat for a loaded context waits with ``win_ready`` low, so a segment never overwrites one that has not been searched.
+
+Two adjacent blocks in one context therefore run one after the other. With the contexts alternating, the wait is only the turnaround of the finalized-motion beat, a few cycles into the other context's search.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - func
+     - shift
+     - domain
+   * - ``clk``
+     - 1.0 ns
+     - 10 ns
+     - everything but the register port's request side
+   * - ``reg_clk``
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns
+     - register port request and acknowledge side
+
+Resets
+~~~~~~
+
+Both resets are asynchronous at the pins and active low. Each passes a two-flop synchronizer of plain flops in its own domain and is then used synchronously, because the kit's scan flops have no asynchronous reset. Each domain's synchronized reset is synchronized again into the other domain.
+
+- ``rst_n`` alone resets the whole ``clk`` domain: both pipeline stages, the loaded flags, the pending queue, the result queue, the register file (to the values in the interface document) and the core side of the register handshake. Stream ready outputs are low while the core is in reset. The motion line, the left-column motion and the window and target macros keep whatever they held, and a block reads them only after the fetch side has sent them again. The register port's request side sees the core in reset and forwards no request; a request that is waiting, or in flight when the reset comes, is performed once the core is out of reset.
+- ``reg_rst_n`` alone resets the request side of the register port and, through its synchronizer, the core side of the handshake, which drops a half-done access. A write is either performed whole or not at all. The register file and all traffic are untouched.
+- Integration rule: ``rst_n`` also restarts every stream of the fetch and mode-decision neighbor, each at the start of a block, with no beat left over from before the reset. The unit cannot tell a reset of the core alone from a reset of both, so it does not try to re-frame a stream. The first beat that it takes after the reset is a block header, a patch header, a segment's first beat or a finalized-motion beat of a result sent after the reset.
+- The minimum low time of each reset is 4 ``reg_clk`` periods (40 ns), alone or together. That covers the two-flop synchronizer in each domain, one more cycle for a pin that changes just ahead of an edge and the crossing of each reset state into the other domain (two more flops of the slower clock). The longest pipeline is synchronously reset in one cycle, and clock-gated registers see the reset through the gate's enable.
+- The reset leaves each domain two or three of its own cycles after the pin rises. A port offered a transfer in the first cycle after the reset ends takes it once its ready rises.
+
+Modes
+~~~~~
+
+The unit has a functional mode ``func`` (``scan_en`` = 0) and a scan-shift mode ``shift`` (``scan_en`` = 1, both clocks at 100 MHz). Capture is checked by our own scan simulation, not by a third sign-off mode.
+
+Clock gates (an integrated clock-gating cell with its test enable tied to ``scan_en``) are on the window fill data registers and on the target former's datapath. Each gate's enable is ORed with its domain's synchronized reset, and valid flags and control state stay on the ungated clock, so every register sees the reset.
+
+Register accesses
+~~~~~~~~~~~~~~~~~
+
+Register accesses cross by a four-phase request/acknowledge. The request side registers ``reg_req`` and the held address, write enable and write data in ``reg_clk``. The core side synchronizes the request with two flops, performs the access, holds the read data in a ``clk`` register and raises its acknowledge, which two flops synchronize back. The read data is captured in ``reg_clk`` once the synchronized acknowledge is seen, and ``reg_ack`` rises a cycle later. The address, write data and read data are held stable by the handshake, so they cross as qualified data. Crossing paths are bounded by ``set_max_delay`` of one ``clk`` period.
+
+Floorplan and clocking
+----------------------
+
+The core outline follows from the scan-ready netlist: cell area plus macro area at 52% utilization, 1.6:1 with the long edges north and south. The plan's estimate was about 8,000 um2 of cells and 6,448 um2 of macros (8 x 361.2, 2 x 1,404.5 and 2 x 375.1), about 27,800 um2, so about 211 x 132 um. The floorplan script derives the outline and records the figures.
+
+- The window macros form a cluster in two columns of four, stacked by row bank. The even-word column's pins face east and the odd-word column's west, across a channel about 40 um wide that holds read capture, candidate fetch, compare-select and the next-address registers. The fill bus splits by parity, 64 bits up each column.
+- The cost array sits east of the cluster. East of it the two target macros face each other across a narrow channel holding the ping-pong mux, and the target former lies below them near the ``patch_`` and ``src_`` pins.
+- The two motion macros, the neighbor motion fetch and the register port lie west of the cluster. The result logic lies near the ``res_`` pins.
+- Streams are on the south edge in the neighbor's pin order; clocks, resets, the register port and scan are on the west edge.
+- Macros keep R0 or MY, with halos and blocked channel mouths. The ECO's cells need room beside the search control, so placement density there is capped.
+
+One tree serves ``clk`` with the window macros' clock pins balanced against the search-control registers, and a small tree serves ``reg_clk``. Signals use M1 to M7, and M8 and M9 carry the power mesh. The static drop is judged with feed points on the M9 straps at a 50 um pitch for each rail, with 1.5 mW for each 128x64, 3 mW for each 256x128 and 1 mW for each 256x34 macro.
+
+Scan and thresholds
+~~~~~~~~~~~~~~~~~~~
+
+Full scan uses eight chains balanced within 2%, stitched by location after global placement, with a lockup latch where a chain crosses from ``reg_clk`` to ``clk`` flops and no chain ending on a synchronizer's first stage. Cells are RVT and LVT, with SLVT only where timing needs it and at most 35% of cells.
+
+Levels
+~~~~~~
+
+The design is one flat level, ``forktail``. The loop spans the search control and all eight window macros, so a partition boundary would cut it. With one level there is no hierarchy for flat timing to join, and sign-off times the flat layout directly.
+
+ECO provision
+-------------
+
+Revision B0 adds early termination: the search stops when no diamond neighbor beats the center by more than an 8-bit margin (``SEARCH_CTRL.MARGIN``, reserved in A0). B0 adds no comparator. The four neighbor-against-center comparators take their center operand from a new register holding max(center cost − margin, 0), loaded with the center cost and set to the maximum at block start. The existing center-wins bit then means that no neighbor beats the center by more than the margin, and it is ORed into the step-count select. With margin 0 each step chooses as in A0 and B0 stops once the center wins. The reported cost stays the true center cost. This is about 150 cells: the subtractor, 20 flops, the margin field and one OR in the loop. The A0 loop therefore closes with at least 40 ps of setup slack at SS, and the region around it keeps free rows.
