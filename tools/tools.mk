@@ -1,0 +1,40 @@
+# TOOLS
+THREADS := 8
+SYNTH := gatesyn
+# The layout tool stops at any warning that drops or guesses, such as a constraint that matches nothing.
+# STA-1140 only says that the macros' one Liberty view is read again for the second corner, and STA-1122 that
+# the fast RVT library's XNOR2 and XOR2 have an arc more than the slow one, which is passed by.
+# STA-1556 says that commands that name no corner take the first, ss, as the flow means them to.
+# $(call layout,STAGE,SCRIPT) runs one flow script through tools/layout.tcl.
+layout = STAGE=$(1) FLOW_SCRIPT=$(2) laypnr --no-guess --allow STA-1140,STA-1122,STA-1556 -exit tools/layout.tcl
+VIEWER := openroad -no_init -no_splash -exit
+EQUIVALENCE := tools/equivalence.sh
+
+# SYNTHESIS
+# The script reads its settings from the environment that the Makefile's synth target sets.
+SYNTH_SCRIPT := tools/synth.tcl
+
+
+# ELABORATION
+# The top must refuse a pixel count other than 2 and 4. The kit's cell models give the clock gate.
+CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+ELABORATE = poppy elab --top $(TOP) -v $(CELL_MODELS) $(RTL_FILES) macros/*.sv -G PIXELS_PER_CYCLE=
+
+check-pixels:
+	@mkdir -p $(BUILD)/check_pixels
+	@for p in 2 4; do \
+	  $(ELABORATE)$$p > $(BUILD)/check_pixels/p$$p.log 2>&1 || { echo "check-pixels: P=$$p refused"; exit 1; }; \
+	done
+	@if $(ELABORATE)3 > $(BUILD)/check_pixels/p3.log 2>&1; then \
+	  echo "check-pixels: P=3 was accepted"; exit 1; \
+	elif ! grep -q pixels_per_cycle_must_be_2_or_4 $(BUILD)/check_pixels/p3.log; then \
+	  echo "check-pixels: P=3 failed for another reason"; exit 1; \
+	else \
+	  echo "check-pixels: P=2 and P=4 elaborate, P=3 is refused"; \
+	fi
+
+# TOOLS PRESENT
+check-tools:
+	@for tool in signoff verilator gatesyn laypnr poppy eqcheck openroad; do \
+	  command -v $$tool > /dev/null || { echo "check-tools: $$tool is not installed"; exit 1; }; \
+	done
