@@ -1,0 +1,15 @@
+# PORT ELECTRICAL
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The three SRAM types have only a typical Liberty view, so they carry 10% in place of 5%.
+foreach macro {fakeram7_128x64 fakeram_256x128 fakeram7_256x34} {
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
+  set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
+}

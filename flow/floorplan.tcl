@@ -1,0 +1,163 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] report.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+set out $env(STAGE_DIR)
+
+# CORE SIZE
+# The outline is sized for the netlist after scan replacement, so each flop counts at the area of its scan twin.
+set block [ord::get_db_block]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    continue
+  }
+  if {[regexp {^DFFHQNx(\d)_(ASAP7_75t_\w+)$} [$master getName] -> size suffix]} {
+    set master [[ord::get_db] findMaster SDFHx${size}_$suffix]
+  }
+  set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+
+set utilization 0.52
+set aspect 1.6
+set site_width 0.054
+set row_height 0.270
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set rows [expr {2 * round(sqrt($core_area / $aspect) / (2 * $row_height))}]
+set sites [expr {round($rows * $row_height * $aspect / $site_width)}]
+set core_width [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
+
+set margin 1.08
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
+  -core_area [list $margin $margin [expr {$core_width + $margin}] [expr {$core_height + $margin}]]
+source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+set figures [open $out/outline.txt w]
+foreach {name value} [list cell_area_um2 $cell_area macro_area_um2 $macro_area utilization $utilization \
+                        core_width_um $core_width core_height_um $core_height rows $rows \
+                        core_area_um2 [expr {$core_width * $core_height}] \
+                        start_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]] {
+  puts [format "floorplan: %-18s %.3f" $name $value]
+  puts $figures "$name $value"
+}
+close $figures
+
+# MACROS BY NAME
+# The index in brackets after the generate block's name gives each macro its place in the plan.
+set window {}
+set target {}
+set motion {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set name [$inst getName]
+  if {$master eq "fakeram7_128x64" && [regexp {g_bank\\?\[(\d+)\\?\]} $name -> index]} {
+    dict set window $index $inst
+  } elseif {$master eq "fakeram_256x128" && [regexp {g_half\\?\[(\d+)\\?\]} $name -> index]} {
+    dict set target $index $inst
+  } elseif {$master eq "fakeram7_256x34" && [regexp {g_line\\?\[(\d+)\\?\]} $name -> index]} {
+    dict set motion $index $inst
+  } elseif {[[$inst getMaster] isBlock]} {
+    error "floorplan: macro $name ($master) has no place in the plan"
+  }
+}
+foreach {group count} [list window 8 target 2 motion 2] {
+  if {[dict size [set $group]] != $count} {
+    error "floorplan: found [dict size [set $group]] $group macros, expected $count"
+  }
+}
+
+proc macro_size {inst} {
+  set master [$inst getMaster]
+  list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]
+}
+
+# MACRO PLACES
+# Every macro is flush with the north edge of the core, so no row piece too short for a tap is left above it.
+# The pins of all three types are on the west edge, so MY faces them east. A macro's y is a multiple of the M4
+# pitch, which puts its pins on the tracks.
+set track 0.048
+set top [expr {floor(($margin + $core_height) / $track) * $track}]
+set west $margin
+lassign [macro_size [dict get $window 0]] window_width window_height
+lassign [macro_size [dict get $target 0]] target_width target_height
+lassign [macro_size [dict get $motion 0]] motion_width motion_height
+set window_channel 40.0
+set target_channel 20.0
+set register_side [expr {0.1 * $core_width}]
+set free [expr {$core_width - $register_side - $motion_width - 2 * $window_width - $window_channel - 2 * $target_width - $target_channel}]
+if {$free < 20.0} {
+  error "floorplan: the core is too narrow for the macro plan ($free um left for logic)"
+}
+
+# Motion column, pins east towards the neighbor motion fetch
+set motion_x [expr {$west + $register_side}]
+foreach line {0 1} {
+  place_macro -macro_name [[dict get $motion $line] getName] -orientation MY \
+    -location [list $motion_x [expr {floor(($top - ($line + 1) * $motion_height) / $track) * $track}]]
+}
+
+# Window cluster, stacked by row bank; even words in the west column, odd words in the east
+set cluster_x [expr {$motion_x + $motion_width + 0.4 * $free}]
+dict for {index inst} $window {
+  set bank [expr {$index / 2}]
+  set parity [expr {$index % 2}]
+  set x [expr {$cluster_x + $parity * ($window_width + $window_channel)}]
+  set y [expr {$top - ($bank + 1) * $window_height}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [expr {$parity ? "R0" : "MY"}]
+}
+
+# Target pair at the east edge, facing each other across the ping-pong channel
+set target_x [expr {$west + $core_width - 2 * $target_width - $target_channel}]
+foreach half {0 1} {
+  set x [expr {$target_x + $half * ($target_width + $target_channel)}]
+  place_macro -macro_name [[dict get $target $half] getName] -location [list $x [expr {floor(($top - $target_height) / $track) * $track}]] \
+    -orientation [expr {$half ? "R0" : "MY"}]
+}
+foreach inst [concat [dict values $window] [dict values $target] [dict values $motion]] {
+  $inst setPlacementStatus FIRM
+}
+
+# ROWS AND TAPS
+set halo 2.16
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x $halo -halo_width_y $halo
+
+# BLOCKAGES
+# The mouths of the window and target channels are kept half empty, so that wires into the channels find room.
+# The compare-select and next-address logic sits in the window channel; its density is capped so that the
+# early-termination change finds free rows beside it. The blockages guide global placement, which removes them
+# when it is done; their regions and densities go into the outline figures for the floorplan check.
+set cluster_bottom [expr {$top - 4 * $window_height}]
+set mouth 6.0
+set even_east [expr {$cluster_x + $window_width}]
+set target_west_east [expr {$target_x + $target_width}]
+set blockages [list \
+  50 [list $even_east [expr {$cluster_bottom - $mouth}] [expr {$even_east + $window_channel}] [expr {$cluster_bottom + $mouth}]] \
+  50 [list $target_west_east [expr {$top - $target_height - $mouth}] [expr {$target_west_east + $target_channel}] [expr {$top - $target_height + $mouth}]] \
+  60 [list $even_east [expr {$cluster_bottom + $mouth}] [expr {$even_east + $window_channel}] $top]]
+foreach {density region} $blockages {
+  [create_blockage -max_density $density -region $region] setSoft
+}
+set figures [open $out/outline.txt a]
+puts $figures [list blockages $blockages]
+close $figures
+
+# PINS
+source [file join [file dirname [info script]] pins.tcl]
+
+# POWER GRID
+source [file join [file dirname [info script]] power_grid.tcl]
+
+# CHECKS
+check_constraints $out
+check_macros
+check_supplies 1
+
+write_db $out/forktail.odb
+write_def $out/forktail.def
+report_stage floorplan $out

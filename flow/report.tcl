@@ -1,0 +1,60 @@
+set stage_start [clock seconds]
+
+# Stage figures for the runs table: setup at ss, hold at ff, routing overflow once cells are placed, and size.
+proc report_stage {stage out} {
+  set block [ord::get_db_block]
+  set placed [expr {$stage ni {floorplan scan_replace}}]
+  if {$placed} {
+    estimate_parasitics -placement
+  }
+
+  set cells 0
+  set cell_area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getType] ne "CORE_WELLTAP"} {
+      incr cells
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+
+  set overflow NA
+  if {$placed} {
+    global_route -allow_congestion -congestion_iterations 20 -congestion_report_file $out/congestion.rpt
+    set overflow 0
+    if {[file exists $out/congestion.rpt]} {
+      set channel [open $out/congestion.rpt]
+      set overflow [regexp -all -line {^violation type} [read $channel]]
+      close $channel
+    }
+  }
+
+  set figures [dict create stage $stage pixels_per_cycle $::env(P) cells $cells \
+    cell_area_um2 [format %.1f $cell_area] utilization_pct [format %.1f [expr {100 * ($cell_area + $macro_area) / $core_area}]] \
+    setup_wns_ns [format %.3f [expr {min(0, [worst_slack -max -corner ss]) / 1000.0}]] \
+    setup_tns_ns [format %.3f [expr {[total_negative_slack -max -corner ss] / 1000.0}]] \
+    hold_wns_ns [format %.3f [expr {min(0, [worst_slack -min -corner ff]) / 1000.0}]] \
+    hold_tns_ns [format %.3f [expr {[total_negative_slack -min -corner ff] / 1000.0}]] \
+    overflow $overflow seconds [expr {[clock seconds] - $::stage_start}] \
+    finished [clock format [clock seconds] -format %Y-%m-%dT%H:%M:%S]]
+
+  report_checks -path_delay max -corner ss -group_path_count 10 -format full_clock_expanded > $out/setup.rpt
+  report_checks -path_delay min -corner ff -group_path_count 10 > $out/hold.rpt
+  report_design_area
+  dict for {name value} $figures {
+    puts [format "report: %-18s %s" $name $value]
+  }
+
+  set row [open $::env(RUNS_FILE) a]
+  if {[tell $row] == 0} {
+    puts $row [join [dict keys $figures] "\t"]
+  }
+  puts $row [join [dict values $figures] "\t"]
+  close $row
+}
