@@ -212,7 +212,12 @@ module reg_port #(
         rate_table[8*entry +: 8] <= 8'(entry);
       end
     end else if (rate_write_done) begin
-      rate_table[32*held_addr[1:0] +: 32] <= held_wdata;
+      case (held_addr[1:0])
+        2'd0: rate_table[31:0] <= held_wdata;
+        2'd1: rate_table[63:32] <= held_wdata;
+        2'd2: rate_table[95:64] <= held_wdata;
+        default: rate_table[127:96] <= held_wdata;
+      endcase
     end
   end
 
