@@ -38,3 +38,17 @@ check-tools:
 	@for tool in signoff verilator gatesyn laypnr poppy eqcheck openroad; do \
 	  command -v $$tool > /dev/null || { echo "check-tools: $$tool is not installed"; exit 1; }; \
 	done
+
+# FOUR-STATE SIMULATION
+# The bench's reset runs in four states: no ready, valid or acknowledge output may be unknown once reset has acted.
+FOUR_STATE_RUNS := reset_core reset_both
+
+four-state:
+	@mkdir -p $(BUILD)/four_state
+	@for run in $(FOUR_STATE_RUNS); do \
+	  poppy sim --top forktail_tb $(RTL_FILES) macros/*.sv tb/forktail_model.sv tb/forktail_tb.sv -v $(CELL_MODELS) \
+	    +test=$$run +period_ns=1 > $(BUILD)/four_state/$$run.log 2>&1 \
+	    && tail -1 $(BUILD)/four_state/$$run.log | grep -q 'BENCH PASS' \
+	    || { grep -m3 -E 'BENCH FAIL|unknown|rror' $(BUILD)/four_state/$$run.log; echo "four-state: $$run failed"; exit 1; }; \
+	  echo "four-state: $$run passes"; \
+	done
