@@ -32,3 +32,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are added after the floorplan"
+
+# OWN CHECKS SEEN TO FAIL
+[[fault]]
+name = "ready_without_reset"
+patch = "tests/faults/src_ready_no_reset.patch"
+command = "make four-state"
+says = "four-state: reset_core failed"
