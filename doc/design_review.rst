@@ -31,12 +31,12 @@ The plan was reviewed twice against the requirements before design work, by work
      - At P = 3 a 16-pixel row takes 6 cycles, so a block takes about 835 cycles against 755. A 3-pixel group can also cross rows and target words.
      - medium
      - P is 4 or 2 only, with an elaboration check.
-     - elaboration check seen to fail at P = 3; ``workload`` measures the goal at the chosen P
+     - ``make check-pixels``: P = 2 and 4 elaborate and P = 3 is refused; ``workload`` measures the goal at the chosen P
    * - R5
      - At power-up a gate's enable is unknown and the gated registers miss the synchronous reset. A target former stalled on a pending entry keeps its gate closed through a reset and resumes the old block.
      - high
      - Each gate's enable is ORed with its domain's synchronized reset; valid flags and control state stay on the ungated clock.
-     - four-state simulation with no control output unknown after reset; ``reset_core``: reset while the target former is stalled
+     - ``make four-state``: the bench in four-state simulation, no control output unknown after reset; ``reset_core``: reset while the target former is stalled
    * - R6
      - A STEPS write of 4 at step 6 of 8 made an equality stop miss and the block run 254 more steps. STEPS = 0 left the result undefined, and a λ write landed in cycle t or t+1.
      - medium
@@ -46,7 +46,7 @@ The plan was reviewed twice against the requirements before design work, by work
      - B0: center cost 5 and margin 16 wrapped the threshold to near 2^20, and at step 1 the threshold still held the previous block's value.
      - medium
      - The threshold saturates at 0 and is set to the maximum at block start.
-     - B0 test plan: center costs below the margin, and blocks whose start vector is best
+     - B0 test plan (design plan, ECO provision): center costs below the margin, and blocks whose start vector is best
    * - R8
      - ``rst_n`` after beat 10 of a 32-beat source block: the fetch side resumed at beat 11 and the unit took pixels as a header. Finalized-motion beats for results sent before the reset were matched by order to later results.
      - medium
@@ -61,7 +61,7 @@ The plan was reviewed twice against the requirements before design work, by work
      - The ECO as planned (four new 20-bit comparators, a subtractor, 28 flops) came to 375 to 475 cells before hold fixing, against 400.
      - medium
      - B0 adds no comparator: the existing center comparators take their operand from a register holding max(center cost − margin, 0).
-     - B0 ECO run: cells added, moved and resized against 400, and equivalence to the changed RTL
+     - B0 test plan: the ECO run's cells added, moved and resized against 400, and equivalence to the changed RTL
    * - S1
      - Blocks A, B and C side by side in one context. A block's neighbor entries are also its own, so marking on header acceptance made a block wait on itself. Checking before marking still let C read A's vector: B's mark shared A's entries and was cleared by A's beat.
      - high
@@ -76,7 +76,7 @@ The plan was reviewed twice against the requirements before design work, by work
      - Start vector with plain cost 900, overlapped search ending at V with cost 1,000: the unit returned V, 1,000 and plain, a plain cost that was never measured at V.
      - medium
      - When plain prediction wins, the result carries the start vector and the plain cost.
-     - ``edges``: headers whose plain cost beats the overlapped cost; every result against the model
+     - ``regs`` and ``random``: headers whose plain cost beats the overlapped cost; every result against the model
    * - S4
      - Under continuous traffic a block is always running, so a rate-table write waited for a gap in traffic (up to about 20 ms for a frame), blocking every other register access.
      - medium

@@ -114,7 +114,7 @@ STEPS, λ, the bias and (in B0) the margin are copied into per-block registers w
 Cycle plan
 ~~~~~~~~~~
 
-From a step's last window read to the next step's first read is at most 9 cycles. We use 8 and keep the ninth as margin. Cycle 0 is the cycle whose addresses the macros sample.
+From a step's last window read to the next step's first read is at most 9 cycles, and we use all nine. Cycle 0 is the cycle whose addresses the macros sample.
 
 .. list-table::
    :header-rows: 1
@@ -134,13 +134,15 @@ From a step's last window read to the next step's first read is at most 9 cycles
    * - 7
      - round, add λ·rate, force the maximum for a candidate outside the window; totals registered
    * - 8
-     - compare-select: new center, next addresses to all eight macros
+     - rank: the cheapest neighbor by the tie order, registered with its cost
+   * - 9
+     - compare-select: the ranked neighbor against the center cost register; new center, next addresses to all eight macros
 
-A step of an N-pixel block therefore takes N/P + 8 cycles. At P = 4 a 16x16 block takes 8 x (64 + 8) = 576 cycles for eight steps, and the block boundary may add at most 8, for 584. At P = 2 the same block takes 8 x (128 + 8) = 1,088 against a goal of 1,096.
+A step of an N-pixel block therefore takes N/P + 8 cycles, from its first read to the next step's first read. At P = 4 a 16x16 block takes 8 x (64 + 8) = 576 cycles for eight steps, and the block boundary may add at most 8, for 584. At P = 2 the same block takes 8 x (128 + 8) = 1,088 against a goal of 1,096.
 
-The next-step addresses for all five possible centers, and the next block's first addresses, are computed during the step and registered. Compare-select only picks one set: the loop is the comparators, a one-hot decode, an AND-OR mux with its fanout to eight macros and the wires, about 15 gate levels. The four neighbor-against-center comparators take the center cost from a register. Whether the loop picks a next-step set or the next-block set comes from the registered step count and a registered eligibility flag, at the last mux level. The next block is eligible when its target is complete, its window segment is loaded, the result queue is empty and no rate-table write waits.
+The next-step addresses for all five possible centers, and the next block's first addresses, are computed during the step and registered. Ranking the neighbors a cycle ahead leaves one 20-bit comparator in the loop, the ranked neighbor's cost against the center cost register. Compare-select only picks one set: the loop is that comparator, a one-hot decode, an AND-OR mux with its fanout to eight macros and the wires, about 15 gate levels. Whether the loop picks a next-step set or the next-block set comes from the registered step count and a registered eligibility flag, at the last mux level. The next block is eligible when its target is complete, its window segment is loaded, the result queue is empty and no rate-table write waits.
 
-The fill/read address mux in front of each window macro uses a select registered a cycle earlier, and fill is never granted in a compare-select cycle, because the rows that the next step reads are not known before it.
+The fill/read address mux in front of each window macro uses a select registered a cycle earlier. Fill is never granted in a compare-select cycle or the cycle after it, because the rows that the next step's first two groups read are not known before the compare.
 
 Block boundary
 ~~~~~~~~~~~~~~
@@ -183,10 +185,10 @@ Block contexts and ordering
 
 A block's target needs its left neighbor's finalized motion, and in coding order the left neighbor is often the block just before it. The unit therefore keeps two block contexts, named in each block header. Each context has its own left-column motion (8 entries, one 64-pixel superblock column) and owns one 64-column half of the window. The fetch side alternates contexts, as it does for two tile columns, so each block's neighbors are final while the other context searches.
 
-- Each block gets a 6-bit tag, its header count modulo 64 since reset, which its result carries.
+- Each block gets a 6-bit tag, its header count modulo 64 since reset (the first block after a reset has tag 0), which its result carries.
 - Exactly one finalized-motion beat follows each result, in result order, and carries that result's tag. It writes the above-row entries under the block and the left-column entries beside it. A beat whose tag is not that of the oldest result still waiting for its beat is dropped and sets ``STATUS.FMV_DROPPED``.
 - A block's own entries are the same entries that hold its neighbors' motion: the above-row entries over its columns and the left-column entries of its rows. The front end waits until no pending block covers any of them, reads the neighbors, and only then marks the block pending. The mark holds until the block's finalized-motion beat has been written, and the next header is taken only after the mark is set. A block therefore never waits on its own mark, and a block that shares entries with an earlier one always reads that block's final motion.
-- Pending blocks are kept in a queue of up to 8, in header order, each with its context, column range and row range. A check covers the above-row entries of every pending block and the left-column entries of pending blocks in the same context. With the queue full, the next header waits.
+- Pending blocks are kept in a queue of up to 8, in header order, each with its context, column range and row range. A check covers the above-row entries of every pending block and the left-column entries of pending blocks in the same context, on both sides whatever the availability bits. With the queue full, the next block's header beats are taken but its lookup waits.
 - A block's window segment ends with ``win_last``, which sets that context's loaded flag. The flag clears when the block's search ends. A ``win_`` beat for a loaded context waits with ``win_ready`` low, so a segment never overwrites one that has not been searched.
 
 Two adjacent blocks in one context therefore run one after the other. With the contexts alternating, the wait is only the turnaround of the finalized-motion beat, a few cycles into the other context's search.
@@ -215,7 +217,7 @@ Resets
 
 Both resets are asynchronous at the pins and active low. Each passes a two-flop synchronizer of plain flops in its own domain and is then used synchronously, because the kit's scan flops have no asynchronous reset. Each domain's synchronized reset is synchronized again into the other domain.
 
-- ``rst_n`` alone resets the whole ``clk`` domain: both pipeline stages, the loaded flags, the pending queue, the result queue, the register file (to the values in the interface document) and the core side of the register handshake. Stream ready outputs are low while the core is in reset. The motion line, the left-column motion and the window and target macros keep whatever they held, and a block reads them only after the fetch side has sent them again. The register port's request side sees the core in reset and forwards no request; a request that is waiting, or in flight when the reset comes, is performed once the core is out of reset.
+- ``rst_n`` alone resets the whole ``clk`` domain: both pipeline stages, the loaded flags, the pending queue, the result queue, the register file (to the values in the interface document) and the core side of the register handshake. Stream ready outputs are low while the core is in reset. The motion line, the left-column motion and the window and target macros keep whatever they held, and a block reads them only after the fetch side has sent them again. The register port's request side sees the core in reset and forwards no request; a request that is waiting, or in flight when the reset comes, is performed once the core is out of reset. A write that the core performed before the reset reached it is lost with the register file, although its acknowledge may still arrive up to about 50 ns later, so software writes the registers again after a core reset.
 - ``reg_rst_n`` alone resets the request side of the register port and, through its synchronizer, the core side of the handshake, which drops a half-done access. A write is either performed whole or not at all. The register file and all traffic are untouched.
 - Integration rule: ``rst_n`` also restarts every stream of the fetch and mode-decision neighbor, each at the start of a block, with no beat left over from before the reset. The unit cannot tell a reset of the core alone from a reset of both, so it does not try to re-frame a stream. The first beat that it takes after the reset is a block header, a patch header, a segment's first beat or a finalized-motion beat of a result sent after the reset.
 - The minimum low time of each reset is 4 ``reg_clk`` periods (40 ns), alone or together. That covers the two-flop synchronizer in each domain, one more cycle for a pin that changes just ahead of an edge and the crossing of each reset state into the other domain (two more flops of the slower clock). The longest pipeline is synchronously reset in one cycle, and clock-gated registers see the reset through the gate's enable.
@@ -259,4 +261,11 @@ The design is one flat level, ``forktail``. The loop spans the search control an
 ECO provision
 -------------
 
-Revision B0 adds early termination: the search stops when no diamond neighbor beats the center by more than an 8-bit margin (``SEARCH_CTRL.MARGIN``, reserved in A0). B0 adds no comparator. The four neighbor-against-center comparators take their center operand from a new register holding max(center cost − margin, 0), loaded with the center cost and set to the maximum at block start. The existing center-wins bit then means that no neighbor beats the center by more than the margin, and it is ORed into the step-count select. With margin 0 each step chooses as in A0 and B0 stops once the center wins. The reported cost stays the true center cost. This is about 150 cells: the subtractor, 20 flops, the margin field and one OR in the loop. The A0 loop therefore closes with at least 40 ps of setup slack at SS, and the region around it keeps free rows.
+Revision B0 adds early termination: the search stops when no diamond neighbor beats the center by more than an 8-bit margin (``SEARCH_CTRL.MARGIN``, reserved in A0). B0 adds no comparator. The loop's comparator takes its center operand from a new register holding max(center cost − margin, 0), loaded with the center cost and set to the maximum at block start. The existing center-wins bit then means that no neighbor beats the center by more than the margin, and it is ORed into the step-count select. The block-end controls that A0 registers from the step count (target swap, next-block take, result capture, loaded flag) then follow that bit too. With margin 0 each step chooses as in A0 and B0 stops once the center wins. The reported cost stays the true center cost. This is about 150 cells: the subtractor, 20 flops, the margin field and one OR in the loop. The A0 loop therefore closes with at least 40 ps of setup slack at SS, and the region around it keeps free rows.
+
+The B0 tests join the bench with the ECO's RTL patch:
+
+- margins of 0, 1, 16 and 255 against center costs below the margin, where the threshold must saturate at 0 and not wrap;
+- blocks whose start position is already best, where the first step must not stop on a threshold left from the previous block;
+- margin 0 over the random traffic, where every block must stop once the center wins and report the same center and cost as A0 at that step;
+- the ECO run's count of cells added, moved and resized against 400, and its equivalence to the changed RTL.
