@@ -1,0 +1,8 @@
+run,commit,stage,pixels_per_cycle,cells,cell_area_um2,core_area_um2,utilization_pct,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,note
+trial-synthesis-p4,8c1c3a4,synthesis,4,35069,4768.7,,,,,,,,synthesis estimate before placement; P chosen
+trial-synthesis-p2,8c1c3a4,synthesis,2,30420,4146.4,,,,,,,,synthesis estimate before placement
+first-placement,8c1c3a4,floorplan,4,35057,4982.2,22993.9,49.7,0.000,0.000,-0.008,,,ideal clocks
+first-placement,8c1c3a4,scan_replace,4,35057,5472.6,22993.9,51.8,0.000,0.000,-0.005,,,ideal clocks
+first-placement,8c1c3a4,global_place,4,37648,5700.3,22993.9,52.8,-0.022,-0.055,-0.002,0,,ideal clocks
+first-placement,8c1c3a4,scan_stitch,4,37655,5702.0,22993.9,52.8,-0.052,-0.180,0.000,0,,ideal clocks; eight chains
+first-placement,8c1c3a4,detail_place,4,37485,5692.8,22993.9,52.8,0.000,0.000,0.000,0,,ideal clocks; worst clk path +0.026 ns
