@@ -50,7 +50,8 @@ set_output_delay 0 -clock clk [get_ports {scan_out[*]}]
 # input, by one clk period, so that the chain ends stay short without a budget of their own.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {scan_in[*]}]
 set_max_delay 1000 -ignore_clock_latency -to [get_ports {scan_out[*]}]
-# No scan data is sampled in this mode, so it has no hold check either.
+# No scan data is sampled in this mode, so it has no hold check either. The equivalence run holds scan_en at 0
+# and proves the stitched netlist equal to the RTL, which never reads scan_in, so no state depends on it here.
 set_false_path -hold -from [get_ports {scan_in[*]}]
 set_false_path -hold -to [get_ports {scan_out[*]}]
 
