@@ -103,6 +103,31 @@ module forktail_tb;
     realtime     ack_time;
   endclass
 
+  // A private generator keeps a seed's stimulus fixed whatever the simulator does with $urandom.
+  class random_stream;
+    longint unsigned state;
+
+    function new(int seed, int stream);
+      state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D) ^ (64'(stream) * 64'hBF58_476D_1CE4_E5B9);
+      repeat (8) void'(word());
+    endfunction
+
+    function int unsigned word();
+      state ^= state << 13;
+      state ^= state >> 7;
+      state ^= state << 17;
+      return state[63:32];
+    endfunction
+
+    function int range(int low, int high);
+      return low + int'(word() % (high - low + 1));
+    endfunction
+
+    function bit chance(int percent);
+      return word() % 100 < percent;
+    endfunction
+  endclass
+
   // Stimulus, bookkeeping and checks live in one class, because the simulator would inline module functions at every call.
   class bench_environment;
     bit     keep_going = 0;
@@ -110,7 +135,15 @@ module forktail_tb;
     longint cycle = 0;
     int     pixels_per_cycle = 4;
     int     segment_size = 64;        // loop bound held in a variable so that pixel loops are not unrolled
-    longint unsigned random_state = 64'h9E37_79B9_7F4A_7C15;
+
+    // random streams
+    random_stream main_random;
+    random_stream source_random;
+    random_stream window_random;
+    random_stream patch_random;
+    random_stream motion_random;
+    random_stream result_random;
+    random_stream register_random;
 
     // stream queues
     beat64_t      src_queue[$];
@@ -168,26 +201,34 @@ module forktail_tb;
     int  early_beats = 0;
     int  early_beats_worst = 0;
 
+    function new();
+      seed_random(1);
+    endfunction
+
     // RANDOM NUMBERS
-    // A private generator keeps a seed's stimulus fixed whatever the simulator does with $urandom.
+    // Each process that can draw in the same time step as another has a stream of its own, because the simulator may
+    // order those processes differently in another build of the design, and a shared stream would then hand them other
+    // numbers.
     function void seed_random(int seed);
-      random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D);
-      void'(random_word());
+      main_random = new(seed, 0);
+      source_random = new(seed, 1);
+      window_random = new(seed, 2);
+      patch_random = new(seed, 3);
+      motion_random = new(seed, 4);
+      result_random = new(seed, 5);
+      register_random = new(seed, 6);
     endfunction
 
     function int unsigned random_word();
-      random_state ^= random_state << 13;
-      random_state ^= random_state >> 7;
-      random_state ^= random_state << 17;
-      return random_state[63:32];
+      return main_random.word();
     endfunction
 
     function int random_range(int low, int high);
-      return low + int'(random_word() % (high - low + 1));
+      return main_random.range(low, high);
     endfunction
 
     function bit chance(int percent);
-      return random_word() % 100 < percent;
+      return main_random.chance(percent);
     endfunction
 
     // FAILURE
@@ -322,7 +363,7 @@ module forktail_tb;
       while (patch_order.size() > 0) begin
         bench_block b = patch_order[0];
         if (patch_hold || b.dependency >= fmv_done) return;
-        if (b.patch_release < 0) b.patch_release = cycle + random_range(patch_delay_min, patch_delay_max);
+        if (b.patch_release < 0) b.patch_release = cycle + patch_random.range(patch_delay_min, patch_delay_max);
         if (cycle < b.patch_release) return;
         motion.read(b);
         foreach (b.tiles[n]) begin
@@ -367,12 +408,12 @@ module forktail_tb;
 
       // finalized motion with a 1/8-pel refinement
       if (!b.fixed_refine) begin
-        b.refine_x = chance(10) ? random_range(-64, 64) : random_range(-7, 7);
-        b.refine_y = chance(10) ? random_range(-64, 64) : random_range(-7, 7);
+        b.refine_x = result_random.chance(10) ? result_random.range(-64, 64) : result_random.range(-7, 7);
+        b.refine_y = result_random.chance(10) ? result_random.range(-64, 64) : result_random.range(-7, 7);
       end
       b.final_motion[16:0] = 17'(int'($signed(outcome.result.mv_x)) + b.refine_x);
       b.final_motion[33:17] = 17'(int'($signed(outcome.result.mv_y)) + b.refine_y);
-      delay = b.fmv_delay >= 0 ? b.fmv_delay : random_range(fmv_delay_min, fmv_delay_max);
+      delay = b.fmv_delay >= 0 ? b.fmv_delay : result_random.range(fmv_delay_min, fmv_delay_max);
       if (last_fmv_time < cycle + delay) last_fmv_time = cycle + delay;
       if (b.bogus_fmv) begin
         item = new();
@@ -745,8 +786,14 @@ module forktail_tb;
   bit      outputs_judged = 0;
 
   // CLOCK COUNT AND RESET EDGES
-  always @(posedge clk) begin
+  // The count and the patch release move on the falling edge, so that every process at a rising edge sees the same
+  // cycle and the same released patches, in whatever order the simulator runs them.
+  always @(negedge clk) begin
     env.cycle++;
+    if (rst_n) env.release_patches();
+  end
+
+  always @(posedge clk) begin
     core_reset_edges <= rst_n ? 0 : core_reset_edges + 1;
   end
 
@@ -758,7 +805,7 @@ module forktail_tb;
   always @(posedge clk) begin
     if (src_valid && src_ready) env.source_taken(env.src_queue.pop_front());
     if (!src_valid || src_ready) begin
-      if (env.src_queue.size() > 0 && !env.chance(env.src_stall)) begin
+      if (env.src_queue.size() > 0 && !env.source_random.chance(env.src_stall)) begin
         src_valid <= 1;
         src_data <= env.src_queue[0].data;
         src_last <= env.src_queue[0].last;
@@ -773,7 +820,7 @@ module forktail_tb;
     if (win_valid && !win_ready && rst_n) env.fill_waits++;
     if (win_valid && win_ready) env.window_taken(env.win_queue.pop_front());
     if (!win_valid || win_ready) begin
-      if (env.win_queue.size() > 0 && !env.chance(env.win_stall)) begin
+      if (env.win_queue.size() > 0 && !env.window_random.chance(env.win_stall)) begin
         win_valid <= 1;
         win_addr <= env.win_queue[0].addr;
         win_data <= env.win_queue[0].data;
@@ -787,9 +834,8 @@ module forktail_tb;
   // PATCH DRIVER
   always @(posedge clk) begin
     if (patch_valid && patch_ready) void'(env.patch_queue.pop_front());
-    if (rst_n) env.release_patches();
     if (!patch_valid || patch_ready) begin
-      if (env.patch_queue.size() > 0 && !env.chance(env.patch_stall)) begin
+      if (env.patch_queue.size() > 0 && !env.patch_random.chance(env.patch_stall)) begin
         patch_valid <= 1;
         patch_data <= env.patch_queue[0].data;
         patch_last <= env.patch_queue[0].last;
@@ -804,7 +850,7 @@ module forktail_tb;
     if (fmv_valid && fmv_ready) env.motion_taken(env.fmv_queue.pop_front());
     if (!fmv_valid || fmv_ready) begin
       if (env.fmv_queue.size() > 0 && !env.fmv_hold && env.cycle >= env.fmv_queue[0].not_before
-          && !env.chance(env.fmv_stall)) begin
+          && !env.motion_random.chance(env.fmv_stall)) begin
         fmv_valid <= 1;
         fmv_data <= env.fmv_queue[0].data;
       end else begin
@@ -816,7 +862,7 @@ module forktail_tb;
   // RESULT CONSUMER
   always @(posedge clk) begin
     if (res_valid && res_ready && rst_n) env.take_result(res_data);
-    res_ready <= rst_n && !env.chance(env.res_stall);
+    res_ready <= rst_n && !env.result_random.chance(env.res_stall);
   end
 
   // PROTOCOL MONITORS
@@ -884,6 +930,21 @@ module forktail_tb;
     rdata_before <= reg_rdata;
   end
 
+  // OUTPUT TRACE
+  bit     trace_outputs = 0;
+  longint trace_reg_cycle = 0;
+
+  always @(posedge clk) begin
+    if (trace_outputs && outputs_judged)
+      $display("TRACE C %0d %h%h%h%h %h %h %h", env.cycle, src_ready, win_ready, patch_ready, fmv_ready, res_valid, res_data,
+               scan_out);
+  end
+
+  always @(posedge reg_clk) begin
+    trace_reg_cycle++;
+    if (trace_outputs && outputs_judged) $display("TRACE R %0d %h %h", trace_reg_cycle, reg_ack, reg_rdata);
+  end
+
   // WATCHDOG
   always @(posedge clk) begin
     if (env.issued.size() == 0) env.last_progress = env.cycle;
@@ -900,7 +961,9 @@ module forktail_tb;
   realtime         reg_request_time = 0;
   realtime         reg_ack_time = 0;
 
-  // A register reset also resets the requester, so it ends the access in progress.
+  // A register reset also resets the requester, so it ends the access in progress. The requester drives and samples
+  // the port on the falling edge of reg_clk, because a timed process that writes an input on the sampling edge races
+  // the port's flops, and the simulator resolves that race differently from one build of the design to the next.
   initial begin : requester
     register_request request;
     realtime started;
@@ -913,19 +976,19 @@ module forktail_tb;
         reg_addr = 8'(request.index);
         reg_wdata = request.data;
       end else begin
-        @(posedge reg_clk);
-        while (!reg_rst_n) @(posedge reg_clk);
-        reg_req <= 1;
-        reg_we <= request.write;
-        reg_addr <= 8'(request.index);
-        reg_wdata <= request.data;
+        @(negedge reg_clk);
+        while (!reg_rst_n) @(negedge reg_clk);
+        reg_req = 1;
+        reg_we = request.write;
+        reg_addr = 8'(request.index);
+        reg_wdata = request.data;
       end
       started = $realtime;
       request.request_time = started;
       request.point = request.tracked && request.write ? env.open_write(request.index, request.data, started) : -1;
       ->reg_request_raised;
       forever begin
-        @(posedge reg_clk);
+        @(negedge reg_clk);
         if (!reg_rst_n) break;
         if (reg_ack) begin
           request.completed = 1;
@@ -939,10 +1002,10 @@ module forktail_tb;
       end
       request.ack_time = $realtime;
       if (request.completed) env.close_write(request.point, request.ack_time);
-      if (reg_rst_n) reg_req <= 0;
+      if (reg_rst_n) reg_req = 0;
       if (request.completed) begin
         forever begin
-          @(posedge reg_clk);
+          @(negedge reg_clk);
           if (!reg_ack || !reg_rst_n) break;
           if ($realtime - request.ack_time > 1000.0) begin
             env.fail("reg_ack did not fall after reg_req fell");
@@ -1008,6 +1071,15 @@ module forktail_tb;
     reg_read(3, data);
     expected = {16'h0, 8'(env.results_since_reset), 4'h0, dropped, mismatch, 2'b00};
     if (data !== expected) env.fail($sformatf("%s: STATUS reads %h, expected %h", what, data, expected));
+    else check_ready_idle(what);
+  endtask
+
+  // With no block anywhere in the unit and no segment loaded, a header, a fill beat or a finalized-motion beat has
+  // nothing to wait for, so its ready must already be high before the beat is offered.
+  task automatic check_ready_idle(input string what);
+    if (src_valid || win_valid || fmv_valid) return;
+    if ({src_ready, win_ready, fmv_ready} !== 3'b111)
+      env.fail($sformatf("%s: readies src %b win %b fmv %b with the unit idle", what, src_ready, win_ready, fmv_ready));
   endtask
 
   // TRAFFIC
@@ -1098,23 +1170,24 @@ module forktail_tb;
   bit register_traffic_done = 1;
 
   task automatic register_traffic();
+    random_stream draw = env.register_random;
     logic [31:0] data;
     int choice;
     int index;
     int low;
     register_traffic_done = 0;
     while (register_traffic_on) begin
-      choice = env.random_range(0, 99);
-      #(env.random_range(20, 1500) * 1.0);
+      choice = draw.range(0, 99);
+      #(draw.range(20, 1500) * 1.0);
       if (!register_traffic_on) break;
       if (choice < 30) begin
-        int steps = env.chance(30) ? 0 : env.chance(30) ? 15 : env.random_range(1, 15);
-        int lambda = env.chance(30) ? env.random_range(0, 8) : env.random_range(0, 255);
-        reg_write(1, {8'(env.random_word()), 8'(env.random_word()), 8'(lambda), 4'(env.random_word()), 4'(steps)});
+        int steps = draw.chance(30) ? 0 : draw.chance(30) ? 15 : draw.range(1, 15);
+        int lambda = draw.chance(30) ? draw.range(0, 8) : draw.range(0, 255);
+        reg_write(1, {8'(draw.word()), 8'(draw.word()), 8'(lambda), 4'(draw.word()), 4'(steps)});
       end else if (choice < 45) begin
-        reg_write(2, {16'(env.random_word()), 16'(env.chance(50) ? env.random_range(0, 300) : env.random_word())});
+        reg_write(2, {16'(draw.word()), 16'(draw.chance(50) ? draw.range(0, 300) : draw.word())});
       end else if (choice < 65) begin
-        reg_write(env.random_range(4, 7), env.random_word());
+        reg_write(draw.range(4, 7), draw.word());
       end else if (choice < 80) begin
         low = env.results_since_reset;
         reg_read(3, data);
@@ -1122,11 +1195,11 @@ module forktail_tb;
         if (8'(data[15:8] - 8'(low)) > 8'(env.results_since_reset - low))
           env.fail($sformatf("STATUS RESULT_COUNT %0d outside %0d to %0d", data[15:8], low % 256, env.results_since_reset % 256));
       end else if (choice < 92) begin
-        index = env.random_range(1, 7);
+        index = draw.range(1, 7);
         if (index != 3) expect_register(index, env.expected_register(index), "read back under traffic");
       end else if (choice < 96) begin
-        index = env.chance(50) ? 0 : env.random_range(8, 255);
-        reg_write(index, env.random_word());
+        index = draw.chance(50) ? 0 : draw.range(8, 255);
+        reg_write(index, draw.word());
         expect_register(index, index == 0 ? env.expected_register(0) : 0, "write to a read-only or unlisted index");
       end else begin
         read_id();
@@ -1338,13 +1411,14 @@ module forktail_tb;
   bit      busy_seen = 0;
 
   task automatic rate_writes_under_traffic();
+    random_stream draw = env.register_random;
     logic [31:0] data;
     realtime started;
     wait (env.results_since_reset >= 2);
     for (int n = 0; n < 14; n++) begin
-      #(env.random_range(100, 900) * 1.0);
+      #(draw.range(100, 900) * 1.0);
       started = $realtime;
-      reg_write(4 + n % 4, env.random_word() & 32'h0F0F_0F0F);
+      reg_write(4 + n % 4, draw.word() & 32'h0F0F_0F0F);
       if (reg_ack_time - started > worst_rate_ack) worst_rate_ack = reg_ack_time - started;
       started = $realtime;
       reg_read(3, data);
@@ -1354,19 +1428,22 @@ module forktail_tb;
   endtask
 
   task automatic settings_under_traffic();
+    random_stream draw = env.register_random;
     for (int n = 0; n < 16; n++) begin
-      #(env.random_range(50, 700) * 1.0);
+      #(draw.range(50, 700) * 1.0);
       case (n % 4)
-        0: reg_write(1, {16'h0, 8'(env.random_range(0, 20)), 8'h00});
-        1: reg_write(1, {16'h0, 8'(env.random_range(0, 20)), 8'h0F});
-        2: reg_write(1, {16'h0, 8'(env.random_range(0, 20)), 8'(env.random_range(1, 14))});
-        default: reg_write(2, 32'(env.random_range(0, 5000)));
+        0: reg_write(1, {16'h0, 8'(draw.range(0, 20)), 8'h00});
+        1: reg_write(1, {16'h0, 8'(draw.range(0, 20)), 8'h0F});
+        2: reg_write(1, {16'h0, 8'(draw.range(0, 20)), 8'(draw.range(1, 14))});
+        default: reg_write(2, 32'(draw.range(0, 5000)));
       endcase
     end
   endtask
 
   task automatic run_regs();
     bench_block b;
+    logic [31:0] data;
+    longint start;
     longint worst;
     int goal;
     env.quiet_knobs();
@@ -1445,6 +1522,18 @@ module forktail_tb;
     reg_write(1, 32'h0000_040F);
     for (int n = 0; n < 4; n++) issue_when_room(env.make_block(n % 2, 1, n % 2, 420 + 4 * n, 0, 0, 0, CONTENT_SMOOTH));
     drain("STEPS 15");
+
+    // rate-table write during a lone block
+    b = env.make_block(2, 2, 0, 440, 0, 0, 0, CONTENT_SMOOTH);
+    env.issue(b);
+    start = env.cycle;
+    data = 0;
+    while (!data[0] && env.cycle - start < 5000) reg_read(3, data);
+    reg_write(4, 32'h0906_0300);
+    if (!data[0]) env.fail("STATUS.SEARCH_BUSY never read high for a lone 32x32 block");
+    else if (b.result_time == 0 || b.result_time > reg_ack_time)
+      env.fail($sformatf("a rate-table write was acknowledged at %0.1f ns while its block searched", reg_ack_time));
+    drain("rate-table write during a block");
     check_settings("regs end");
     check_status_idle(0, 0, "regs end");
   endtask
@@ -1745,6 +1834,7 @@ module forktail_tb;
 
   // REGISTER RESET ALONE
   task automatic register_resets_under_traffic();
+    random_stream draw = env.register_random;
     logic [31:0] data;
     logic [31:0] previous;
     logic [31:0] value;
@@ -1754,18 +1844,18 @@ module forktail_tb;
     for (int n = 0; n < 6; n++) begin
       index = 4 + n % 4;
       previous = env.current_config.read(index);
-      value = env.random_word();
-      #(env.random_range(100, 900) * 1.0);
+      value = draw.word();
+      #(draw.range(100, 900) * 1.0);
       fork
         reg_access(1, index, value, data, completed, 0, 1);
         begin
           @(reg_request_raised);
-          #(env.random_range(0, 60) * 1.0 + 0.31);
+          #(draw.range(0, 60) * 1.0 + 0.31);
           register_reset_assert();
         end
       join
       written = completed;
-      #(RESET_MIN_NS + env.random_range(0, 100));
+      #(RESET_MIN_NS + draw.range(0, 100));
       register_reset_release();
       reg_access(0, index, 0, data, completed, 1);
       if (!completed) env.fail("a read in the first cycle after the register reset was not acknowledged");
@@ -1819,6 +1909,7 @@ module forktail_tb;
     void'($value$plusargs("blocks=%d", block_total));
     void'($value$plusargs("period_ns=%f", period_ns));
     env.keep_going = $test$plusargs("keep_going");
+    trace_outputs = $test$plusargs("trace");
     env.segment_size = 64;
     env.seed_random(seed);
     reg_phase_ns = env.random_range(0, 9) + 0.05 + 0.1 * env.random_range(0, 3);
