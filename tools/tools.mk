@@ -5,8 +5,9 @@ SYNTH := gatesyn
 # STA-1140 only says that the macros' one Liberty view is read again for the second corner, and STA-1122 that
 # the fast RVT library's XNOR2 and XOR2 have an arc more than the slow one, which is passed by.
 # STA-1556 says that commands that name no corner take the first, ss, as the flow means them to.
+# DRT-9890 says that the detailed router holds no density rule of M5 and the pad layer, which fill settles.
 # $(call layout,STAGE,SCRIPT) runs one flow script through tools/layout.tcl.
-layout = STAGE=$(1) FLOW_SCRIPT=$(2) laypnr --no-guess --allow STA-1140,STA-1122,STA-1556 -exit tools/layout.tcl
+layout = STAGE=$(1) FLOW_SCRIPT=$(2) laypnr --no-guess --allow STA-1140,STA-1122,STA-1556,DRT-9890 -exit tools/layout.tcl
 VIEWER := openroad -no_init -no_splash -exit
 EQUIVALENCE := tools/equivalence.sh
 
@@ -52,3 +53,37 @@ four-state:
 	    || { grep -m3 -E 'BENCH FAIL|unknown|rror' $(BUILD)/four_state/$$run.log; echo "four-state: $$run failed"; exit 1; }; \
 	  echo "four-state: $$run passes"; \
 	done
+
+# SCAN SHIFT
+# Each chain of the final netlist, or of SCAN_NETLIST, shifts a pattern of its own from X, timing off. The tracer
+# reads each chain's length and polarity from the netlist, and writes shells that give the LVT and SLVT cells
+# their RVT twin's model, since the kit models RVT alone.
+SCAN_STAGE ?= fill
+SCAN_NETLIST ?= $(BUILD)/$(SCAN_STAGE)/forktail.v
+CELL_MODEL_DIR = $(PLATFORM_DIR)/verilog/stdcell
+# $(call scan_shift,NETLIST,FOLDER)
+scan_shift = python3 tests/scan_chains.py $(1) $(2) $(CELL_MODEL_DIR) > $(2)/chains.log 2>&1 \
+  && poppy sim --top scan_shift_tb -nospecify tests/scan_shift_tb.sv $(1) macros/*.sv $(2)/thresholds.v \
+     $(addprefix -v ,$(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*.v) $(CELL_MODEL_DIR)/empty.v) -f $(2)/chains.f \
+     > $(2)/log 2>&1
+
+.PHONY: scan-shift scan-shift-fault
+
+scan-shift: $(SCAN_STAGE)
+	@mkdir -p $(BUILD)/scan_shift
+	@rm -f $(BUILD)/scan_shift/log
+	@$(call scan_shift,$(SCAN_NETLIST),$(BUILD)/scan_shift); status=$$?; \
+	  grep -v ' lockup latch' $(BUILD)/scan_shift/chains.log; \
+	  grep -s '^scan_shift' $(BUILD)/scan_shift/log || tail -5 $(BUILD)/scan_shift/log 2>/dev/null; exit $$status
+
+# The check must fail on a copy of the final netlist in which one flop is left out of its chain.
+scan-shift-fault: $(SCAN_STAGE)
+	@mkdir -p $(BUILD)/scan_shift_fault
+	python3 tests/scan_fault.py $(SCAN_NETLIST) $(BUILD)/scan_shift_fault/forktail.v
+	@if $(call scan_shift,$(BUILD)/scan_shift_fault/forktail.v,$(BUILD)/scan_shift_fault); then \
+	  echo "scan-shift-fault: the check passed a faulty netlist"; exit 1; \
+	elif ! grep -q '^scan_shift: FAIL' $(BUILD)/scan_shift_fault/log; then \
+	  echo "scan-shift-fault: the check failed for another reason"; exit 1; \
+	else \
+	  grep -E '^scan_shift: .*FAIL' $(BUILD)/scan_shift_fault/log; echo "scan-shift-fault: the check failed as it should"; \
+	fi
