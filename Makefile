@@ -9,6 +9,7 @@ PLACE_DENSITY ?= 0.60
 BUILD := build
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 
 # SOURCES
 ifneq ($(wildcard design.json),)
@@ -39,6 +40,7 @@ LAYOUT_DONT_USE := DFFHQx4* DFFLQ* DFFASRHQN* ICG* *x1p*_ASAP7* *xp*_ASAP7*
 
 export PLATFORM_DIR VT THREADS P SEED PLACE_DENSITY PIN_ORDER
 export SDC := $(FUNC_SDC)
+export SHIFT_SDC := constraints/shift.sdc
 export RUNS_FILE := $(BUILD)/runs.tsv
 export DONT_USE_LAYOUT := $(LAYOUT_DONT_USE)
 
@@ -66,6 +68,8 @@ define stage
 endef
 
 .PHONY: all test check-pixels flow ci synth floorplan scan_replace global_place scan_stitch detail_place picture \
+        cts global_route detail_route fill gds route_picture clock-report clock-report-fault check-netlist \
+        check-netlist-fault check-ir check-ir-fault signoff \
         check-floorplan check-floorplan-fault equivalence early clean
 
 all: flow
@@ -107,11 +111,41 @@ detail_place: scan_stitch
 	$(call stage,detail_place,$(BUILD)/scan_stitch/forktail.odb $(FLOW_COMMON) flow/detail_place.tcl,\
 	  STAGE_DIR=$(BUILD)/detail_place INPUT_DB=$(BUILD)/scan_stitch/forktail.odb $(call layout,detail_place,flow/detail_place.tcl))
 
+# Stages behind the clock tree time the ports from the registers' mean clock arrival.
+cts: detail_place
+	$(call stage,cts,$(BUILD)/detail_place/forktail.odb $(FLOW_COMMON) flow/cts.tcl,\
+	  STAGE_DIR=$(BUILD)/cts INPUT_DB=$(BUILD)/detail_place/forktail.odb $(call layout,cts,flow/cts.tcl))
+
+global_route: cts
+	$(call stage,global_route,$(BUILD)/cts/forktail.odb $(FLOW_COMMON) flow/global_route.tcl,\
+	  CLOCK_TREE_BUILT=1 STAGE_DIR=$(BUILD)/global_route INPUT_DB=$(BUILD)/cts/forktail.odb \
+	  $(call layout,global_route,flow/global_route.tcl))
+
+# The global route stops on overflow, so detailed routing starts only from one without.
+detail_route: global_route
+	$(call stage,detail_route,$(BUILD)/global_route/forktail.odb $(FLOW_COMMON) flow/detail_route.tcl,\
+	  CLOCK_TREE_BUILT=1 STAGE_DIR=$(BUILD)/detail_route INPUT_DB=$(BUILD)/global_route/forktail.odb \
+	  $(call layout,detail_route,flow/detail_route.tcl))
+
+fill: detail_route
+	$(call stage,fill,$(BUILD)/detail_route/forktail.odb $(FLOW_COMMON) flow/fill.tcl,\
+	  CLOCK_TREE_BUILT=1 STAGE_DIR=$(BUILD)/fill INPUT_DB=$(BUILD)/detail_route/forktail.odb $(call layout,fill,flow/fill.tcl))
+
+# The layout is streamed from the filled DEF, with the cells' own GDS as instances; the SRAMs have no layout.
+gds: fill
+	$(call stage,gds,$(BUILD)/fill/forktail.def flow/gds.py,\
+	  DEF=$(BUILD)/fill/forktail.def GDS=$(BUILD)/gds/forktail.gds $(KLAYOUT_PYTHON) flow/gds.py)
+
 # PICTURE AND CHECKS
 picture: detail_place
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/detail_place/forktail.def IMAGE=$(BUILD)/detail_place/forktail.png \
 	  $(VIEWER) flow/picture.tcl > $(BUILD)/detail_place/picture.log 2>&1
 	@echo "picture: $(BUILD)/detail_place/forktail.png"
+
+route_picture: fill
+	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/fill/forktail.def IMAGE=$(BUILD)/fill/forktail.png \
+	  $(VIEWER) flow/picture.tcl > $(BUILD)/fill/picture.log 2>&1
+	@echo "route_picture: $(BUILD)/fill/forktail.png"
 
 # The floorplan check reads the stitched layout, or any later stage given as CHECK_STAGE.
 CHECK_STAGE ?= scan_stitch
@@ -134,6 +168,91 @@ check-floorplan-fault: scan_stitch
 	else \
 	  grep -E '^check_floorplan: FAIL' $(BUILD)/check_fault/log; echo "check-floorplan-fault: the check failed as it should"; \
 	fi
+
+# CLOCK REPORT
+# Skew, insertion delay and clock slew at every pin of both trees, in each mode at each corner, on extracted wires.
+# It fails where a pin is over the constraints' clock slew limit. CLOCK_DIR holds the layout and parasitics it reads.
+CLOCK_DIR ?= $(BUILD)/fill
+
+clock-report: fill
+	@mkdir -p $(CLOCK_DIR)/clock_report
+	@echo "verdict mode corner clock pins sinks earliest_ps mean_ps latest_ps skew_ps worst_slew_ps over worst_pin" \
+	  > $(CLOCK_DIR)/clock_report/report.txt
+	@echo "mode corner window_macros_ps search_control_ps" > $(CLOCK_DIR)/clock_report/balance.txt
+	@failed=0; \
+	for mode in func shift; do for corner in ss tt ff; do \
+	  env -u SHIFT_SDC MODE=$$mode CORNERS=$$corner SDC=constraints/$$mode.sdc CLOCK_TREE_BUILT=1 INPUT_DB=$(CLOCK_DIR)/forktail.odb \
+	    SPEF=$(CLOCK_DIR)/forktail.spef REPORT=$(CLOCK_DIR)/clock_report \
+	    $(call layout,check,flow/clock_report.tcl) > $(CLOCK_DIR)/clock_report/$$mode.$$corner.log 2>&1 \
+	  || { failed=1; grep -h '^clock_report:' $(CLOCK_DIR)/clock_report/$$mode.$$corner.log | head -5; }; \
+	done; done; \
+	column -t $(CLOCK_DIR)/clock_report/report.txt; column -t $(CLOCK_DIR)/clock_report/balance.txt; \
+	if [ $$failed = 1 ]; then echo "clock-report: FAIL"; exit 1; fi; echo "clock-report: PASS"
+
+# The report must fail on a layout whose most loaded clk leaf buffer is swapped for a BUFx2.
+clock-report-fault: fill
+	@mkdir -p $(BUILD)/clock_fault
+	CLOCK_TREE_BUILT=1 STAGE_DIR=$(BUILD)/clock_fault INPUT_DB=$(BUILD)/fill/forktail.odb \
+	  $(call layout,check,flow/clock_fault.tcl) > $(BUILD)/clock_fault/fault.log 2>&1
+	cp $(BUILD)/fill/forktail.spef $(BUILD)/clock_fault/forktail.spef
+	@if $(MAKE) --no-print-directory clock-report CLOCK_DIR=$(BUILD)/clock_fault > $(BUILD)/clock_fault/log 2>&1; then \
+	  echo "clock-report-fault: the report passed a faulty tree"; exit 1; \
+	else \
+	  grep -E '^(FAIL|clock_report:)' $(BUILD)/clock_fault/log | head -8; echo "clock-report-fault: the report failed as it should"; \
+	fi
+
+# NETLIST CHECK
+# The final netlist against the SLVT share, the utilization and the scan chain balance.
+NETLIST_CHECKED ?= $(BUILD)/fill/forktail.v
+NETLIST_CHECK_VIEWS := VT="LVT RVT SLVT" CORNERS=tt
+
+check-netlist: fill
+	@mkdir -p $(BUILD)/check_netlist
+	@NETLIST=$(NETLIST_CHECKED) $(NETLIST_CHECK_VIEWS) $(call layout,check,flow/check_netlist.tcl) > $(BUILD)/check_netlist/log 2>&1; status=$$?; \
+	  grep '^check_netlist' $(BUILD)/check_netlist/log; exit $$status
+
+# The check must fail on the final netlist with every RVT cell turned SLVT.
+check-netlist-fault: fill
+	@mkdir -p $(BUILD)/check_netlist_fault
+	sed -E 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(BUILD)/fill/forktail.v > $(BUILD)/check_netlist_fault/forktail.v
+	@if NETLIST=$(BUILD)/check_netlist_fault/forktail.v $(NETLIST_CHECK_VIEWS) $(call layout,check,flow/check_netlist.tcl) \
+	    > $(BUILD)/check_netlist_fault/log 2>&1; then \
+	  echo "check-netlist-fault: the check passed a faulty netlist"; exit 1; \
+	else \
+	  grep -E '^check_netlist: FAIL' $(BUILD)/check_netlist_fault/log; echo "check-netlist-fault: the check failed as it should"; \
+	fi
+
+# POWER GRID CHECK
+# Static drop of each rail at ss, fed at 50 um points on the M9 straps; it writes the points for sign-off too.
+IR_DIR ?= $(BUILD)/fill
+
+check-ir: fill
+	@mkdir -p $(IR_DIR)/ir
+	@env -u SHIFT_SDC CORNERS=ss CLOCK_TREE_BUILT=1 INPUT_DB=$(IR_DIR)/forktail.odb SPEF=$(IR_DIR)/forktail.spef REPORT=$(IR_DIR)/ir \
+	  $(call layout,ir,flow/check_ir.tcl) > $(IR_DIR)/ir/log 2>&1; status=$$?; \
+	  grep '^check_ir' $(IR_DIR)/ir/log; exit $$status
+
+# The check must fail on the final layout with three of every four via rows between M6 and M8 taken out.
+check-ir-fault: fill
+	@mkdir -p $(BUILD)/ir_fault
+	INPUT_DB=$(BUILD)/fill/forktail.odb STAGE_DIR=$(BUILD)/ir_fault $(call layout,check,flow/ir_fault.tcl) \
+	  > $(BUILD)/ir_fault/fault.log 2>&1
+	cp $(BUILD)/fill/forktail.spef $(BUILD)/ir_fault/forktail.spef
+	@if $(MAKE) --no-print-directory check-ir IR_DIR=$(BUILD)/ir_fault > $(BUILD)/ir_fault/log 2>&1; then \
+	  echo "check-ir-fault: the check passed a faulty grid"; exit 1; \
+	else \
+	  grep -E '^check_ir: FAIL' $(BUILD)/ir_fault/log; echo "check-ir-fault: the check failed as it should"; \
+	fi
+
+# SIGN-OFF
+# From a clean checkout: the flow to GDS and its picture, the sign-off command on the whole design, then the
+# project's own checks of what the command does not measure. Each part runs even if one before it failed.
+# The command runs on a line of its own, so that make -n only prints it.
+signoff: gds route_picture
+	@signoff run signoff/forktail.toml; echo $$? > $(BUILD)/signoff.status
+	@status=$$(cat $(BUILD)/signoff.status 2>/dev/null || echo 1); \
+	for check in clock-report check-netlist check-ir scan-shift four-state; do $(MAKE) --no-print-directory $$check || status=1; done; \
+	if [ $$status = 0 ]; then echo "signoff: PASS"; else echo "signoff: FAIL"; fi; exit $$status
 
 # CI
 # The flow through scan stitching fails on a gap in the constraints, an illegal macro or a loose supply pin;

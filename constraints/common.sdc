@@ -2,6 +2,10 @@
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# CLOCK SLEW
+# Sign-off holds clock pins to 60 ps at the typical corner, and the tree is built to meet that at the slow corner too.
+set_max_transition 60 -clock_path [all_clocks]
+
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -87,6 +87,9 @@ lassign [macro_size [dict get $window 0]] window_width window_height
 lassign [macro_size [dict get $target 0]] target_width target_height
 lassign [macro_size [dict get $motion 0]] motion_width motion_height
 set window_channel 40.0
+# Stacked macros stand a few tracks apart: their lowest pins lie 48 nm above the edge, closer than the 72 nm that
+# M4 needs to the obstruction of a macro right below.
+set stack_gap [expr {10 * $track}]
 set target_channel 20.0
 set register_side [expr {0.1 * $core_width}]
 set free [expr {$core_width - $register_side - $motion_width - 2 * $window_width - $window_channel - 2 * $target_width - $target_channel}]
@@ -98,7 +101,7 @@ if {$free < 20.0} {
 set motion_x [expr {$west + $register_side}]
 foreach line {0 1} {
   place_macro -macro_name [[dict get $motion $line] getName] -orientation MY \
-    -location [list $motion_x [expr {floor(($top - ($line + 1) * $motion_height) / $track) * $track}]]
+    -location [list $motion_x [expr {floor(($top - ($line + 1) * $motion_height - $line * $stack_gap) / $track) * $track}]]
 }
 
 # Window cluster, stacked by row bank; even words in the west column, odd words in the east
@@ -107,7 +110,7 @@ dict for {index inst} $window {
   set bank [expr {$index / 2}]
   set parity [expr {$index % 2}]
   set x [expr {$cluster_x + $parity * ($window_width + $window_channel)}]
-  set y [expr {$top - ($bank + 1) * $window_height}]
+  set y [expr {floor(($top - ($bank + 1) * $window_height - $bank * $stack_gap) / $track) * $track}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [expr {$parity ? "R0" : "MY"}]
 }
 
@@ -132,7 +135,7 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 # The compare-select and next-address logic sits in the window channel; its density is capped so that the
 # early-termination change finds free rows beside it. The blockages guide global placement, which removes them
 # when it is done; their regions and densities go into the outline figures for the floorplan check.
-set cluster_bottom [expr {$top - 4 * $window_height}]
+set cluster_bottom [expr {floor(($top - 4 * $window_height - 3 * $stack_gap) / $track) * $track}]
 set mouth 6.0
 set even_east [expr {$cluster_x + $window_width}]
 set target_west_east [expr {$target_x + $target_width}]

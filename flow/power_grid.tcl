@@ -6,19 +6,23 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # Rails on M1 and M2 follow the rows, M5 and M6 straps spread the current, and the M8/M9 mesh carries it from the
-# feed points. M7 is left to signals.
+# feed points. M7 straps join M6 to M8 and leave four fifths of M7 to signals.
+# M8 and M9 have about the sheet resistance of M5 in this kit, so the mesh is dense. With 1.6 um straps at 25 um the
+# static drop was over 30%.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.24 -pitch 5.4 -offset 1.2
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.288 -pitch 5.4 -offset 1.2
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.0 -pitch 25.0 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 4.0 -pitch 25.0 -offset 4.0
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.24 -pitch 5.4 -offset 1.2
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 1.2
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 0.544
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# The stacked vias from M5 to M8 pass M6 and M7; a wider cut pitch keeps V6 and V7 apart as the rules ask.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.08 0.08}
+# A wider cut pitch keeps the V6 and V7 cuts 45 nm apart, as the rules ask.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # MACRO GRIDS

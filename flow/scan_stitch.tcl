@@ -82,6 +82,20 @@ proc first_stage {inst clock} {
   return 0
 }
 
+# SYNCHRONIZER PAIRS
+# A synchronizer's second stage follows its first on the chain, so that the first stage feeds one flop alone.
+set follower {}
+foreach flop $flops {
+  set inst [lindex $flop 0]
+  lassign [net_source [[$inst findITerm D] getNet]] kind source
+  if {$kind eq "cell" && [dict exists $domain $source] && [dict get $domain $source] eq [lindex $flop 3]
+      && [first_stage $source [dict get $domain $source]]} {
+    dict set follower $source $inst
+  }
+}
+set followers [dict values $follower]
+set flops [lmap flop $flops { expr {[lindex $flop 0] in $followers ? [continue] : $flop} }]
+
 # CHAINS BY PLACE
 # The flops are cut into eight horizontal bands of equal count. Each chain runs east along the lower half of its
 # band and back west along the upper half, so that both its ends lie near the scan pins on the west edge.
@@ -99,7 +113,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   # reg_clk flops go first, so that a chain crosses between the clocks once, through a lockup latch.
   set register_flops [lsearch -all -inline -exact -index 3 $order reg_clk]
   set core_flops [lsearch -all -inline -exact -index 3 $order clk]
-  set order [lmap flop [concat $register_flops $core_flops] { lindex $flop 0 }]
+  set order {}
+  foreach flop [concat $register_flops $core_flops] {
+    set inst [lindex $flop 0]
+    lappend order $inst
+    if {[dict exists $follower $inst]} {
+      lappend order [dict get $follower $inst]
+    }
+  }
   set last [lindex $order end]
   if {[first_stage $last [dict get $domain $last]]} {
     for {set k [expr {[llength $order] - 2}]} {$k >= 0} {incr k -1} {
@@ -120,7 +141,15 @@ set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set summary {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set order [lindex $chains $chain]
-  set previous [bus_bit_net $block scan_in $chain]
+  # Each scan input gets a port buffer of its own beside its pin, as the other inputs did before placement.
+  set port_net [bus_bit_net $block scan_in $chain]
+  set pin_box [[lindex [$port_net getBTerms] 0] getBBox]
+  set buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$chain]
+  [$buffer findITerm A] connect $port_net
+  set previous [odb::dbNet_create $block scan_in_buffered_$chain]
+  [$buffer findITerm Y] connect $previous
+  $buffer setLocation [$pin_box xMax] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
   set previous_clock [dict get $domain [lindex $order 0]]
   set lockups 0
   foreach inst $order {
