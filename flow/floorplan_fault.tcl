@@ -23,13 +23,19 @@ odb::dbBox_create $pin [[ord::get_db_tech] findLayer M4] 0 [ord::microns_to_dbu 
 
 # Scan output 7 taken from the 100th flop of its chain, which leaves the chain's end open
 set net [[$block findBTerm "scan_in\[7\]"] getNet]
-for {set k 0} {$k < 100} {incr k} {
+for {set k 0} {$k < 100} {} {
   foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] in {SI D}} {
+    if {[[$iterm getMTerm] getName] in {SI D A}} {
       set inst [$iterm getInst]
     }
   }
-  set net [[$inst findITerm [expr {[string match DLL* [[$inst getMaster] getName]] ? "Q" : "QN"}]] getNet]
+  set master [[$inst getMaster] getName]
+  if {[string match BUF* $master]} {
+    set net [[$inst findITerm Y] getNet]
+    continue
+  }
+  set net [[$inst findITerm [expr {[string match DLL* $master] ? "Q" : "QN"}]] getNet]
+  incr k
 }
 set buffer [[[[$block findBTerm "scan_out\[7\]"] getNet] getFirstOutput] getInst]
 [$buffer findITerm A] disconnect
