@@ -6,3 +6,7 @@ first-placement,8c1c3a4,scan_replace,4,35057,5472.6,22993.9,51.8,0.000,0.000,-0.
 first-placement,8c1c3a4,global_place,4,37648,5700.3,22993.9,52.8,-0.022,-0.055,-0.002,0,,ideal clocks
 first-placement,8c1c3a4,scan_stitch,4,37655,5702.0,22993.9,52.8,-0.052,-0.180,0.000,0,,ideal clocks; eight chains
 first-placement,8c1c3a4,detail_place,4,37485,5692.8,22993.9,52.8,0.000,0.000,0.000,0,,ideal clocks; worst clk path +0.026 ns
+first-route,c77ab5c,cts,4,38264,5794.1,22993.9,53.2,0.000,0.000,0.000,0,,flow estimates after the tree; clk insertion 223 to 234 ps at SS
+first-route,c77ab5c,global_route,4,39037,5857.4,22993.9,53.5,0.000,0.000,0.000,0,,
+first-route,c77ab5c,detail_route,4,39037,5857.4,22993.9,53.5,0.000,0.000,0.000,,0,router violations 0
+signoff-a0,c77ab5c,signoff,4,39037,5857.4,22993.9,54.0,0.032,0.000,0.007,0,0,whole sign-off run: SIGNOFF PASS; setup at SS func, hold at FF
