@@ -78,8 +78,8 @@ flow: detail_place picture
 	$(MAKE) check-floorplan CHECK_STAGE=detail_place
 
 # FUNCTION
-# Sign-off's own lock, design and bench checks; mutants join once the bench passes.
-SIGNOFF_FUNCTION ?= lock,design,bench,mutants
+# Sign-off's lock, design, bench, coverage and mutant checks.
+SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 
 test:
 	signoff run signoff/forktail.toml --only $(SIGNOFF_FUNCTION)

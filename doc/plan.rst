@@ -258,6 +258,29 @@ Levels
 
 The design is one flat level, ``forktail``. The loop spans the search control and all eight window macros, so a partition boundary would cut it. With one level there is no hierarchy for flat timing to join, and sign-off times the flat layout directly.
 
+RTL freeze
+----------
+
+The RTL is frozen at tag ``rtl-freeze``, whose RTL is that of commit 8c1c3a4. Every later RTL change needs a reason from a report, a review finding or a failing test. At the freeze the netlist and outline were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - cells after synthesis
+     - 35,057 (6,727 flops), macros aside
+   * - cell area after synthesis
+     - 4,768.7 um2
+   * - cell area with scan flops
+     - 5,472.6 um2
+   * - macro area
+     - 6,448.3 um2
+   * - core outline at 52% and 1.6:1
+     - 191.808 x 119.880 um (22,993.9 um2, 444 rows)
+
+The outline follows from the scan-ready netlist, (5,472.6 + 6,448.3) / 0.52 = 22,925 um2, rounded to whole rows and sites.
+
 ECO provision
 -------------
 

@@ -22,6 +22,6 @@ Run ``trial-synthesis`` at commit 8c1c3a4 synthesized the full RTL at both pixel
      - 4,146.4
      - −166
 
-Both counts lie below the planned 50,000, and P = 4 is the nearer, so the top keeps ``PIXELS_PER_CYCLE = 4``. It is also the count that the plan's throughput was drawn for (576 cycles for a 16x16 block against 584). Halving P removes about half of the cost array (4,000 cells) and little else, because flops for the window read capture, the tile buffer, the left-column motion and the stream skids do not scale with P.
+The counts include the 12 macros. Both lie below the planned 50,000, and P = 4 is the nearer, so the top keeps ``PIXELS_PER_CYCLE = 4``. It is also the count that the plan's throughput was drawn for (576 cycles for a 16x16 block against 584). Halving P removes about half of the cost array (4,000 cells) and little else, because flops for the window read capture, the tile buffer, the left-column motion and the stream skids do not scale with P.
 
 The cell area is the synthesis figure less the macros' 6,448.3 um2. The slack is the synthesis estimate without placement or repair; placement closed it (see ``first-placement``).
