@@ -342,7 +342,7 @@ Where requests meet
    * - requests
      - outcome
    * - window fill against search reads, same macro
-     - the search read wins; the fill beat waits with ``win_ready`` low until its bank is free, never in a compare-select cycle
+     - the search read wins; the fill beat waits with ``win_ready`` low until its bank is free, never in a compare-select cycle or the cycle after it
    * - fill of a context whose loaded flag is set
      - waits until that context's block has been searched
    * - finalized-motion write against a neighbor read, same motion macro
