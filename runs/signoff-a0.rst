@@ -50,3 +50,5 @@ Weak points, not failures:
 - Power and drop rest on the macros' stated power and typical-only views and are estimates.
 - The ``rtl`` check proved 20,350 of 21,243 points; 893 in the cost array's products rest on 20,000 random cycles.
 - Three mutants survive. Each was shown, by trace comparison, to change no output on any run, but none is proved.
+
+``make signoff`` was then run from a clean clone of commit 49ea567 beside the locked limits, with an empty HOME. It rebuilt synthesis to GDS, ran the whole sign-off, which now also compared its figures with ``runs/signoff.csv`` (``SIGNOFF PASS forktail: 30 passed``, record 18 of 18 figures within 2%), and passed every own check, in 8.7 minutes.
