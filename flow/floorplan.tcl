@@ -3,8 +3,27 @@ source [file join [file dirname [info script]] report.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 set out $env(STAGE_DIR)
 
-# CORE SIZE
-# The outline is sized for the netlist after scan replacement, so each flop counts at the area of its scan twin.
+# FROZEN OUTLINE
+# The outline was fixed at RTL freeze and the chip reserves its place, so it is an input here: 3,552 sites by 444
+# rows. A rebuild from another netlist keeps the die, the macros, the pins and the grid where they are.
+set utilization 0.52
+set aspect 1.6
+set site_width 0.054
+set row_height 0.270
+set core_width [expr {3552 * $site_width}]
+set core_height [expr {444 * $row_height}]
+
+set margin 1.08
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
+  -core_area [list $margin $margin [expr {$core_width + $margin}] [expr {$core_height + $margin}]]
+source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# OUTLINE CHECK
+# The outline came from the scan-ready netlist at 52% and 1.6:1, each flop counted at the area of its scan twin.
+# The same derivation on the netlist given here must land on the frozen outline's utilization within what one
+# pair of rows and one site of rounding change.
 set block [ord::get_db_block]
 set cell_area 0.0
 set macro_area 0.0
@@ -20,32 +39,27 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
 
-set utilization 0.52
-set aspect 1.6
-set site_width 0.054
-set row_height 0.270
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set rows [expr {2 * round(sqrt($core_area / $aspect) / (2 * $row_height))}]
-set sites [expr {round($rows * $row_height * $aspect / $site_width)}]
-set core_width [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
-
-set margin 1.08
-initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
-  -core_area [list $margin $margin [expr {$core_width + $margin}] [expr {$core_height + $margin}]]
-source $platform/openRoad/make_tracks.tcl
-set_routing_layers -signal M2-M7 -clock M4-M7
+set derived_area [expr {($cell_area + $macro_area) / $utilization}]
+set derived_rows [expr {2 * round(sqrt($derived_area / $aspect) / (2 * $row_height))}]
+set derived_sites [expr {round($derived_rows * $row_height * $aspect / $site_width)}]
+set start_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+set rounding [expr {$utilization * (2 * $row_height / $core_height + $site_width / $core_width)}]
 
 set figures [open $out/outline.txt w]
 foreach {name value} [list cell_area_um2 $cell_area macro_area_um2 $macro_area utilization $utilization \
-                        core_width_um $core_width core_height_um $core_height rows $rows \
+                        core_width_um $core_width core_height_um $core_height rows 444 \
                         core_area_um2 [expr {$core_width * $core_height}] \
-                        start_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]] {
-  puts [format "floorplan: %-18s %.3f" $name $value]
+                        start_utilization $start_utilization rounding $rounding \
+                        derived_rows $derived_rows derived_sites $derived_sites] {
+  puts [format "floorplan: %-18s %.4f" $name $value]
   puts $figures "$name $value"
 }
 close $figures
+if {abs($start_utilization - $utilization) > $rounding} {
+  error [format "floorplan: FAIL starting utilization %.2f%% on the frozen outline, %.2f%% +- %.2f%% planned" \
+    [expr {100 * $start_utilization}] [expr {100 * $utilization}] [expr {100 * $rounding}]]
+}
+puts [format "floorplan: starting utilization %.2f%%, within %.2f%% of 52%%" [expr {100 * $start_utilization}] [expr {100 * $rounding}]]
 
 # MACROS BY NAME
 # The index in brackets after the generate block's name gives each macro its place in the plan.

@@ -1,7 +1,8 @@
 # Forktail-OMS sign-off limits, from the requirements (Physical, item 7)
 kind = "block"
 kit = "asap7"
-cells = 100000
+# Twice the size that trial synthesis measured at four pixels per cycle (35,057 cells, macros aside)
+cells = 70000
 
 [[corner]]
 name = "SS"
@@ -86,3 +87,10 @@ macro_mw = { fakeram7_128x64 = 1.5, fakeram_256x128 = 3.0, fakeram7_256x34 = 1.0
 figure = "block_cycles_over_budget"
 value = "bench_block_cycles - 8 * (256 / bench_pixels_per_cycle + 9)"
 max = 0
+
+# OUTLINE
+# The frozen netlist at 52% starting utilization and 1.6:1 gives a 191.808 x 119.880 um core and a 23,671.9 um2 die.
+[[goal]]
+figure = "die_area_um2"
+min = 23550
+max = 23800
