@@ -1,7 +1,7 @@
 Forktail-OMS design review
 ==========================
 
-The plan was reviewed twice against the requirements before design work, by working concrete cases through it. The first review (R1 to R10) covered ordinary operation, limits and mode changes, and budgets. The second (S1 to S5) read the plan's ordering, reset and interface rules again. Each finding below holds for the plan as it then stood. The fix is now in the specification, and the last column names the testbench run (``+test=NAME``) or flow run that covers it.
+The plan was reviewed twice against the requirements before design work, by working concrete cases through it. The first review (R1 to R10) covered ordinary operation, limits and mode changes, and budgets. The second (S1 to S5) read the plan's ordering, reset and interface rules again. The B0 change and its ECO stage were reviewed the same way before the patch was written (B1 to B5), and the closure of A0 added the faults that its records found (C1 onward). Each finding below holds for the plan as it then stood. The fix is now in the specification, and the last column names the testbench run (``+test=NAME``) or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -46,7 +46,7 @@ The plan was reviewed twice against the requirements before design work, by work
      - B0: center cost 5 and margin 16 wrapped the threshold to near 2^20, and at step 1 the threshold still held the previous block's value.
      - medium
      - The threshold saturates at 0 and is set to the maximum at block start.
-     - B0 test plan (design plan, ECO provision): center costs below the margin, and blocks whose start vector is best
+     - ``b0_margin``: center costs at and below the margin, margins 0, 1 and 255; ``b0_stop``: blocks whose start position is best and blocks with no valid neighbor
    * - R8
      - ``rst_n`` after beat 10 of a 32-beat source block: the fetch side resumed at beat 11 and the unit took pixels as a header. Finalized-motion beats for results sent before the reset were matched by order to later results.
      - medium
@@ -61,7 +61,7 @@ The plan was reviewed twice against the requirements before design work, by work
      - The ECO as planned (four new 20-bit comparators, a subtractor, 28 flops) came to 375 to 475 cells before hold fixing, against 400.
      - medium
      - B0 adds no comparator: the existing center comparators take their operand from a register holding max(center cost − margin, 0).
-     - B0 test plan: the ECO run's cells added, moved and resized against 400, and equivalence to the changed RTL
+     - ``make eco-count``: cells added, removed, moved and resized against 400; ``make b0-equivalence``: the routed B0 netlist against the B0 RTL
    * - S1
      - Blocks A, B and C side by side in one context. A block's neighbor entries are also its own, so marking on header acceptance made a block wait on itself. Checking before marking still let C read A's vector: B's mark shared A's entries and was cleared by A's beat.
      - high
@@ -87,6 +87,31 @@ The plan was reviewed twice against the requirements before design work, by work
      - high
      - Above and left availability bits in the block header; an unavailable side reads no entry and expects no patch.
      - ``edges``: tile-edge blocks with LEFT_AVAIL and ABOVE_AVAIL clear after their context's entries were written
+   * - B1
+     - The patch stage matched nets by random simulation and checked itself the same way. The saturation select (best cost below the margin) is 1 on about one random vector in 8,000, so it could be matched to a net that is always 0, and the patched bound would wrap (MARGIN 255, cost 100: bound 1,048,421, the center moves to a cost of 180).
+     - medium
+     - Biased patterns in the match, and the patched netlist is proved equal to the B0 RTL before placement; the stage stops on any other verdict.
+     - ``make eco``: the proof of the patched netlist; ``make b0-equivalence`` on the routed netlist
+   * - B2
+     - New flops placed beside their sources all joined the chain of their nearest flop: 21 flops in one chain gave 861 against 840 flops, 2.5%.
+     - medium
+     - New flops go to the shortest chains first, and the stage fails above 2%.
+     - ``make eco`` chain report; ``make b0-check-netlist``; ``make b0-scan-shift``
+   * - B3
+     - The margin field, placed beside the held write data in the ``reg_clk`` domain, joined a chain between two ``reg_clk`` flops with no lockup latch. A new flop on the nearest leaf could also land behind the window-fill clock gate and load only during fills.
+     - medium
+     - A new flop joins a chain only between two ``clk`` flops, and takes the nearest leaf that drives flops on the same clock and gate as in the B0 netlist.
+     - ``make eco`` leaf and chain report; ``make b0-scan-shift``; ``make b0-equivalence`` (clock gates compared as enables)
+   * - B4
+     - The stage removes fill and fills again. Counted as cells, the fill around 187 new cells and the 40 swept A0 gates came to over 414, against 400.
+     - low
+     - The count leaves out fill, taps and decaps, which the stage removes and replaces.
+     - ``make eco-count`` and ``make eco-count-fault``
+   * - B5
+     - The first B0 plan ran one more full step after the center stayed: a 16x16 block whose center stays at step 2 ended at 216 cycles instead of 144, and a stop at step STEPS − 1 saved nothing, so the search did not stop as the requirement says.
+     - low
+     - The center-wins flag ends the step that has just begun 4 cycles after the compare, through A0's last-step path.
+     - ``b0_stop``: stops at steps 1, 2, STEPS − 1 and STEPS with result times checked; ``make b0-compare``: no B0 result later than A0's
 
 Checked and held
 ----------------

@@ -308,13 +308,13 @@ An access starts when ``reg_req`` rises with ``reg_we``, ``reg_addr`` and ``reg_
    * - 0
      - ID
      - read
-     - 0x4654_A004 at P = 4
-     - bits 31:16 0x4654, bits 15:8 revision (0xA0), bits 3:0 PIXELS_PER_CYCLE
+     - 0x4654_A004 (A0) or 0x4654_B004 (B0) at P = 4
+     - bits 31:16 0x4654, bits 15:8 revision (0xA0 or 0xB0), bits 3:0 PIXELS_PER_CYCLE
    * - 1
      - SEARCH_CTRL
      - read/write
      - 0x0000_0408
-     - bits 3:0 STEPS (a write of 0 stores 1), bits 15:8 LAMBDA, bits 23:16 MARGIN (reserved in A0: reads 0, writes ignored)
+     - bits 3:0 STEPS (a write of 0 stores 1), bits 15:8 LAMBDA, bits 23:16 MARGIN (B0 only; reserved in A0, where it reads 0 and ignores writes)
    * - 2
      - BIAS
      - read/write
@@ -332,6 +332,46 @@ An access starts when ``reg_req`` rises with ``reg_we``, ``reg_addr`` and ``reg_
      - RATEn holds rate entries 4n to 4n + 3, entry 4n + k in bits 8k + 7 to 8k
 
 The vector rate of a candidate is RATE[min(|vx − PRED_X|, 15)] + RATE[min(|vy − PRED_Y|, 15)] in integer pel.
+
+Revisions A0 and B0
+-------------------
+
+The two revisions have the same ports, pins, timing and stream formats. They differ in the ID register's revision byte and in ``SEARCH_CTRL.MARGIN``, which B0 uses to end a block's search early.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - A0
+     - B0
+   * - ID
+     - 0x4654_A00P
+     - 0x4654_B00P
+   * - SEARCH_CTRL bits 23:16
+     - reserved: reads 0, writes ignored
+     - MARGIN, read/write, reset 0
+   * - when MARGIN takes effect
+     -
+     - copied with STEPS, LAMBDA and BIAS when a block starts; a write during a block affects the next block
+   * - steps run by a block
+     - exactly STEPS
+     - STEPS, or fewer when the center wins early (below)
+   * - result fields
+     - as above
+     - as above, with COST the true cost of the final center
+
+In B0 a step moves the center to the ranked neighbor only if the neighbor's cost is below max(C − MARGIN, 0), where C is the current center's cost. On step 1 the center has no cost and the bound is the maximum, 0xFFFFF, whatever MARGIN holds, so step 1 moves to its best valid neighbor as in A0. When a step before the last does not move the center, the block ends: its result is taken 4 cycles after that step's compare-select cycle, where a block that runs all STEPS steps is taken in the compare-select cycle itself. The next block's first reads leave in that cycle if the next block is eligible, as at the end of any block. A block whose center first stays at step k < STEPS therefore takes k steps and 4 cycles.
+
+Cases that follow from the rule:
+
+- MARGIN = 0. Each step chooses as in A0, so every result field equals A0's for the same input. A0 would go on costing the same center until STEPS, so a B0 block is never longer than the A0 block.
+- A neighbor that beats the center by exactly MARGIN (cost C − MARGIN) does not move it, and the block ends.
+- A center cost at or below MARGIN makes the bound 0, which no cost is below, so the center stays and the block ends.
+- Step 1 ends the block only if no neighbor is valid, because its bound is the maximum. A0 keeps the center in that case too.
+- The last step of STEPS ends the block whether the center moves or not, as in A0.
+- A block that ends early still waits at the boundary for the next block's target and window segment and for a waiting rate-table write, as in A0.
+
+The decision, the result format and the order of results are unchanged. A result of B0 is never later than A0's for the same block at the same position in the traffic; later blocks may start earlier.
 
 Where requests meet
 -------------------

@@ -238,7 +238,7 @@ Register accesses cross by a four-phase request/acknowledge. The request side re
 Floorplan and clocking
 ----------------------
 
-The core outline follows from the scan-ready netlist: cell area plus macro area at 52% utilization, 1.6:1 with the long edges north and south. The plan's estimate was about 8,000 um2 of cells and 6,448 um2 of macros (8 x 361.2, 2 x 1,404.5 and 2 x 375.1), about 27,800 um2, so about 211 x 132 um. The floorplan script derives the outline and records the figures.
+The core outline follows from the scan-ready netlist: cell area plus macro area at 52% utilization, 1.6:1 with the long edges north and south. The plan's estimate was about 8,000 um2 of cells and 6,448 um2 of macros (8 x 361.2, 2 x 1,404.5 and 2 x 375.1), about 27,800 um2, so about 211 x 132 um. At RTL freeze the measured netlist fixed the outline at 191.808 x 119.880 um (see RTL freeze below), and the floorplan script now takes it as an input.
 
 - The window macros form a cluster in two columns of four, stacked by row bank. The even-word column's pins face east and the odd-word column's west, across a channel about 40 um wide that holds read capture, candidate fetch, compare-select and the next-address registers. The fill bus splits by parity, 64 bits up each column.
 - The cost array sits east of the cluster. East of it the two target macros face each other across a narrow channel holding the ping-pong mux, and the target former lies below them near the ``patch_`` and ``src_`` pins.
@@ -279,16 +279,54 @@ The RTL is frozen at tag ``rtl-freeze``, whose RTL is that of commit 8c1c3a4. Ev
    * - core outline at 52% and 1.6:1
      - 191.808 x 119.880 um (22,993.9 um2, 444 rows)
 
-The outline follows from the scan-ready netlist, (5,472.6 + 6,448.3) / 0.52 = 22,925 um2, rounded to whole rows and sites.
+The outline came from the scan-ready netlist, (5,472.6 + 6,448.3) / 0.52 = 22,925 um2, rounded to an even number of rows and whole sites: 444 rows of 0.270 um and 3,552 sites of 0.054 um. From the freeze on the outline is fixed, because the chip reserves its place and revision B0 keeps the macros and pins. The floorplan script takes 3,552 x 444 as its input, and the sign-off limits hold the die at 23,671.9 um2. The derivation stays as a check: the floorplan stage computes the starting utilization of the netlist it is given on that outline and fails if it is further from 52% than one pair of rows and one site of rounding change it (0.25 points). The frozen netlist gives 51.84%.
 
-ECO provision
--------------
+The requirements estimated about 50,000 cells. That estimate was off with P at the top of its range: trial synthesis at P = 4 measured 35,057 cells, so the planned size is corrected to the measured one, about 35,000 cells after synthesis and 39,000 after layout, with nothing padded and no function removed. The sign-off limits set 70,000 cells, twice the measured size, as a ceiling against a runaway netlist.
 
-Revision B0 adds early termination: the search stops when no diamond neighbor beats the center by more than an 8-bit margin (``SEARCH_CTRL.MARGIN``, reserved in A0). B0 adds no comparator. The loop's comparator takes its center operand from a new register holding max(center cost − margin, 0), loaded with the center cost and set to the maximum at block start. The existing center-wins bit then means that no neighbor beats the center by more than the margin, and it is ORed into the step-count select. The block-end controls that A0 registers from the step count (target swap, next-block take, result capture, loaded flag) then follow that bit too. With margin 0 each step chooses as in A0 and B0 stops once the center wins. The reported cost stays the true center cost. This is about 150 cells: the subtractor, 20 flops, the margin field and one OR in the loop. The A0 loop therefore closes with at least 40 ps of setup slack at SS, and the region around it keeps free rows.
+Revision B0
+-----------
 
-The B0 tests join the bench with the ECO's RTL patch:
+Revision B0 adds early termination: the search stops when no diamond neighbor beats the center by more than an 8-bit margin, ``SEARCH_CTRL.MARGIN``. The behaviour at the ports is in the interface document. B0 is built as an ECO on the routed A0 database, so its RTL change is chosen to touch as few registers as possible and to leave the loop's logic as it is.
 
-- margins of 0, 1, 16 and 255 against center costs below the margin, where the threshold must saturate at 0 and not wrap;
-- blocks whose start position is already best, where the first step must not stop on a threshold left from the previous block;
-- margin 0 over the random traffic, where every block must stop once the center wins and report the same center and cost as A0 at that step;
-- the ECO run's count of cells added, moved and resized against 400, and its equivalence to the changed RTL.
+RTL change
+~~~~~~~~~~
+
+The loop's one comparator already compares the ranked neighbor's cost with the register ``center_cost``. In B0 that register holds the bound max(C − MARGIN, 0) instead of the center cost C itself, so the comparator, the one-hot pick and the address mux are unchanged cells and the loop keeps one cycle with no exception.
+
+- ``center_cost`` is set to the maximum when a block starts, as in A0, and a move loads it with max(best − MARGIN, 0) in place of best. The saturating subtractor works on the ranked cost, which is registered a cycle before the compare, so it sits beside the loop, not in it.
+- A new register ``center_true_cost`` keeps C for the result. It is set to the maximum at block start and loads the ranked cost in the cycle after a move (``center_moved``). On the last step the result takes its cost in the compare cycle, so ``center_moved`` is not set there.
+- The result register takes ``center_true_cost`` where A0 took ``center_cost``.
+- Center-wins, the compare's no-move outcome, is the new termination term. It forces the step count to 1, so the step that compare-select has just begun becomes the last one, and sets ``center_stayed`` for one cycle. That flag clears the four candidate flags and moves the step's phase to its totals. The totals are then all the maximum, the rank and the compare follow in the next two cycles, the center stays, and the block ends through the same last-step path as in A0 (next-block take, target swap, result capture, loaded flag, fill slots), 4 cycles after the compare in which the center stayed. The reads of the abandoned step are harmless, since the accumulators restart with the next block's first group.
+- ``SEARCH_CTRL.MARGIN`` is a new 8-bit field in the register file (reset 0), read back in bits 23:16, and ``block_margin`` is its per-block copy taken at block start with STEPS, λ and the bias.
+- The ID register's revision byte reads 0xB0.
+
+With MARGIN = 0 the bound equals the center cost, so each step chooses as in A0, and B0 ends a block once the center stays. A0 would cost the same neighbors of the same center until STEPS, so the result is the same center and cost.
+
+The change is 38 flops (the 20-bit true cost, the two flags, the 8-bit margin field and its copy) and about 200 gates: the subtractor, the load muxes, the step count and phase terms and two read-data bits. The registers whose next state changes are ``center_cost``, ``result_cost``, ``step_count``, ``phase``, ``candidate_ok`` and bits 23:16 and 12 of the register read data. The A0 loop closes with at least 40 ps of setup slack at SS. The ECO adds one gate to the compare's output (the two flags) and a subtractor to the ranked cost's flops, and needs no new tree or stage.
+
+ECO stage
+~~~~~~~~~
+
+The ECO is a make stage on the routed A0 database, in this order:
+
+1. The B0 RTL and bench are the A0 files with the patches in eco/ applied, in a copy under build/.
+2. Synthesis runs on the B0 RTL with A0's script and settings.
+3. The A0 database is read with the parasitics that sign-off extracted for A0, and its fill cells are removed.
+4. A patch script matches the two netlists. Registers, macros and ports are matched by name, and every other net of the B0 netlist is matched to an A0 net by its value over random simulation of both netlists from the same register and port values, with patterns biased so that rare conditions such as an address decode or a borrow out of the subtractor occur. Each B0 register whose next state matches no A0 net, and each new register, gets the B0 gates of its fan-in cone copied into the database down to the first nets that match. A0 gates left without a load are removed. The script simulates the patched netlist again and fails unless every register, macro input and output computes what B0's does. A random match is not a proof, so the patched netlist is then proved equal to the B0 RTL by the equivalence run, and the stage stops before placement on any other verdict.
+5. New flops become scan flops. Each gets the leaf net of the clock tree nearest to it among those that drive flops on the same clock and gate as in the B0 netlist, so no new flop lands behind the window-fill or target-former gates, and no clock buffer is added or moved. Each new flop joins a chain between two neighboring `clk` flops of that chain, never next to a lockup latch or a `reg_clk` flop, so no chain gains a domain crossing. The flops go to the shortest chains first, and the stage fails if the chains then differ by more than 2%.
+6. New cells are placed beside the cells they connect to, with every other cell locked, then legalized. Setup and hold are repaired on the nets that the patch touched only, everything else being marked untouchable.
+7. An incremental global route, detailed route, fill and the GDS follow, as in A0.
+
+The project's equivalence run proves the routed B0 netlist equal to the B0 RTL, and B0's own sign-off configuration holds everything outside the ECO's list to the A0 database. A script of our own counts the cells added, removed, moved and resized, fill, taps and decaps aside since the stage removes and refills them, and fails above 400.
+
+B0 tests
+~~~~~~~~
+
+The B0 bench is A0's with the patch applied, and its model gains the margin. It adds these runs to A0's:
+
+- margin 0 over the workload and the random traffic, where every result field equals the A0 model's, in order, and no result comes later than the A0 RTL's;
+- margins of 0, 1 and 255, a neighbor that beats the center by exactly the margin, and center costs at and below the margin, where the bound must saturate at 0 and not wrap;
+- blocks whose start position is already best and blocks with no valid neighbor, where step 1 must not stop on a bound left from the previous block;
+- termination at step 1, at the last but one step and at the last step, with STEPS of 1, 2 and 15, and in a block that ends while the next block's target or window segment or a rate-table write waits, or whose end meets the next block's start;
+- a MARGIN write during a block, which must only affect the next block, and a read back of MARGIN and the ID;
+- B0's throughput run, which prints ``FIGURE block_cycles`` and ``FIGURE pixels_per_cycle`` as A0's does.
