@@ -1,5 +1,6 @@
 #!/bin/sh
-# usage: tools/equivalence.sh TOP FOLDER NETLIST "RTL FILES" "LIBERTY FILES" PIXELS_PER_CYCLE
+# usage: [HINTS=FOLDER] tools/equivalence.sh TOP FOLDER NETLIST "RTL FILES" "LIBERTY FILES" PIXELS_PER_CYCLE
+# HINTS is the synthesis stages folder of the RTL given, build/synth/stages by default.
 set -eu
 top=$1
 folder=$2
@@ -14,7 +15,7 @@ root=$(pwd)
 mkdir -p "$folder/in"
 work=$(realpath "$folder")
 rm -rf "$work/in/stages" "$work/report.json"
-cp -r "$root/build/synth/stages" "$work/in/stages"
+cp -r "$root/${HINTS:-build/synth/stages}" "$work/in/stages"
 
 # REFERENCE
 # The scan outputs are tied low in the RTL and driven by the chains in the layout, so both sides drop them.

@@ -11,6 +11,8 @@ set stage_checks {
   global_route {placement power_grid timed clocked}
   detail_route {placement power_grid timed clocked routed route_violations}
   fill         {placement power_grid timed clocked routed route_violations}
+  eco_start    {placement power_grid timed clocked routed}
+  eco          {placement power_grid timed clocked routed route_violations}
   check        {}
   ir           {}
 }

@@ -7,7 +7,11 @@ SYNTH := gatesyn
 # STA-1556 says that commands that name no corner take the first, ss, as the flow means them to.
 # DRT-9890 says that the detailed router holds no density rule of M5 and the pad layer, which fill settles.
 # $(call layout,STAGE,SCRIPT) runs one flow script through tools/layout.tcl.
-layout = STAGE=$(1) FLOW_SCRIPT=$(2) laypnr --no-guess --allow STA-1140,STA-1122,STA-1556,DRT-9890 -exit tools/layout.tcl
+LAYOUT_ALLOW := STA-1140,STA-1122,STA-1556,DRT-9890
+layout = STAGE=$(1) FLOW_SCRIPT=$(2) laypnr --no-guess --allow $(LAYOUT_ALLOW) -exit tools/layout.tcl
+# LPN-0006 says that a timing model leaves out exceptions with -to or -through. In func mode those are the bounds
+# between clk and reg_clk, which lie inside the block, and the scan_out bound, which the top's own constraints set.
+handoff: LAYOUT_ALLOW := $(LAYOUT_ALLOW),LPN-0006
 VIEWER := openroad -no_init -no_splash -exit
 EQUIVALENCE := tools/equivalence.sh
 
