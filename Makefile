@@ -84,6 +84,49 @@ SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 test:
 	signoff run signoff/forktail.toml --only $(SIGNOFF_FUNCTION)
 
+# MUTANT PROOFS
+# A surviving mutant that changes no output is proved equal to the RTL, from reset, with every output of its module
+# compared in every cycle. Each proof makes its mutant copy from the RTL with its own sed script, and is refused if
+# that script no longer changes the RTL, since it would then prove the RTL against itself.
+PROOFS := mutant_15:nbr_motion mutant_110:search_ctrl
+PROOF_DIR := $(BUILD)/proofs
+
+.PHONY: proofs proofs-fault
+
+proofs:
+	@mkdir -p $(PROOF_DIR)
+	@status=0; \
+	for entry in $(PROOFS); do \
+	  name=$${entry%%:*}; module=$${entry##*:}; \
+	  if sed -f tests/proofs/$$name.sed rtl/$$module.sv | sed 's/^module \([a-z_]*\)_mutant /module \1 /' \
+	      | cmp -s - rtl/$$module.sv; then \
+	    echo "proofs: $$name: its sed script leaves rtl/$$module.sv unchanged"; status=1; continue; \
+	  fi; \
+	  if sby -f -d $(PROOF_DIR)/$$name tests/proofs/$$name.sby proof > $(PROOF_DIR)/$$name.log 2>&1 \
+	      && grep -q 'DONE (PASS' $(PROOF_DIR)/$$name.log; then \
+	    echo "proofs: $$name proved"; \
+	  else \
+	    grep -h 'DONE' $(PROOF_DIR)/$$name.log; echo "proofs: $$name not proved, log in $(PROOF_DIR)/$$name.log"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# Each proof must fail on its fault task, another mutation of the same lines that does change an output.
+proofs-fault:
+	@mkdir -p $(PROOF_DIR)
+	@status=0; \
+	for entry in $(PROOFS); do \
+	  name=$${entry%%:*}; \
+	  sby -f -d $(PROOF_DIR)/$$name-fault tests/proofs/$$name.sby fault > $(PROOF_DIR)/$$name-fault.log 2>&1; \
+	  if grep -q 'DONE (FAIL' $(PROOF_DIR)/$$name-fault.log && grep -q 'failed assertion' $(PROOF_DIR)/$$name-fault.log; then \
+	    grep -h -m1 'failed assertion' $(PROOF_DIR)/$$name-fault.log; \
+	    echo "proofs-fault: $$name failed on its fault as it should"; \
+	  else \
+	    echo "proofs-fault: $$name did not fail on its fault, log in $(PROOF_DIR)/$$name-fault.log"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
 # FLOW STAGES
 synth:
 	$(call stage,synth,$(RTL_FILES) $(SYNTH_SCRIPT) $(FUNC_SDC) constraints/common.sdc,\
