@@ -32,9 +32,11 @@ gatesyn ref --top "$top" -G PIXELS_PER_CYCLE="$pixels" $lib_args --remove-port s
   --findings "$work/in/ref.findings" -o "$work/in/ref.v" $sources
 
 # NETLIST
+# The header may list one port a line or all on one line.
 awk '
   /^module / { header = 1 }
   header && /^ *scan_out,$/ { next }
+  header { gsub(/scan_out, */, ""); gsub(/, *scan_out *\)/, ")") }
   header && /\);$/ { header = 0 }
   /^ *output \[7:0\] scan_out;$/ { print " wire [7:0] scan_out;"; next }
   { print }

@@ -11,7 +11,10 @@ LAYOUT_ALLOW := STA-1140,STA-1122,STA-1556,DRT-9890
 layout = STAGE=$(1) FLOW_SCRIPT=$(2) laypnr --no-guess --allow $(LAYOUT_ALLOW) -exit tools/layout.tcl
 # LPN-0006 says that a timing model leaves out exceptions with -to or -through. In func mode those are the bounds
 # between clk and reg_clk, which lie inside the block, and the scan_out bound, which the top's own constraints set.
-handoff: LAYOUT_ALLOW := $(LAYOUT_ALLOW),LPN-0006
+handoff-view: LAYOUT_ALLOW := $(LAYOUT_ALLOW),LPN-0006
+# STA-3192 says that a net which the ECO's patch joins has lost sign-off's extracted parasitics and is estimated
+# until the stage extracts the routed result itself.
+eco: LAYOUT_ALLOW := $(LAYOUT_ALLOW),STA-3192
 VIEWER := openroad -no_init -no_splash -exit
 EQUIVALENCE := tools/equivalence.sh
 
@@ -47,14 +50,16 @@ check-tools:
 # FOUR-STATE SIMULATION
 # The bench's reset runs in four states: no ready, valid or acknowledge output may be unknown once reset has acted.
 FOUR_STATE_RUNS := reset_core reset_both
+FOUR_STATE_SOURCES ?= $(RTL_FILES) tb/forktail_model.sv tb/forktail_tb.sv
+FOUR_STATE_DIR ?= $(BUILD)/four_state
 
 four-state:
-	@mkdir -p $(BUILD)/four_state
+	@mkdir -p $(FOUR_STATE_DIR)
 	@for run in $(FOUR_STATE_RUNS); do \
-	  poppy sim --top forktail_tb $(RTL_FILES) macros/*.sv tb/forktail_model.sv tb/forktail_tb.sv -v $(CELL_MODELS) \
-	    +test=$$run +period_ns=1 > $(BUILD)/four_state/$$run.log 2>&1 \
-	    && tail -1 $(BUILD)/four_state/$$run.log | grep -q 'BENCH PASS' \
-	    || { grep -m3 -E 'BENCH FAIL|unknown|rror' $(BUILD)/four_state/$$run.log; echo "four-state: $$run failed"; exit 1; }; \
+	  poppy sim --top forktail_tb $(FOUR_STATE_SOURCES) macros/*.sv -v $(CELL_MODELS) \
+	    +test=$$run +period_ns=1 > $(FOUR_STATE_DIR)/$$run.log 2>&1 \
+	    && tail -1 $(FOUR_STATE_DIR)/$$run.log | grep -q 'BENCH PASS' \
+	    || { grep -m3 -E 'BENCH FAIL|unknown|rror' $(FOUR_STATE_DIR)/$$run.log; echo "four-state: $$run failed"; exit 1; }; \
 	  echo "four-state: $$run passes"; \
 	done
 
@@ -73,12 +78,14 @@ scan_shift = python3 tests/scan_chains.py $(1) $(2) $(CELL_MODEL_DIR) > $(2)/cha
 
 .PHONY: scan-shift scan-shift-fault
 
+SCAN_DIR ?= $(BUILD)/scan_shift
+
 scan-shift: $(SCAN_STAGE)
-	@mkdir -p $(BUILD)/scan_shift
-	@rm -f $(BUILD)/scan_shift/log
-	@$(call scan_shift,$(SCAN_NETLIST),$(BUILD)/scan_shift); status=$$?; \
-	  grep -v ' lockup latch' $(BUILD)/scan_shift/chains.log; \
-	  grep -s '^scan_shift' $(BUILD)/scan_shift/log || tail -5 $(BUILD)/scan_shift/log 2>/dev/null; exit $$status
+	@mkdir -p $(SCAN_DIR)
+	@rm -f $(SCAN_DIR)/log
+	@$(call scan_shift,$(SCAN_NETLIST),$(SCAN_DIR)); status=$$?; \
+	  grep -v ' lockup latch' $(SCAN_DIR)/chains.log; \
+	  grep -s '^scan_shift' $(SCAN_DIR)/log || tail -5 $(SCAN_DIR)/log 2>/dev/null; exit $$status
 
 # The check must fail on a copy of the final netlist in which one flop is left out of its chain.
 scan-shift-fault: $(SCAN_STAGE)
