@@ -70,7 +70,7 @@ endef
 .PHONY: all test check-pixels flow ci synth floorplan scan_replace global_place scan_stitch detail_place picture \
         cts global_route detail_route fill gds route_picture clock-report clock-report-fault check-netlist \
         check-netlist-fault check-ir check-ir-fault signoff \
-        check-floorplan check-floorplan-fault equivalence early clean
+        check-floorplan check-floorplan-fault equivalence early clean handoff handoff-view handoff-pins-fault eco-count eco-count-fault
 
 all: flow
 
@@ -179,6 +179,87 @@ gds: fill
 	$(call stage,gds,$(BUILD)/fill/forktail.def flow/gds.py,\
 	  DEF=$(BUILD)/fill/forktail.def GDS=$(BUILD)/gds/forktail.gds $(KLAYOUT_PYTHON) flow/gds.py)
 
+# REVISION B0
+# B0 is A0 with the patches in eco/ applied to a copy of the RTL and bench under build/b0/src. Its synthesis uses
+# A0's script and settings.
+B0 := $(BUILD)/b0
+B0_SRC := $(B0)/src
+B0_RTL_FILES := $(addprefix $(B0_SRC)/,$(RTL_FILES))
+ECO_PATCHES := eco/rtl.patch $(wildcard eco/bench.patch)
+
+.PHONY: b0_src b0_synth b0-compare b0-compare-fault
+
+# The copied design description names the copied sources, so that sign-off reads B0's RTL and bench.
+RELOCATE := import json, sys; root = sys.argv[1]; path = root + "/design.json"; design = json.load(open(path)); \
+  design["files"] = [root + "/" + f for f in design["files"]]; \
+  design["bench"]["files"] = [root + "/" + f for f in design["bench"]["files"]]; \
+  design["model"] = root + "/" + design["model"]; \
+  json.dump(design, open(path, "w"), indent=2)
+
+b0_src:
+	$(call stage,b0/src,$(RTL_FILES) $(wildcard tb/*.sv) design.json $(ECO_PATCHES),\
+	  sh -c 'rm -rf $(B0_SRC)/rtl $(B0_SRC)/tb && mkdir -p $(B0_SRC) && cp -r rtl tb design.json $(B0_SRC)/ \
+	    && for patch in $(ECO_PATCHES); do patch -d $(B0_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done \
+	    && python3 -c '"'"'$(RELOCATE)'"'"' $(B0_SRC)')
+
+b0_synth: b0_src
+	$(call stage,b0/synth,$(B0_RTL_FILES) $(SYNTH_SCRIPT) $(FUNC_SDC) constraints/common.sdc,\
+	  TOP=$(TOP) SYNTH_DIR=$(B0)/synth RTL_FILES="$(B0_RTL_FILES)" SYNTH_LIBS="$(SLOW_LIBS)" \
+	  DONT_USE="$(DONT_USE)" $(SYNTH) $(SYNTH_SCRIPT))
+	@grep -E '^(cells|registers|area|worst slack)' $(B0)/synth/log
+
+# B0 with MARGIN at 0 against A0, each with its own RTL and bench, on the workload and the random runs.
+b0-compare: b0_src
+	tools/compare_revisions.sh $(B0_SRC) $(B0)/compare $(CELL_MODELS)
+
+# The comparison must fail against a B0 copy whose overlapped results carry a cost one off.
+B0_FAULT := $(B0)/compare_fault
+
+b0-compare-fault: b0_src
+	@rm -rf $(B0_FAULT) && mkdir -p $(B0_FAULT)/src
+	cp -r $(B0_SRC)/rtl $(B0_SRC)/tb $(B0_SRC)/design.json $(B0_FAULT)/src/
+	sed -i 's#"$(B0_SRC)/#"$(B0_FAULT)/src/#' $(B0_FAULT)/src/design.json
+	sed -i 's/overlapped ? result_cost : result_plain_cost;/overlapped ? result_cost ^ 20'"'"'d1 : result_plain_cost;/' \
+	  $(B0_FAULT)/src/rtl/search_ctrl.sv
+	@if cmp -s $(B0_SRC)/rtl/search_ctrl.sv $(B0_FAULT)/src/rtl/search_ctrl.sv; then \
+	  echo "b0-compare-fault: the fault was not applied"; exit 1; fi
+	@if tools/compare_revisions.sh $(B0_FAULT)/src $(B0_FAULT)/run $(CELL_MODELS) > $(B0_FAULT)/log 2>&1; then \
+	  echo "b0-compare-fault: the comparison passed a wrong B0"; exit 1; \
+	elif ! grep -q '^compare: .* differs at result' $(B0_FAULT)/log; then \
+	  tail -5 $(B0_FAULT)/log; echo "b0-compare-fault: the comparison failed for another reason"; exit 1; \
+	else \
+	  grep '^compare:' $(B0_FAULT)/log; echo "b0-compare-fault: the comparison failed as it should"; \
+	fi
+
+# ECO
+# The stage starts from A0's routed database without its fill, patches it towards the B0 netlist, proves the patched
+# netlist against the B0 RTL, and then places, clocks, stitches, repairs and routes the new cells. It reads the
+# parasitics that A0's sign-off run extracted, so it runs after that run.
+SIGNOFF_PARASITICS ?= $(BUILD)/signoff/forktail/parasitics
+
+.PHONY: eco_start eco_patch eco b0_gds b0_picture b0-equivalence equivalence-final
+
+eco_start: fill
+	$(call stage,b0/eco_start,$(BUILD)/fill/forktail.odb $(FLOW_COMMON) flow/eco_start.tcl,\
+	  CLOCK_TREE_BUILT=1 STAGE_DIR=$(B0)/eco_start INPUT_DB=$(BUILD)/fill/forktail.odb $(call layout,eco_start,flow/eco_start.tcl))
+
+eco_patch: eco_start b0_synth
+	$(call stage,b0/patch,$(B0)/eco_start/forktail.v $(B0)/synth/forktail.v flow/eco_patch.py,\
+	  python3 flow/eco_patch.py --a0 $(B0)/eco_start/forktail.v --b0 $(B0)/synth/forktail.v --lib-dir $(LIB_DIR) \
+	    --out $(B0)/patch)
+	$(call stage,b0/patch_proof,$(B0)/patch/forktail.v $(B0_RTL_FILES),\
+	  HINTS=$(B0)/synth/stages $(EQUIVALENCE) $(TOP) $(B0)/patch_proof $(B0)/patch/forktail.v "$(B0_RTL_FILES)" "$(SLOW_LIBS)" $(P))
+
+eco: eco_patch
+	$(call stage,b0/fill,$(B0)/eco_start/forktail.odb $(B0)/patch/patch.tcl $(FLOW_COMMON) flow/eco.tcl \
+	  $(SIGNOFF_PARASITICS)/SS.spef $(SIGNOFF_PARASITICS)/FF.spef,\
+	  CLOCK_TREE_BUILT=1 STAGE_DIR=$(B0)/fill INPUT_DB=$(B0)/eco_start/forktail.odb PATCH_DIR=$(B0)/patch \
+	  SIGNOFF_PARASITICS=$(SIGNOFF_PARASITICS) $(call layout,eco,flow/eco.tcl))
+
+b0_gds: eco
+	$(call stage,b0/gds,$(B0)/fill/forktail.def flow/gds.py,\
+	  DEF=$(B0)/fill/forktail.def GDS=$(B0)/gds/forktail.gds $(KLAYOUT_PYTHON) flow/gds.py)
+
 # PICTURE AND CHECKS
 picture: detail_place
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/detail_place/forktail.def IMAGE=$(BUILD)/detail_place/forktail.png \
@@ -247,12 +328,13 @@ clock-report-fault: fill
 # NETLIST CHECK
 # The final netlist against the SLVT share, the utilization and the scan chain balance.
 NETLIST_CHECKED ?= $(BUILD)/fill/forktail.v
+CHECK_NETLIST_DIR ?= $(BUILD)/check_netlist
 NETLIST_CHECK_VIEWS := VT="LVT RVT SLVT" CORNERS=tt
 
 check-netlist: fill
-	@mkdir -p $(BUILD)/check_netlist
-	@NETLIST=$(NETLIST_CHECKED) $(NETLIST_CHECK_VIEWS) $(call layout,check,flow/check_netlist.tcl) > $(BUILD)/check_netlist/log 2>&1; status=$$?; \
-	  grep '^check_netlist' $(BUILD)/check_netlist/log; exit $$status
+	@mkdir -p $(CHECK_NETLIST_DIR)
+	@NETLIST=$(NETLIST_CHECKED) $(NETLIST_CHECK_VIEWS) $(call layout,check,flow/check_netlist.tcl) > $(CHECK_NETLIST_DIR)/log 2>&1; status=$$?; \
+	  grep '^check_netlist' $(CHECK_NETLIST_DIR)/log; exit $$status
 
 # The check must fail on the final netlist with every RVT cell turned SLVT.
 check-netlist-fault: fill
@@ -287,15 +369,142 @@ check-ir-fault: fill
 	  grep -E '^check_ir: FAIL' $(BUILD)/ir_fault/log; echo "check-ir-fault: the check failed as it should"; \
 	fi
 
+# HAND-OFF VIEWS
+# The views of one revision are written from its final database and GDS, and no stage runs again for them. B0
+# names its own folders.
+REV ?= a0
+HANDOFF_DB_DIR ?= $(BUILD)/fill
+HANDOFF_GDS ?= $(BUILD)/gds/forktail.gds
+HANDOFF_DIR := $(BUILD)/handoff/$(REV)
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_VIEWS := forktail.gds forktail.lef forktail.v pin_order.txt \
+  $(foreach corner,$(HANDOFF_CORNERS),forktail_$(corner).lib forktail.$(corner).spef forktail.func.$(corner).sdc forktail.shift.$(corner).sdc)
+# The timing views are written from constraints without set_driving_cell, since a model counts the driver into
+# every arc and the top drives the ports with cells of its own.
+HANDOFF_SESSION = SDC=$(HANDOFF_DIR)/work/func.sdc SHIFT_SDC=$(HANDOFF_DIR)/work/shift.sdc \
+  INPUT_DB=$(HANDOFF_DB_DIR)/forktail.odb HANDOFF_DIR=$(HANDOFF_DIR)
+
+# Both revisions, each from its own final database.
+handoff: gds b0_gds
+	@$(MAKE) --no-print-directory handoff-view REV=a0
+	@$(MAKE) --no-print-directory handoff-view REV=b0 HANDOFF_DB_DIR=$(B0)/fill HANDOFF_GDS=$(B0)/gds/forktail.gds
+
+handoff-view:
+	@for file in $(HANDOFF_DB_DIR)/forktail.odb $(HANDOFF_GDS) $(PIN_ORDER) $(CONSTRAINTS); do \
+	  test -s $$file || { echo "handoff: $$file is missing or empty"; exit 1; }; \
+	done
+	@rm -rf $(HANDOFF_DIR)
+	@mkdir -p $(HANDOFF_DIR)/work
+	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/forktail.gds
+	@for file in $(CONSTRAINTS); do sed '/^[[:space:]]*set_driving_cell/d' $$file > $(HANDOFF_DIR)/work/$$(basename $$file); done
+	@if grep -l set_driving_cell $(HANDOFF_DIR)/work/*.sdc; then echo "handoff: set_driving_cell is left in the copy"; exit 1; fi
+
+	@echo "handoff: netlist, LEF and mode constraints, log in $(HANDOFF_DIR)/work/abstract.log"
+	@env -u CLOCK_TREE_BUILT CORNERS=ss $(HANDOFF_SESSION) $(call layout,check,flow/handoff_abstract.tcl) \
+	  > $(HANDOFF_DIR)/work/abstract.log 2>&1 || { tail -20 $(HANDOFF_DIR)/work/abstract.log; echo "handoff: FAIL"; exit 1; }
+	@grep '^handoff_abstract' $(HANDOFF_DIR)/work/abstract.log
+
+	@PIN_ORDER_OUT=$(HANDOFF_DIR)/pin_order.txt INPUT_DB=$(HANDOFF_DB_DIR)/forktail.odb \
+	  $(call layout,check,flow/handoff_pins.tcl) > $(HANDOFF_DIR)/work/pins.log 2>&1; status=$$?; \
+	  grep '^handoff_pins' $(HANDOFF_DIR)/work/pins.log || tail -20 $(HANDOFF_DIR)/work/pins.log; \
+	  if [ $$status != 0 ]; then echo "handoff: FAIL, pin order check"; exit 1; fi
+
+# Each corner gets a session of its own, because with several corners loaded the fast model takes slow delays.
+	@echo "mode corner clock sinks early_ps late_ps" > $(HANDOFF_DIR)/work/latency.txt
+	@echo "corner check slack_ps from to" > $(HANDOFF_DIR)/work/ports.txt
+	@for corner in $(HANDOFF_CORNERS); do \
+	  echo "handoff: $$corner timing model, parasitics and constraints, log in $(HANDOFF_DIR)/work/timing.$$corner.log"; \
+	  env CLOCK_TREE_BUILT=1 CORNERS=$$corner $(HANDOFF_SESSION) $(call layout,check,flow/handoff_timing.tcl) \
+	    > $(HANDOFF_DIR)/work/timing.$$corner.log 2>&1 \
+	  || { tail -20 $(HANDOFF_DIR)/work/timing.$$corner.log; echo "handoff: FAIL at $$corner"; exit 1; }; \
+	done
+
+	@cd $(HANDOFF_DIR) && for view in $(HANDOFF_VIEWS); do \
+	  test -s $$view || { echo "handoff: FAIL, $$view is missing or empty"; exit 1; }; \
+	  printf '%12d  %s\n' $$(stat -c %s $$view) $$view; \
+	done
+	@column -t $(HANDOFF_DIR)/work/latency.txt
+	@column -t $(HANDOFF_DIR)/work/ports.txt
+	@echo "handoff: $(REV) views in $(HANDOFF_DIR)"
+
+# The pin order check must fail on a copy of the final layout in which two south pins have changed places.
+handoff-pins-fault:
+	@test -s $(HANDOFF_DB_DIR)/forktail.odb || { echo "handoff-pins-fault: $(HANDOFF_DB_DIR)/forktail.odb is missing"; exit 1; }
+	@mkdir -p $(BUILD)/handoff_pins_fault
+	STAGE_DIR=$(BUILD)/handoff_pins_fault INPUT_DB=$(HANDOFF_DB_DIR)/forktail.odb $(call layout,check,flow/handoff_pins_fault.tcl) \
+	  > $(BUILD)/handoff_pins_fault/fault.log 2>&1
+	@if PIN_ORDER_OUT=$(BUILD)/handoff_pins_fault/pin_order.txt INPUT_DB=$(BUILD)/handoff_pins_fault/forktail.odb \
+	    $(call layout,check,flow/handoff_pins.tcl) > $(BUILD)/handoff_pins_fault/log 2>&1; then \
+	  echo "handoff-pins-fault: the check passed a swapped pin order"; exit 1; \
+	elif ! grep -q '^handoff_pins: FAIL' $(BUILD)/handoff_pins_fault/log; then \
+	  tail -5 $(BUILD)/handoff_pins_fault/log; echo "handoff-pins-fault: the check failed for another reason"; exit 1; \
+	else \
+	  grep '^handoff_pins: ' $(BUILD)/handoff_pins_fault/log; echo "handoff-pins-fault: the check failed as it should"; \
+	fi
+
+# ECO COUNT
+# Cells added, removed, resized or moved between A0 and B0, fill, taps and decaps apart.
+ECO_A_DEF ?= $(BUILD)/fill/forktail.def
+ECO_B_DEF ?= $(BUILD)/b0/fill/forktail.def
+ECO_LIMIT ?= 400
+
+eco-count: eco
+	@mkdir -p $(BUILD)/eco_count
+	python3 flow/eco_count.py $(ECO_A_DEF) $(ECO_B_DEF) --limit $(ECO_LIMIT) --list $(BUILD)/eco_count/cells.txt
+
+# The count must pass A0 against itself with nothing changed, and fail on a copy with 401 cells added.
+eco-count-fault:
+	@mkdir -p $(BUILD)/eco_count_fault
+	python3 tests/eco_fault.py $(ECO_A_DEF) 401 $(BUILD)/eco_count_fault/forktail.def
+	@python3 flow/eco_count.py $(ECO_A_DEF) $(ECO_A_DEF) --limit $(ECO_LIMIT) > $(BUILD)/eco_count_fault/same.log 2>&1; status=$$?; \
+	  cat $(BUILD)/eco_count_fault/same.log; \
+	  if [ $$status != 0 ] || ! grep -q '^eco_count: PASS 0 cells' $(BUILD)/eco_count_fault/same.log; then \
+	    echo "eco-count-fault: A0 against itself did not count 0 and pass"; exit 1; \
+	  fi
+	@python3 flow/eco_count.py $(ECO_A_DEF) $(BUILD)/eco_count_fault/forktail.def --limit $(ECO_LIMIT) \
+	  --list $(BUILD)/eco_count_fault/cells.txt > $(BUILD)/eco_count_fault/log 2>&1; status=$$?; \
+	  cat $(BUILD)/eco_count_fault/log; \
+	  if [ $$status = 0 ]; then echo "eco-count-fault: the count passed 401 added cells"; exit 1; \
+	  elif [ $$status != 1 ] || ! grep -q '^eco_count: added  *401$$' $(BUILD)/eco_count_fault/log; then \
+	    echo "eco-count-fault: the count failed for another reason"; exit 1; \
+	  else echo "eco-count-fault: the count failed as it should"; fi
+
 # SIGN-OFF
-# From a clean checkout: the flow to GDS and its picture, the sign-off command on the whole design, then the
-# project's own checks of what the command does not measure. Each part runs even if one before it failed.
-# The command runs on a line of its own, so that make -n only prints it.
+# From a clean checkout: A0 to GDS and its sign-off, then the ECO on A0's routed database (it reads the parasitics
+# that A0's sign-off extracted) and B0's sign-off, then the project's own checks of what the command does not
+# measure, on both revisions. Each part runs even if one before it failed. The command runs on lines of its own,
+# so that make -n only prints it.
+OWN_CHECKS := clock-report check-netlist check-ir scan-shift four-state equivalence-final
+B0_CHECKS := CLOCK_DIR=$(B0)/fill NETLIST_CHECKED=$(B0)/fill/forktail.v CHECK_NETLIST_DIR=$(B0)/check_netlist \
+  IR_DIR=$(B0)/fill SCAN_NETLIST=$(B0)/fill/forktail.v SCAN_DIR=$(B0)/scan_shift FOUR_STATE_DIR=$(B0)/four_state \
+  FOUR_STATE_SOURCES="$(B0_RTL_FILES) $(B0_SRC)/tb/forktail_model.sv $(B0_SRC)/tb/forktail_tb.sv"
+
 signoff: gds route_picture
 	@signoff run signoff/forktail.toml; echo $$? > $(BUILD)/signoff.status
-	@status=$$(cat $(BUILD)/signoff.status 2>/dev/null || echo 1); \
-	for check in clock-report check-netlist check-ir scan-shift four-state; do $(MAKE) --no-print-directory $$check || status=1; done; \
+	@$(MAKE) --no-print-directory b0_gds b0_picture; echo $$? > $(BUILD)/eco.status
+	@signoff run signoff/forktail_b0.toml; echo $$? > $(BUILD)/signoff_b0.status
+	@status=0; \
+	for part in signoff eco signoff_b0; do [ "$$(cat $(BUILD)/$$part.status 2>/dev/null)" = 0 ] || status=1; done; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	for check in $(OWN_CHECKS); do \
+	  [ $$check = equivalence-final ] && check=b0-equivalence; \
+	  echo "b0: $$check"; $(MAKE) --no-print-directory $$check $(B0_CHECKS) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory eco-count || status=1; \
+	$(MAKE) --no-print-directory b0-compare || status=1; \
 	if [ $$status = 0 ]; then echo "signoff: PASS"; else echo "signoff: FAIL"; fi; exit $$status
+
+# EQUIVALENCE OF THE FINAL NETLISTS
+equivalence-final: fill
+	$(EQUIVALENCE) $(TOP) $(BUILD)/equivalence_final $(BUILD)/fill/forktail.v "$(RTL_FILES)" "$(SLOW_LIBS)" $(P)
+
+b0-equivalence: eco
+	HINTS=$(B0)/synth/stages $(EQUIVALENCE) $(TOP) $(B0)/equivalence $(B0)/fill/forktail.v "$(B0_RTL_FILES)" "$(SLOW_LIBS)" $(P)
+
+b0_picture: eco
+	QT_QPA_PLATFORM=offscreen DEF=$(B0)/fill/forktail.def IMAGE=$(B0)/fill/forktail.png \
+	  $(VIEWER) flow/picture.tcl > $(B0)/fill/picture.log 2>&1
+	@echo "b0_picture: $(B0)/fill/forktail.png"
 
 # CI
 # The flow through scan stitching fails on a gap in the constraints, an illegal macro or a loose supply pin;

@@ -110,7 +110,7 @@ The plan was reviewed twice against the requirements before design work, by work
    * - B5
      - The first B0 plan ran one more full step after the center stayed: a 16x16 block whose center stays at step 2 ended at 216 cycles instead of 144, and a stop at step STEPS − 1 saved nothing, so the search did not stop as the requirement says.
      - low
-     - The center-wins flag ends the step that has just begun 4 cycles after the compare, through A0's last-step path.
+     - The center-wins flag empties the step that has just begun, which ends 8 cycles after the compare through A0's last-step path.
      - ``b0_stop``: stops at steps 1, 2, STEPS − 1 and STEPS with result times checked; ``make b0-compare``: no B0 result later than A0's
 
 Checked and held

@@ -360,7 +360,7 @@ The two revisions have the same ports, pins, timing and stream formats. They dif
      - as above
      - as above, with COST the true cost of the final center
 
-In B0 a step moves the center to the ranked neighbor only if the neighbor's cost is below max(C − MARGIN, 0), where C is the current center's cost. On step 1 the center has no cost and the bound is the maximum, 0xFFFFF, whatever MARGIN holds, so step 1 moves to its best valid neighbor as in A0. When a step before the last does not move the center, the block ends: its result is taken 4 cycles after that step's compare-select cycle, where a block that runs all STEPS steps is taken in the compare-select cycle itself. The next block's first reads leave in that cycle if the next block is eligible, as at the end of any block. A block whose center first stays at step k < STEPS therefore takes k steps and 4 cycles.
+In B0 a step moves the center to the ranked neighbor only if the neighbor's cost is below max(C − MARGIN, 0), where C is the current center's cost. On step 1 the center has no cost and the bound is the maximum, 0xFFFFF, whatever MARGIN holds, so step 1 moves to its best valid neighbor as in A0. When a step before the last does not move the center, the block ends: its result is taken 8 cycles after that step's compare-select cycle, where a block that runs all STEPS steps is taken in the compare-select cycle itself. The next block's first reads leave in that cycle if the next block is eligible, as at the end of any block. A block whose center first stays at step k < STEPS therefore takes k steps and 8 cycles.
 
 Cases that follow from the rule:
 

@@ -293,16 +293,17 @@ RTL change
 
 The loop's one comparator already compares the ranked neighbor's cost with the register ``center_cost``. In B0 that register holds the bound max(C − MARGIN, 0) instead of the center cost C itself, so the comparator, the one-hot pick and the address mux are unchanged cells and the loop keeps one cycle with no exception.
 
-- ``center_cost`` is set to the maximum when a block starts, as in A0, and a move loads it with max(best − MARGIN, 0) in place of best. The saturating subtractor works on the ranked cost, which is registered a cycle before the compare, so it sits beside the loop, not in it.
-- A new register ``center_true_cost`` keeps C for the result. It is set to the maximum at block start and loads the ranked cost in the cycle after a move (``center_moved``). On the last step the result takes its cost in the compare cycle, so ``center_moved`` is not set there.
+- ``center_cost`` is set to the maximum when a block starts and loads the ranked cost on a move, both as in A0.
+- A new register ``center_true_cost`` keeps C for the result. It is set to the maximum at block start and takes ``center_cost`` in the cycle after a move (``center_moved``). On the last step the result takes its cost in the compare cycle, so ``center_moved`` is not set there.
+- The bound replaces ``center_cost`` three cycles after the move, long before the next compare-select. It is formed over two cycles from ``center_true_cost`` and the margin: the low byte's difference and borrow are registered in ``bound_low``, then the upper bits take the borrow and the result saturates at 0. The subtractor reads no loop register, so the loop's nets gain no load.
 - The result register takes ``center_true_cost`` where A0 took ``center_cost``.
-- Center-wins, the compare's no-move outcome, is the new termination term. It forces the step count to 1, so the step that compare-select has just begun becomes the last one, and sets ``center_stayed`` for one cycle. That flag clears the four candidate flags and moves the step's phase to its totals. The totals are then all the maximum, the rank and the compare follow in the next two cycles, the center stays, and the block ends through the same last-step path as in A0 (next-block take, target swap, result capture, loaded flag, fill slots), 4 cycles after the compare in which the center stayed. The reads of the abandoned step are harmless, since the accumulators restart with the next block's first group.
+- Center-wins, the compare's no-move outcome, is the new termination term. It sets ``center_stayed`` for one cycle, which forces the step count to 1, so the step that compare-select has just begun becomes the last one, sets that step's group count to 0 and clears its four candidate flags. The step then reaches its totals with no further reads, the totals are all the maximum, the rank and the compare follow, the center stays, and the block ends through the same last-step path as in A0 (next-block take, target swap, result capture, loaded flag, fill slots), 8 cycles after the compare in which the center stayed. The reads that the abandoned step issued before are harmless, since the accumulators restart with the next block's first group.
 - ``SEARCH_CTRL.MARGIN`` is a new 8-bit field in the register file (reset 0), read back in bits 23:16, and ``block_margin`` is its per-block copy taken at block start with STEPS, λ and the bias.
 - The ID register's revision byte reads 0xB0.
 
 With MARGIN = 0 the bound equals the center cost, so each step chooses as in A0, and B0 ends a block once the center stays. A0 would cost the same neighbors of the same center until STEPS, so the result is the same center and cost.
 
-The change is 38 flops (the 20-bit true cost, the two flags, the 8-bit margin field and its copy) and about 200 gates: the subtractor, the load muxes, the step count and phase terms and two read-data bits. The registers whose next state changes are ``center_cost``, ``result_cost``, ``step_count``, ``phase``, ``candidate_ok`` and bits 23:16 and 12 of the register read data. The A0 loop closes with at least 40 ps of setup slack at SS. The ECO adds one gate to the compare's output (the two flags) and a subtractor to the ranked cost's flops, and needs no new tree or stage.
+The change is 49 flops (the 20-bit true cost, the 9-bit low difference, four flags, the 8-bit margin field and its copy) and about 235 gates: the subtractor, the load selects, the step count, group count and candidate terms and nine read-data bits. The registers whose next state changes are ``center_cost``, ``result_cost``, ``step_count``, ``block_groups``, ``candidate_ok`` and bits 23:16 and 12 of the register read data. The compare-select loop keeps its cells: the ECO adds one gate to the compare's output (the two flags), and the loop closes with at least 40 ps of setup slack at SS.
 
 ECO stage
 ~~~~~~~~~
@@ -327,6 +328,6 @@ The B0 bench is A0's with the patch applied, and its model gains the margin. It 
 - margin 0 over the workload and the random traffic, where every result field equals the A0 model's, in order, and no result comes later than the A0 RTL's;
 - margins of 0, 1 and 255, a neighbor that beats the center by exactly the margin, and center costs at and below the margin, where the bound must saturate at 0 and not wrap;
 - blocks whose start position is already best and blocks with no valid neighbor, where step 1 must not stop on a bound left from the previous block;
-- termination at step 1, at the last but one step and at the last step, with STEPS of 1, 2 and 15, and in a block that ends while the next block's target or window segment or a rate-table write waits, or whose end meets the next block's start;
+- termination at step 1, at the last but one step and at the last step, with STEPS of 1, 2 and 15, with the result 8 cycles after the compare in which the center stayed, and in a block that ends while the next block's target or window segment or a rate-table write waits, or whose end meets the next block's start;
 - a MARGIN write during a block, which must only affect the next block, and a read back of MARGIN and the ID;
 - B0's throughput run, which prints ``FIGURE block_cycles`` and ``FIGURE pixels_per_cycle`` as A0's does.

@@ -1,0 +1,477 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] report.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+set out $env(STAGE_DIR)
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# SIGN-OFF PARASITICS
+# The A0 database is timed first as sign-off timed it, each corner from its own extraction.
+foreach scene [get_scenes] {
+  set name [get_property $scene name]
+  read_spef -corner $name $env(SIGNOFF_PARASITICS)/[string toupper [lindex [split $name _] 0]].spef
+}
+
+# The compare-select loop: the ranked and center costs through the comparator and the pick to the window macros.
+proc report_loop {file} {
+  set macros [get_cells -filter "ref_name == fakeram7_128x64" *]
+  set address [get_pins -of_objects $macros -filter "direction == input && name =~ addr_in*"]
+  set starts [get_cells {u_search_ctrl.best_cost* u_search_ctrl.center_cost*}]
+  report_checks -path_delay max -corner ss -from $starts -to $address -format full_clock_expanded > $file
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  if {![regexp {(-?[0-9.]+)\s+slack} $text -> slack]} {
+    error "eco: no loop path in $file"
+  }
+  return $slack
+}
+set loop_before [report_loop $out/loop_before.rpt]
+puts [format "eco: loop slack before the patch %.1f ps" $loop_before]
+
+# Nets with little setup slack at SS in A0, as sign-off's parasitics give it; the patch may tap them only behind a
+# buffer. The compare-select loop is among them.
+set critical_slack 150
+set critical_nets {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  set slack [get_property [get_pins [$driver getName]] slack_max]
+  if {$slack ne "" && $slack < $critical_slack} {
+    dict set critical_nets [$net getName] $slack
+  }
+}
+puts "eco: [dict size $critical_nets] nets with under $critical_slack ps of setup slack"
+
+# PATCH
+# The patch script's odb commands add the B0 gates and flops, rewire the changed registers and remove the gates left
+# without a load. Every net whose pins change is recorded, so that its wires are routed again.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+}
+set old_pins {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  dict set old_pins [$net getName] [net_pins $net]
+}
+
+global_route -start_incremental
+source $env(PATCH_DIR)/patch.tcl
+
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    lappend added $inst
+  }
+}
+set new_flops [lsearch -all -inline -regexp [lmap inst $added { list $inst [[$inst getMaster] getName] }] {DFFHQN}]
+set new_flops [lmap pair $new_flops { lindex $pair 0 }]
+puts "eco: [llength $added] cells added, [llength $new_flops] of them flops"
+
+# PLACES
+# A new cell starts at the mean place of the placed cells it shares nets with; cells that only meet other new
+# cells follow once those have places. Legalization below moves them to free sites.
+proc neighbors {inst} {
+  set places {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {$cell ne $inst && [$cell getPlacementStatus] ni {NONE UNPLACED}} {
+        lappend places [$cell getLocation]
+      }
+    }
+  }
+  return $places
+}
+set unplaced $added
+for {set pass 0} {[llength $unplaced] && $pass < 20} {incr pass} {
+  set waiting {}
+  foreach inst $unplaced {
+    set places [neighbors $inst]
+    if {[llength $places] == 0} {
+      lappend waiting $inst
+      continue
+    }
+    set x 0
+    set y 0
+    foreach place $places {
+      incr x [lindex $place 0]
+      incr y [lindex $place 1]
+    }
+    $inst setLocation [expr {$x / [llength $places]}] [expr {$y / [llength $places]}]
+    $inst setPlacementStatus PLACED
+  }
+  set unplaced $waiting
+}
+if {[llength $unplaced]} {
+  error "eco: [llength $unplaced] new cells meet no placed cell, such as [[lindex $unplaced 0] getName]"
+}
+
+# ISOLATION
+# A critical net that the patch taps gets one buffer at its driver in front of the new loads, so that the path sees
+# a single pin more, not the patch's wires and gates.
+set added_set {}
+foreach inst $added {
+  dict set added_set [$inst getName] 1
+}
+set isolation_master [$db findMaster BUFx2_ASAP7_75t_R]
+set isolated 0
+foreach name [dict keys $critical_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [string match clknet* $name]} continue
+  set taps [lmap iterm [$net getITerms] {
+    expr {[dict exists $added_set [[$iterm getInst] getName]] && ![$iterm isOutputSignal] ? $iterm : [continue]}
+  }]
+  if {[llength $taps] == 0} continue
+  set buffer [odb::dbInst_create $block $isolation_master eco_isolation_$isolated]
+  set branch [odb::dbNet_create $block eco_isolated_net_$isolated]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $branch
+  foreach iterm $taps {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  # The buffer sits at the loop net's driver, so that the long wire is the branch's, not the loop's.
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    lassign [[$driver getInst] getLocation] x y
+  } else {
+    lassign [[lindex $taps 0] getInst] getLocation] x y
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend added $buffer
+  dict set added_set [$buffer getName] 1
+  incr isolated
+}
+puts "eco: $isolated critical nets tapped by the patch, each behind a buffer"
+
+# SCAN FLOPS
+# New flops become scan flops of the same drive and threshold under the same name, as in A0.
+proc scan_twin {inst} {
+  set block [ord::get_db_block]
+  regexp {^DFFHQNx(\d)_(ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> size suffix
+  set name [$inst getName]
+  set scan [odb::dbInst_create $block [[ord::get_db] findMaster SDFHx${size}_$suffix] ${name}_scan]
+  foreach pin {CLK D QN} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net ne "NULL"} {
+      [$scan findITerm $pin] connect $net
+    }
+  }
+  set output [[$scan findITerm QN] getNet]
+  if {$output eq "NULL"} {
+    set output [odb::dbNet_create $block ${name}_QN]
+    [$scan findITerm QN] connect $output
+  }
+  lassign [$inst getLocation] x y
+  odb::dbInst_destroy $inst
+  $scan rename $name
+  $scan setLocation $x $y
+  $scan setPlacementStatus PLACED
+  return $scan
+}
+set added_names [lmap inst $added { $inst getName }]
+set new_flops [lmap inst $new_flops { scan_twin $inst }]
+set added [lmap name $added_names { $block findInst $name }]
+
+# LEGALIZATION
+# Every A0 cell is locked, so only the new cells move.
+set added_set {}
+foreach name $added_names {
+  dict set added_set $name 1
+}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $added_set [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# CLOCK LEAVES
+# A new flop takes the nearest leaf net of the tree that clocks the flops of its domain in the B0 netlist, here
+# the ungated clk tree; no tree cell is added or moved.
+proc clock_root {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV|HB|CKINV|CKBUF)} [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]] || $inst in $new_flops} continue
+  set net [[$inst findITerm CLK] getNet]
+  if {[dict exists $leaves [$net getName]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [clock_root $net] ne "clk"} continue
+  dict set leaves [$net getName] [[$driver getInst] getLocation]
+}
+set clock_list [open $out/clock_leaves.txt w]
+foreach flop $new_flops {
+  lassign [$flop getLocation] x y
+  set best ""
+  set best_distance inf
+  dict for {name place} $leaves {
+    set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
+    if {$distance < $best_distance} {
+      set best $name
+      set best_distance $distance
+    }
+  }
+  set clock_pin [$flop findITerm CLK]
+  if {[$clock_pin getNet] ne "NULL"} {
+    $clock_pin disconnect
+  }
+  $clock_pin connect [$block findNet $best]
+  puts $clock_list [format "%s %s %.1f" [$flop getName] $best [ord::dbu_to_microns $best_distance]]
+}
+close $clock_list
+
+# SCAN CHAINS
+# Each chain is followed from its scan input along SI pins. A new flop goes to the shortest chain, between two
+# clk flops of it nearest to its place, never after a lockup latch or a synchronizer's first stage.
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+proc follow {net {depth 0}} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+      return [list flop $inst]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {^DLL} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "D"} {
+      return [list latch $inst]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      return [list port $bterm]
+    }
+  }
+  # A buffer or inverter that repair put into the chain's wire passes it on; one on a functional branch of the
+  # same output leads nowhere in the chain.
+  if {$depth < 16} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+        if {[llength [follow [output_of $inst] [expr {$depth + 1}]]]} {
+          return [list buffer $inst]
+        }
+      }
+    }
+  }
+  return {}
+}
+set chains {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  set net [$block findNet scan_in_buffered_$chain]
+  if {$net eq "NULL"} {
+    error "eco: no net scan_in_buffered_$chain"
+  }
+  set elements {}
+  while 1 {
+    lassign [follow $net] kind object
+    if {$kind eq "" } {
+      error "eco: chain $chain stops at net [$net getName]"
+    }
+    if {$kind eq "port"} break
+    if {$kind ne "buffer"} {
+      lappend elements [list $kind $object]
+    }
+    set net [output_of $object]
+    if {[llength $elements] > 2000} {
+      error "eco: chain $chain does not end"
+    }
+  }
+  lappend chains $elements
+}
+proc chain_flops {elements} {
+  llength [lsearch -all -index 0 $elements flop]
+}
+proc synchronizer_first {inst} {
+  set net [[$inst findITerm D] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set root [clock_root [[$inst findITerm CLK] getNet]]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return [expr {[llength [$net getBTerms]] > 0}]
+  }
+  set source [$driver getInst]
+  if {![string match SDFH* [[$source getMaster] getName]]} {
+    return 0
+  }
+  return [expr {[clock_root [[$source findITerm CLK] getNet]] ne $root}]
+}
+set chain_list [open $out/scan_insertions.txt w]
+foreach flop $new_flops {
+  set lengths [lmap elements $chains { chain_flops $elements }]
+  set chain [lsearch -exact $lengths [tcl::mathfunc::min {*}$lengths]]
+  set elements [lindex $chains $chain]
+  lassign [$flop getLocation] x y
+  set best -1
+  set best_cost inf
+  for {set k 1} {$k < [llength $elements]} {incr k} {
+    lassign [lindex $elements [expr {$k - 1}]] previous_kind previous
+    lassign [lindex $elements $k] kind next
+    if {$previous_kind ne "flop" || $kind ne "flop"} continue
+    if {[clock_root [[$previous findITerm CLK] getNet]] ne "clk" || [clock_root [[$next findITerm CLK] getNet]] ne "clk"} continue
+    if {[synchronizer_first $previous]} continue
+    lassign [$previous getLocation] px py
+    lassign [$next getLocation] nx ny
+    set cost [expr {abs($px - $x) + abs($py - $y) + abs($nx - $x) + abs($ny - $y) - abs($px - $nx) - abs($py - $ny)}]
+    if {$cost < $best_cost} {
+      set best $k
+      set best_cost $cost
+    }
+  }
+  if {$best < 0} {
+    error "eco: chain $chain has no place between two clk flops for [$flop getName]"
+  }
+  set next [lindex $elements $best 1]
+  set scan_in [$next findITerm SI]
+  set feed [$scan_in getNet]
+  $scan_in disconnect
+  [$flop findITerm SI] connect $feed
+  $scan_in connect [[$flop findITerm QN] getNet]
+  [$flop findITerm SE] connect [[$next findITerm SE] getNet]
+  lset chains $chain [linsert $elements $best [list flop $flop]]
+  puts $chain_list [format "%s chain %d before %s" [$flop getName] $chain [$next getName]]
+}
+close $chain_list
+set lengths [lmap elements $chains { chain_flops $elements }]
+set longest [tcl::mathfunc::max {*}$lengths]
+set shortest [tcl::mathfunc::min {*}$lengths]
+puts "eco: chains of $lengths flops"
+if {$longest - $shortest > 0.02 * $longest} {
+  error "eco: chains of $shortest to $longest flops differ by more than 2%"
+}
+
+# ROUTES
+# Every net whose pins changed loses its wires and is routed again; the others keep theirs.
+set touched {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {![dict exists $old_pins $name] || [dict get $old_pins $name] ne [net_pins $net]} {
+    lappend touched $net
+  }
+}
+foreach net $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [llength $touched] nets routed again"
+global_connect
+global_route -end_incremental -congestion_report_file $out/congestion.rpt
+detailed_route -output_drc $out/drc_first.rpt -verbose 1
+
+# REPAIR
+# The routed patch is extracted and timed. Repair may only size and buffer the nets that the patch touched: every
+# other net and every A0 cell is held.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/first.spef
+read_parasitics $out/first.spef
+report_checks -path_delay max -corner ss -group_path_count 5 -format full_clock_expanded > $out/first_setup.rpt
+report_checks -path_delay min -corner ff -group_path_count 5 > $out/first_hold.rpt
+set touched_names {}
+foreach net $touched {
+  dict set touched_names [$net getName] 1
+}
+set new_flop_names {}
+foreach flop $new_flops {
+  dict set new_flop_names [$flop getName] 1
+}
+set held_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [dict exists $touched_names [$net getName]]} continue
+  $net setDoNotTouch 1
+  incr held_nets
+}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && ![dict exists $new_flop_names [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+puts "eco: repair holds $held_nets nets and every A0 cell"
+set repaired_before [llength [$block getInsts]]
+global_route -start_incremental
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 5
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+puts "eco: repair added [expr {[llength [$block getInsts]] - $repaired_before}] cells"
+global_connect
+global_route -end_incremental -congestion_report_file $out/congestion.rpt
+detailed_route -output_drc $out/drc.rpt -verbose 1
+set channel [open $out/drc.rpt]
+set violations [regexp -all -line {^\s*violation type} [read $channel]]
+close $channel
+puts "eco: $violations router violations left"
+
+# FILL
+set fillers [concat {*}[lmap tag $threshold_tags { list FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag }]]
+filler_placement $fillers
+global_connect
+write_db $out/forktail.odb
+write_def $out/forktail.def
+write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_R] $out/forktail.v
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/forktail.spef
+read_parasitics $out/forktail.spef
+
+set loop_after [report_loop $out/loop_after.rpt]
+puts [format "eco: loop slack %.1f ps before the patch with sign-off's parasitics, %.1f ps after with the flow's" \
+  $loop_before $loop_after]
+
+# CHECKS
+check_constraints $out
+check_macros
+check_placement -verbose
+check_supplies
+
+report_stage eco $out extracted $violations
