@@ -91,7 +91,7 @@ test:
 PROOFS := mutant_15:nbr_motion mutant_110:search_ctrl
 PROOF_DIR := $(BUILD)/proofs
 
-.PHONY: proofs proofs-fault
+.PHONY: proofs proofs-fault b0-test
 
 proofs:
 	@mkdir -p $(PROOF_DIR)
@@ -126,6 +126,12 @@ proofs-fault:
 	  fi; \
 	done; \
 	exit $$status
+
+# B0's lock, design and bench checks, on the patched RTL and bench.
+SIGNOFF_B0_FUNCTION ?= lock,design,bench
+
+b0-test: b0_src
+	signoff run signoff/forktail_b0.toml --only $(SIGNOFF_B0_FUNCTION) --out $(BUILD)/signoff/b0_function
 
 # FLOW STAGES
 synth:
@@ -243,10 +249,20 @@ eco_start: fill
 	$(call stage,b0/eco_start,$(BUILD)/fill/forktail.odb $(FLOW_COMMON) flow/eco_start.tcl,\
 	  CLOCK_TREE_BUILT=1 STAGE_DIR=$(B0)/eco_start INPUT_DB=$(BUILD)/fill/forktail.odb $(call layout,eco_start,flow/eco_start.tcl))
 
+# B0's sign-off configuration lists the A0 gates that the patch removes and the new registers; the patch must agree.
+FROZEN_LIST := import fnmatch, json, sys, tomllib; summary = json.load(open(sys.argv[1])); \
+  listed = tomllib.load(open(sys.argv[2], "rb"))["frozen"]["except"]; \
+  names = {name for name in listed if "*" not in name}; patterns = [name for name in listed if "*" in name]; \
+  removed = set(summary["removed_instances"]); flops = [flop["name"].replace("\\", "") for flop in summary["new_flops"]]; \
+  loose = [flop for flop in flops if not any(fnmatch.fnmatchcase(flop, pattern) for pattern in patterns)]; \
+  sys.exit(0 if names == removed and not loose else "eco_patch: FAIL the frozen exceptions of B0 differ from the patch: " \
+    + " ".join(sorted(names ^ removed) + loose))
+
 eco_patch: eco_start b0_synth
 	$(call stage,b0/patch,$(B0)/eco_start/forktail.v $(B0)/synth/forktail.v flow/eco_patch.py,\
 	  python3 flow/eco_patch.py --a0 $(B0)/eco_start/forktail.v --b0 $(B0)/synth/forktail.v --lib-dir $(LIB_DIR) \
 	    --out $(B0)/patch)
+	@python3 -c '$(FROZEN_LIST)' $(B0)/patch/summary.json signoff/forktail_b0.toml
 	$(call stage,b0/patch_proof,$(B0)/patch/forktail.v $(B0_RTL_FILES),\
 	  HINTS=$(B0)/synth/stages $(EQUIVALENCE) $(TOP) $(B0)/patch_proof $(B0)/patch/forktail.v "$(B0_RTL_FILES)" "$(SLOW_LIBS)" $(P))
 

@@ -230,18 +230,25 @@ foreach inst [$block getInsts] {
   if {$driver eq "NULL" || [clock_root $net] ne "clk"} continue
   dict set leaves [$net getName] [[$driver getInst] getLocation]
 }
+# Each new flop already on a leaf counts as 10 um more distance, so that the flops spread over the nearby leaves
+# and no leaf's slew rises much.
+set leaf_penalty [ord::microns_to_dbu 10]
+set taken {}
 set clock_list [open $out/clock_leaves.txt w]
 foreach flop $new_flops {
   lassign [$flop getLocation] x y
   set best ""
-  set best_distance inf
+  set best_cost inf
   dict for {name place} $leaves {
     set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
-    if {$distance < $best_distance} {
+    set cost [expr {$distance + $leaf_penalty * ([dict exists $taken $name] ? [dict get $taken $name] : 0)}]
+    if {$cost < $best_cost} {
       set best $name
+      set best_cost $cost
       set best_distance $distance
     }
   }
+  dict incr taken $best
   set clock_pin [$flop findITerm CLK]
   if {[$clock_pin getNet] ne "NULL"} {
     $clock_pin disconnect
