@@ -438,6 +438,7 @@ foreach inst [$block getInsts] {
 puts "eco: repair holds $held_nets nets and every A0 cell"
 set repaired_before [llength [$block getInsts]]
 global_route -start_incremental
+repair_design -slew_margin 10
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 5
 foreach inst [$block getInsts] {
