@@ -243,7 +243,7 @@ b0-compare-fault: b0_src
 # parasitics that A0's sign-off run extracted, so it runs after that run.
 SIGNOFF_PARASITICS ?= $(BUILD)/signoff/forktail/parasitics
 
-.PHONY: eco_start eco_patch eco b0_gds b0_picture b0-equivalence equivalence-final
+.PHONY: eco_start eco_patch eco_parasitics eco b0_gds b0_picture b0-equivalence equivalence-final
 
 eco_start: fill
 	$(call stage,b0/eco_start,$(BUILD)/fill/forktail.odb $(FLOW_COMMON) flow/eco_start.tcl,\
@@ -266,11 +266,22 @@ eco_patch: eco_start b0_synth
 	$(call stage,b0/patch_proof,$(B0)/patch/forktail.v $(B0_RTL_FILES),\
 	  HINTS=$(B0)/synth/stages $(EQUIVALENCE) $(TOP) $(B0)/patch_proof $(B0)/patch/forktail.v "$(B0_RTL_FILES)" "$(SLOW_LIBS)" $(P))
 
-eco: eco_patch
+# Each sign-off run rewrites its parasitics with a new date line, so the stage keeps its own copy without it.
+eco_parasitics:
+	@mkdir -p $(B0)/parasitics
+	@for corner in SS FF; do \
+	  test -s $(SIGNOFF_PARASITICS)/$$corner.spef \
+	    || { echo "eco: $(SIGNOFF_PARASITICS)/$$corner.spef is missing; run sign-off on A0 first"; exit 1; }; \
+	  grep -v '^\*DATE' $(SIGNOFF_PARASITICS)/$$corner.spef > $(B0)/parasitics/$$corner.new; \
+	  cmp -s $(B0)/parasitics/$$corner.new $(B0)/parasitics/$$corner.spef \
+	    && rm $(B0)/parasitics/$$corner.new || mv $(B0)/parasitics/$$corner.new $(B0)/parasitics/$$corner.spef; \
+	done
+
+eco: eco_patch eco_parasitics
 	$(call stage,b0/fill,$(B0)/eco_start/forktail.odb $(B0)/patch/patch.tcl $(FLOW_COMMON) flow/eco.tcl \
-	  $(SIGNOFF_PARASITICS)/SS.spef $(SIGNOFF_PARASITICS)/FF.spef,\
+	  $(B0)/parasitics/SS.spef $(B0)/parasitics/FF.spef,\
 	  CLOCK_TREE_BUILT=1 STAGE_DIR=$(B0)/fill INPUT_DB=$(B0)/eco_start/forktail.odb PATCH_DIR=$(B0)/patch \
-	  SIGNOFF_PARASITICS=$(SIGNOFF_PARASITICS) $(call layout,eco,flow/eco.tcl))
+	  SIGNOFF_PARASITICS=$(B0)/parasitics $(call layout,eco,flow/eco.tcl))
 
 b0_gds: eco
 	$(call stage,b0/gds,$(B0)/fill/forktail.def flow/gds.py,\

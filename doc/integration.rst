@@ -1,7 +1,33 @@
 Forktail-OMS integration notes
 ==============================
 
-The unit abuts the fetch and mode-decision neighbor along its south edge. All five streams cross that edge, so the pins there follow the neighbor's port list, and the west edge carries clocks, resets, the register port and scan.
+The unit abuts the fetch and mode-decision neighbor along its south edge. All five streams cross that edge, so the pins there follow the neighbor's port list, and the west edge carries clocks, resets, the register port and scan. It is delivered in two revisions built from one outline: A0, the base, and B0, which adds early termination of the search by an ECO on A0's routed database.
+
+Revisions
+---------
+
+A0 and B0 have the same outline, macros, pins, pin order, clock trees, port timing and stream formats. They differ only in the register file and in how long a search runs, as the interface document gives in full.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - A0
+     - B0
+   * - ID register
+     - 0x4654_A004
+     - 0x4654_B004
+   * - SEARCH_CTRL bits 23:16
+     - reserved, read 0
+     - MARGIN, reset 0
+   * - steps of a block
+     - exactly STEPS
+     - STEPS, or fewer when no neighbor beats the center by more than MARGIN
+   * - cells placed
+     - 39,037
+     - 39,308 (341 changed by the ECO)
+
+With MARGIN at 0, B0 gives the results that A0 gives, in order and never later. Its blocks may start earlier, so a register write lands on whichever block is next when it takes effect, as in A0.
 
 South edge pin order
 --------------------
@@ -62,7 +88,7 @@ Integration rules
 Hand-off views
 --------------
 
-Each revision is handed over as views written from its final routed database by ``make handoff``. No flow stage runs again for them. The views of A0 land in ``build/handoff/a0/``, and B0 names its own database folder and GDS (``make handoff REV=b0 HANDOFF_DB_DIR=build/b0/fill HANDOFF_GDS=build/b0/gds/forktail.gds``).
+``make handoff`` writes the views of both revisions from their final routed databases into ``build/handoff/a0/`` and ``build/handoff/b0/``. No flow stage runs again for them. The views are built, not committed.
 
 .. list-table::
    :header-rows: 1
@@ -72,7 +98,7 @@ Each revision is handed over as views written from its final routed database by 
      - how it is made
    * - layout
      - ``forktail.gds``
-     - copy of the merged GDS of ``make gds``
+     - copy of the merged GDS of ``make gds`` (A0) or ``make b0_gds`` (B0)
    * - abstract
      - ``forktail.lef``
      - ``write_abstract_lef -bloat_occupied_layers`` in ``flow/handoff_abstract.tcl``. It has 478 signal pins (382 on M5 along the south edge, 96 on M4 along the west edge) and the supply pins on M9, and M1 to M9 are blocked over the whole die.
@@ -103,7 +129,7 @@ The models leave out exceptions given with ``-to`` or ``-through``. In func mode
 Clock latency
 ~~~~~~~~~~~~~
 
-The top times the block with ideal clocks, so each SDC gives the insertion delay of the tree as ``set_clock_latency``. The figure is the mean arrival over every rising-edge register of the clock (6,656 for ``clk``, 83 for ``reg_clk``), early for ``-min`` and late for ``-max``, with the block's 5% derates. Both modes give the same figures. Measured on A0:
+The top times the block with ideal clocks, so each SDC gives the insertion delay of the tree as ``set_clock_latency``. The figure is the mean arrival over every rising-edge register of the clock (in A0 6,656 for ``clk`` and 83 for ``reg_clk``), early for ``-min`` and late for ``-max``, with the block's 5% derates. Both modes give the same figures. Measured on A0:
 
 .. list-table::
    :header-rows: 1
@@ -137,7 +163,7 @@ The top times the block with ideal clocks, so each SDC gives the insertion delay
      - 128.7
      - 146.1
 
-These are 2 to 12 ps below the means of ``make clock-report``, which drives the clock ports with a BUFx4.
+These are 2 to 12 ps below the means of ``make clock-report``, which drives the clock ports with a BUFx4. B0's 49 new flops sit on A0's leaves, and its ``clk`` latency is 198.3 and 232.2 ps at SS, 150.3 and 174.9 ps at TT and 123.1 and 142.4 ps at FF, within 1 ps of A0's. Its ``reg_clk`` tree is A0's.
 
 The worst port paths of func mode in the same sessions:
 
@@ -168,3 +194,31 @@ The worst port paths of func mode in the same sessions:
 The worst input hold is at ``reg_wdata[20]``, timed with no driver on the port.
 
 The SRAMs have a typical Liberty view only, which serves every corner with a 10% derate. Their clock pins load the tree that every latency and clock arc above passes through, so these figures are estimates.
+
+Power and drop
+--------------
+
+Sign-off's power and static drop, on the workload run of the testbench at 1 GHz, with 1.5 mW for each 128x64, 3 mW for each 256x128 and 1 mW for each 256x34 macro, and each rail fed at points on its M9 straps 50 um apart:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - A0 (run ``signoff-a0-closure``)
+     - B0 (run ``signoff-b0``)
+   * - power
+     - 66.3 mW, 54.0 mW of it in the macros
+     - 66.9 mW, 53.9 mW of it in the macros
+   * - static drop on VDD
+     - 0.86% (5.4 mV)
+     - 0.86% (5.4 mV)
+   * - static drop on VSS
+     - 1.21% (7.7 mV)
+     - 1.21% (7.7 mV)
+
+Our own drop check (``make check-ir``), with the timer's default activity in place of the workload's, gives 2.80% on VDD and 2.20% on VSS for both revisions, against 3% per rail. The macros' power is their stated figure and their timing a typical view, so power and drop are estimates. A top that shares the 3% between levels must take the block's drop from these figures.
+
+Rebuilding
+----------
+
+``make signoff`` from a clean checkout rebuilds A0 from the RTL to GDS, runs A0's sign-off, runs the ECO on A0's routed database with the parasitics that sign-off extracted, runs B0's sign-off and then the project's own checks on both. ``make handoff`` then writes both revisions' views. Both need the tools listed in ``tools/README.rst`` and the ASAP7 platform in ``$FLOW_HOME/platforms/asap7``.
