@@ -43,7 +43,7 @@ check-pixels:
 
 # TOOLS PRESENT
 check-tools:
-	@for tool in signoff verilator gatesyn laypnr poppy eqcheck openroad; do \
+	@for tool in signoff verilator gatesyn laypnr poppy eqcheck openroad sby yosys; do \
 	  command -v $$tool > /dev/null || { echo "check-tools: $$tool is not installed"; exit 1; }; \
 	done
 
