@@ -112,6 +112,26 @@ The plan was reviewed twice against the requirements before design work, by work
      - low
      - The center-wins flag empties the step that has just begun, which ends 8 cycles after the compare through A0's last-step path.
      - ``b0_stop``: stops at steps 1, 2, STEPS − 1 and STEPS with result times checked; ``make b0-compare``: no B0 result later than A0's
+   * - C1
+     - The floorplan derived the die from whatever netlist it was given, so a rebuild from another synthesis result would have moved the die, every macro, every pin and the grid, while the chip reserves the block's place and B0 keeps its macros and pins.
+     - medium
+     - The frozen core (3,552 sites by 444 rows) is the floorplan's input, the 52% derivation is a check that fails beyond rounding, and the locked limits hold the die area.
+     - floorplan stage (``start_utilization`` 51.84%); sign-off ``goals`` (die 23,671.9 um2)
+   * - C2
+     - ``signoff/pending`` kept a row saying that the locked planned size of 100,000 cells misstated the requirements; the limit planned no such size, and the netlist met the ceiling, so the row stood for no miss.
+     - low
+     - Row removed; the plan records the planned size corrected to the measured 35,000 cells.
+     - sign-off ``size`` and ``lock``
+   * - C3
+     - The A0 record gave the loop's 72 ps from the flow's own extraction and named the cost array as the worst hold path; sign-off's timing gives 81.1 ps for the loop, and the worst hold endpoints are the register port's write data inputs (6.8 ps), the cost array's 8.1 ps path being a scan link.
+     - low
+     - Worst paths and the hold classes taken from sign-off's own reports.
+     - ``runs/closure-a0.rst``, ``runs/eco-b0.rst``
+   * - C4
+     - Three mutants survived, shown harmless only by comparing output traces on the bench's runs.
+     - low
+     - Mutants 15 and 110 proved equal to the RTL at their module's outputs; 90 listed as a weakness of the testbench.
+     - ``make proofs``, ``make proofs-fault``
 
 Checked and held
 ----------------

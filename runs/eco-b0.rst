@@ -3,7 +3,7 @@ ECO of revision B0
 
 Revision B0 adds early termination to A0 by a scripted ECO on A0's routed database. ``make eco`` applies the patches in ``eco/`` to a copy of the RTL and bench, synthesizes the copy with A0's script, patches the A0 layout netlist towards it, proves the patched netlist against the B0 RTL, and then places, clocks, stitches, repairs and routes the new cells with every A0 cell locked. ``make b0_gds`` merges the GDS. The whole stage takes about 1.5 minutes on 8 threads.
 
-Run ``signoff-b0`` (tree of commit 71b6e91, ECO of commit 192ed78 with the slew repair of the next commit) ran the whole sign-off of ``signoff/forktail_b0.toml`` with ``--record``:
+Run ``signoff-b0`` at commit 646c5ca ran the whole sign-off of ``signoff/forktail_b0.toml`` with ``--record``:
 
 ::
 

@@ -10,3 +10,9 @@ first-route,c77ab5c,cts,4,38264,5794.1,22993.9,53.2,0.000,0.000,0.000,0,,flow es
 first-route,c77ab5c,global_route,4,39037,5857.4,22993.9,53.5,0.000,0.000,0.000,0,,
 first-route,c77ab5c,detail_route,4,39037,5857.4,22993.9,53.5,0.000,0.000,0.000,,0,router violations 0
 signoff-a0,c77ab5c,signoff,4,39037,5857.4,22993.9,54.0,0.032,0.000,0.007,0,0,whole sign-off run: SIGNOFF PASS; setup at SS func, hold at FF
+signoff-a0-closure,e417052,signoff,4,39037,5857.4,22993.9,54.0,0.032,0.000,0.007,0,0,whole sign-off with the locked outline and 70000-cell ceiling: SIGNOFF PASS; layout identical to signoff-a0
+eco-b0-copy,786c9cd~,eco patch,4,,,,,,,,,,cone copy alone: 312 cells added and 133 removed (445) before repair; over 400
+eco-b0-rewire,786c9cd~,eco,4,,,22993.9,,0.000,0.000,0.000,,0,pin moves and gate insertion: 263 added and 54 removed; loop +28.6 ps in the flow's extraction (A0 +72); taps on loop nets
+eco-b0-isolated,786c9cd~,eco,4,,,22993.9,,0.000,0.000,0.000,,0,bound off the loop over two cycles and buffers on tapped critical nets: 398 changed; loop +49.8 ps
+eco-b0,646c5ca,eco,4,39308,5896.7,22993.9,53.7,0.000,0.000,0.000,,0,group count cleared for the early end and slew repair: 341 changed (306 added; 35 removed); loop +48 ps in the flow's extraction
+signoff-b0,646c5ca,signoff,4,39308,5896.7,22993.9,54.2,0.032,0.000,0.007,0,0,whole sign-off of B0: SIGNOFF PASS; loop +63.5 ps (A0 +81.1)
