@@ -1,32 +1,36 @@
 # Forktail-OMS
 
-Forktail-OMS is the overlapped-block motion search and decision unit of an AV1 encoder core. For each 8x8 to 32x32 luma block it reads the above and left neighbors' finalized motion, builds their predictions over the overlap, forms the OBMC-weighted target and mask, walks an integer-pel small diamond on that target and reports the best vector, its cost and whether overlapped or plain prediction is cheaper. It is one flat ASAP7 block at 1.0 GHz with 12 SRAM macros.
+Forktail-OMS is the overlapped-block motion search and decision unit of an AV1 encoder core. For each 8x8 to 32x32 luma block it reads the above and left neighbors' finalized motion, builds their predictions over the overlap, forms the OBMC-weighted target and mask, walks an integer-pel small diamond on that target and reports the best vector, its cost and whether overlapped or plain prediction is cheaper. It is one flat ASAP7 block at 1.0 GHz with 12 SRAM macros, delivered in two revisions: A0, the base, and B0, which ends a block's search early once no neighbor beats the center by more than a programmable margin and is built by an ECO on A0's routed database.
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed design of run `signoff-a0`: window macros in two columns of four in the middle, motion macros to the west, target macros to the east, streams on the south edge and clocks, register port and scan on the west edge.
+The picture is A0's routed layout: window macros in two columns of four in the middle, motion macros to the west, target macros to the east, streams on the south edge and clocks, register port and scan on the west edge. B0's (`runs/routed_b0.png`) differs only by the ECO's 341 cells beside the search control and the register file.
 
 ## Targets and results
 
-Revision A0 passes the whole sign-off run (`SIGNOFF PASS`, run `signoff-a0`, commit c77ab5c) and the project's own checks.
+Both revisions pass the whole sign-off run (`SIGNOFF PASS`) and the project's own checks. Runs `signoff-a0-closure` (commit e417052) and `signoff-b0` (commit 646c5ca) are recorded in `runs/`.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| core clock, setup at SS with OCV | 1.0 ns | +31.9 ps slack | signoff-a0 |
-| hold at FF | ≥ 0 | +6.8 ps | signoff-a0 |
-| register port clock, scan shift | 100 MHz | met in func and shift | signoff-a0 |
-| uncertainty, port budgets, driver and load | 30/8 ps; 450, 400 ps, 4 ns; BUFx4, 5 fF | held by the sdc check | signoff-a0 |
-| throughput, 16x16, eight steps | block_cycles ≤ 8 x (256/P + 9) = 584 | 576 | signoff-a0 (bench workload) |
-| pixels per cycle | 2 or 4, nearest 50,000 cells | 4 (35,069 cells with the 12 macros; 30,420 at P = 2) | trial-synthesis |
-| outline | 1.6:1, 52% starting utilization | 191.8 x 119.9 um, 51.8% at start | first-placement |
-| signal and supply layers | M1 to M7, M8 and M9 for power | held | signoff-a0 |
-| static drop per rail at SS | ≤ 3% | 1.21% (own check with default activity: 2.80%) | signoff-a0 |
-| SLVT share | ≤ 35% of cells | 0% | signoff-a0 (`make check-netlist`) |
-| scan | eight chains within 2% | 840 to 843 flops, all flushed by `make scan-shift` | signoff-a0 |
-| clock-path slew at SS | ≤ 60 ps (constraints) | 49 ps | signoff-a0 (`make clock-report`) |
-| DRC, LVS, routing | clean | clean (DRC on sampled windows) | signoff-a0 |
+| target | specification | A0 | B0 | run |
+|---|---|---|---|---|
+| core clock, setup at SS with OCV | 1.0 ns | +31.9 ps | +31.9 ps | signoff-a0-closure, signoff-b0 |
+| compare-select loop, one cycle | ≥ 40 ps kept for B0 (plan) | +81.1 ps | +63.5 ps | signoff-a0-closure, signoff-b0 |
+| hold at FF, both modes | ≥ 0 | +6.8 ps | +6.8 ps | signoff-a0-closure, signoff-b0 |
+| register port clock, scan shift | 100 MHz | met | met | signoff-a0-closure, signoff-b0 |
+| uncertainty, port budgets, driver and load | 30/8 ps; 450, 400 ps, 4 ns; BUFx4, 5 fF | held by the sdc check | held | signoff-a0-closure, signoff-b0 |
+| throughput, 16x16, eight steps | block_cycles ≤ 8 x (256/P + 9) = 584 | 576 | 574 | signoff-a0-closure, signoff-b0 (bench workload) |
+| pixels per cycle | 2 to 4 | 4 | 4 | trial-synthesis (8c1c3a4) |
+| cells, ceiling | ≤ 70,000 after synthesis | 35,057 | 34,385 | signoff-a0-closure, signoff-b0 |
+| outline | 1.6:1, 52% starting utilization; die 23,550 to 23,800 um2 | 191.8 x 119.9 um core, 51.8% at start, die 23,671.9 um2 | same outline | signoff-a0-closure, signoff-b0 |
+| signal and supply layers | M1 to M7, M8 and M9 for power | held | held | signoff-a0-closure, signoff-b0 |
+| static drop per rail at SS | ≤ 3% | VDD 0.86%, VSS 1.21% (own check with default activity: 2.80%, 2.20%) | same | signoff-a0-closure, signoff-b0 |
+| SLVT share | ≤ 35% of cells | 0% | 0% | `make check-netlist` on each |
+| scan | eight chains within 2% | 840 to 843 flops, all flushed | 847 each, all flushed | `make scan-shift` on each |
+| clock-path slew at SS | ≤ 60 ps (constraints) | 49 ps | 49.6 ps | `make clock-report` on each |
+| ECO disturbance | ≤ 400 cells added, removed, moved or resized | | 341 (306 added, 35 removed) | eco-b0 (646c5ca), `make eco-count` |
+| ECO equivalence | B0 routed netlist equal to the B0 RTL | | proved | `make b0-equivalence`, sign-off `equiv` and `rtl` |
+| DRC, LVS, routing | clean | clean (DRC on sampled windows) | clean | signoff-a0-closure, signoff-b0 |
 
-Figures that depend on the SRAM macros rest on their typical-only views with a 10% derate and are estimates. The design is one flat level, so there is no hierarchy for flat timing to join: sign-off times the flat layout directly.
+Figures that depend on the SRAM macros rest on their typical-only views with a 10% derate and are estimates: the loop, the macro paths, power and drop. The design is one flat level, so there is no hierarchy for flat timing to join: sign-off times the flat layout directly.
 
 ## Tests
 
@@ -34,24 +38,33 @@ The test command is
 
     make test
 
-which runs `signoff run signoff/forktail.toml --only lock,design,bench,coverage,mutants`: the lock on the specification's limits, the design description, the twelve runs of the self-checking testbench (`tb/`) against the reference model, coverage and the mutant check. `.ci/run` adds the flow through scan stitching, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or a loose supply pin, the floorplan and scan check and its faulty-layout counterpart, the pixel-count elaboration check, equivalence of the stitched netlist to the RTL and `signoff run --early` on the placed layout.
+which runs `signoff run signoff/forktail.toml --only lock,design,bench,coverage,mutants`: the lock on the specification's limits, the design description, the twelve runs of the self-checking testbench (`tb/`) against the reference model, coverage and the mutant check. `make b0-test` does the same for B0's lock, design and bench on the patched RTL and bench, and `make proofs` proves two mutants that the bench cannot see equal to the RTL. `.ci/run` runs these, then the flow through scan stitching, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or a loose supply pin, the floorplan and scan check and its faulty-layout counterpart, the pixel-count elaboration check, equivalence of the stitched netlist to the RTL and `signoff run --early` on the placed layout.
 
-`make flow` runs synthesis, floorplan, scan flop replacement, global placement, scan stitching and detailed placement, and `make gds` goes on through the clock trees, routing, fill and the GDS merge, keeping a database after each stage in `build/`. `make signoff` rebuilds from a clean checkout to GDS and runs the whole sign-off and the project's own checks: `clock-report` (skew, insertion and slew at every clock-tree pin, each mode and corner), `check-netlist` (SLVT share, utilization, chains), `check-ir` (static drop), `scan-shift` (a pattern through every chain of the final netlist) and `four-state` (no control output unknown after reset). Each own check has a `-fault` target that must see it fail. `tools/compare_rtl.sh` compares an RTL change with the frozen-specification RTL cycle for cycle.
+## Building
+
+`make gds` runs synthesis, floorplan, scan flop replacement, global placement, scan stitching, detailed placement, the clock trees, routing, fill and the GDS merge, keeping a database after each stage in `build/`. `make eco` builds B0 on A0's routed database (see `runs/eco-b0.rst`), and `make b0_gds` merges its GDS. `make signoff` rebuilds both from a clean checkout, runs the whole sign-off of each (`signoff/forktail.toml`, `signoff/forktail_b0.toml`) and the project's own checks on each: `clock-report` (skew, insertion and slew at every clock-tree pin, each mode and corner), `check-netlist` (SLVT share, utilization, chains), `check-ir` (static drop), `scan-shift` (a pattern through every chain of the final netlist), `four-state` (no control output unknown after reset), the equivalence of each final netlist, `eco-count` and `b0-compare` (B0 with MARGIN at 0 against A0). Each own check has a `-fault` target that must see it fail. `make handoff` writes the hand-off views of both revisions (see `doc/integration.rst`).
 
 ## Tools
 
-The project needs the sign-off command `signoff`, which is the project's sign-off: only SIGNOFF PASS signs the design off. Synthesis, layout, simulation and equivalence run on the tools named in `tools/README.rst`, with their versions. Verilator (through `signoff`), OpenROAD (pictures) and KLayout are also used. The flow reads the ASAP7 platform from `$FLOW_HOME/platforms/asap7`.
+The project needs the sign-off command `signoff`, which is the project's sign-off: only SIGNOFF PASS signs the design off. Synthesis, layout, simulation and equivalence run on the tools named in `tools/README.rst`, with their versions. Verilator (through `signoff`), OpenROAD (pictures), KLayout (GDS merge) and SymbiYosys with Yosys (mutant proofs) are also used. The flow reads the ASAP7 platform from `$FLOW_HOME/platforms/asap7`.
 
 ## Documents
 
-- `doc/plan.rst`: the specification, with the pipeline, search loop, memories, contexts, clocks and resets, floorplan and the ECO provision.
-- `doc/interface.rst`: ports, stream formats, registers and where requests meet.
-- `doc/integration.rst`: pin order and integration rules.
+- `doc/plan.rst`: the specification, with the pipeline, search loop, memories, contexts, clocks and resets, floorplan, RTL freeze and revision B0.
+- `doc/interface.rst`: ports, stream formats, registers, the two revisions and where requests meet.
+- `doc/integration.rst`: hand-off notes: pin order, integration rules, views, clock latency, power and drop, rebuilding.
 - `doc/design_review.rst`: the review findings and the tests that cover them.
-- `runs/`: the run table (`runs.csv`) and a record of each run that decided something.
+- `eco/`: B0's RTL and bench patches.
+- `runs/`: the run table (`runs.csv`), sign-off figures (`signoff.csv`) and a record of each run that decided something.
 
 ## Status
 
-Closed: specification, reference model, RTL at P = 4, testbench, coverage and mutants, constraints for both modes, the flow to GDS, and the whole sign-off of revision A0 (SIGNOFF PASS). The RTL that first passed the testbench is tagged `frozen-spec-rtl`. The RTL is frozen at tag `rtl-freeze` (RTL of commit 8c1c3a4), with its figures in the design plan.
+Closed: specification, reference model, RTL at P = 4, testbench, coverage and mutants, constraints for both modes, the flow to GDS, the whole sign-off of A0, the closure of A0 (locked outline, worst paths and hold margin from sign-off, mutant proofs), revision B0 by ECO with its own sign-off, equivalence and disturbance count, and the hand-off views of both. The RTL that first passed the testbench is tagged `frozen-spec-rtl` (37788f8). A0's RTL is frozen at tag `rtl-freeze` (RTL of commit 8c1c3a4).
 
-Open: revision B0 (early termination ECO) is planned in the design plan but not built, so the design is not yet delivered in both revisions. `signoff/pending` lists the locked planned size of 100,000 cells, which misstates the requirements' 50,000. Hold at FF has only 6.8 ps in hand.
+Open, and weaknesses that we know of:
+
+- Mutant 90 changes no output but is not proved; it stays a weakness of the testbench (`runs/mutant-proofs.rst`).
+- Sign-off's `rtl` check rests 893 compare points of A0 (892 of B0), the cost array's products, on random cycles. Our own equivalence runs prove each final netlist at its outputs and macro pins, not register by register.
+- DRC runs on sampled windows of the die.
+- Hold at FF has 6.8 ps in hand, on the register port's write data inputs.
+- A register write that the core performs just before `rst_n` reaches it is lost although acknowledged; the specification tells software to write the registers again after a core reset.
