@@ -201,11 +201,12 @@ diff -Nru a/tb/forktail_tb.sv b/tb/forktail_tb.sv
      int     above_cover[512];
      int     left_cover[2][8];
  
-@@ -194,6 +218,11 @@
+@@ -194,6 +218,12 @@
      int  plain_mode = PLAIN_MIXED;
      int  watchdog_cycles = 40000;
      bit  check_early_fill = 0;
 +    bit  window_hold = 0;
++    bit  result_hold = 0;
 +    bit  margin_zero = 0;
 +    bit  fixed_settings = 0;
 +    logic [7:0] revision = 8'hB0;     // 0xA0 runs the bench against A0's RTL
@@ -213,7 +214,7 @@ diff -Nru a/tb/forktail_tb.sv b/tb/forktail_tb.sv
  
      // window fill
      int  segments_done[2];
-@@ -217,6 +246,7 @@
+@@ -217,6 +247,7 @@
        motion_random = new(seed, 4);
        result_random = new(seed, 5);
        register_random = new(seed, 6);
@@ -221,7 +222,7 @@ diff -Nru a/tb/forktail_tb.sv b/tb/forktail_tb.sv
      endfunction
  
      function int unsigned random_word();
-@@ -296,7 +326,7 @@
+@@ -296,7 +327,7 @@
      endfunction
  
      function logic [31:0] expected_register(int index);
@@ -230,7 +231,7 @@ diff -Nru a/tb/forktail_tb.sv b/tb/forktail_tb.sv
        return current_config.read(index);
      endfunction
  
-@@ -304,6 +334,12 @@
+@@ -304,6 +335,12 @@
        issued.delete();
        src_order.delete();
        patch_order.delete();
@@ -243,7 +244,7 @@ diff -Nru a/tb/forktail_tb.sv b/tb/forktail_tb.sv
        fmv_queue.delete();
        src_queue.delete();
        win_queue.delete();
-@@ -329,7 +365,11 @@
+@@ -329,7 +366,11 @@
          headers_since_reset++;
        end
        src_packet_start = beat.last;
@@ -256,7 +257,7 @@ diff -Nru a/tb/forktail_tb.sv b/tb/forktail_tb.sv
      endfunction
  
      function void window_taken(window_beat_t beat);
-@@ -344,9 +384,18 @@
+@@ -344,9 +385,18 @@
        if (beat.last) begin
          segments_done[context_index]++;
          early_beats = 0;
@@ -275,7 +276,7 @@ diff -Nru a/tb/forktail_tb.sv b/tb/forktail_tb.sv
      function void motion_taken(fmv_item item);
        if (item.block == null) begin
          bogus_taken++;
-@@ -371,6 +420,7 @@
+@@ -371,6 +421,7 @@
            if (n == b.corrupt_tile) corrupt_header(b.tiles[n], b.corrupt_field);
            b.tiles[n].beats(patch_queue);
          end
@@ -283,7 +284,7 @@ diff -Nru a/tb/forktail_tb.sv b/tb/forktail_tb.sv
          void'(patch_order.pop_front());
        end
      endfunction
-@@ -398,7 +448,15 @@
+@@ -398,7 +449,15 @@
        end
        b = issued.pop_front();
        b.result_time = $realtime;
@@ -299,7 +300,7 @@ diff -Nru a/tb/forktail_tb.sv b/tb/forktail_tb.sv
        results_since_reset++;
        results_total++;
        plain_results += !seen.overlapped;
-@@ -406,11 +464,7 @@
+@@ -406,11 +465,7 @@
        result_cycles.push_back(cycle);
        last_progress = cycle;
  
@@ -312,7 +313,7 @@ diff -Nru a/tb/forktail_tb.sv b/tb/forktail_tb.sv
        b.final_motion[16:0] = 17'(int'($signed(outcome.result.mv_x)) + b.refine_x);
        b.final_motion[33:17] = 17'(int'($signed(outcome.result.mv_y)) + b.refine_y);
        delay = b.fmv_delay >= 0 ? b.fmv_delay : result_random.range(fmv_delay_min, fmv_delay_max);
-@@ -429,6 +483,48 @@
+@@ -429,6 +484,48 @@
        fmv_queue.push_back(item);
      endfunction
  
@@ -361,7 +362,7 @@ diff -Nru a/tb/forktail_tb.sv b/tb/forktail_tb.sv
      function string describe_result(result_t r);
        return $sformatf("mv (%0d, %0d)/8 cost %0d overlapped %0d ctx %0d tag %0d", $signed(r.mv_x), $signed(r.mv_y),
                         r.cost, r.overlapped, r.ctx, r.tag);
-@@ -463,12 +559,15 @@
+@@ -463,12 +560,15 @@
        evaluator.form_target(b);
        for (int i = matched_point; i < history.size(); i++) begin
          if (history[i].from_time > b.result_time || history[i].until_time < b.header_time) continue;
@@ -378,7 +379,7 @@ diff -Nru a/tb/forktail_tb.sv b/tb/forktail_tb.sv
            return outcome;
          end
        end
-@@ -699,6 +798,12 @@
+@@ -699,6 +799,12 @@
      function void issue(bench_block b);
        b.serial = issued_count;
        b.tag = issued_count % 64;
@@ -391,7 +392,7 @@ diff -Nru a/tb/forktail_tb.sv b/tb/forktail_tb.sv
        issued_count++;
        b.dependency = dependency_of(b);
        for (int i = 0; i < b.width / 8; i++) above_cover[b.above_unit(i)] = b.serial;
-@@ -708,6 +813,7 @@
+@@ -708,6 +814,7 @@
        issued.push_back(b);
        src_order.push_back(b);
        patch_order.push_back(b);
@@ -399,16 +400,17 @@ diff -Nru a/tb/forktail_tb.sv b/tb/forktail_tb.sv
        b.source_beats(src_queue);
        push_window(b);
      endfunction
-@@ -752,6 +858,8 @@
+@@ -752,6 +859,9 @@
        lookahead = 4;
        plain_mode = PLAIN_MIXED;
        check_early_fill = 0;
 +      window_hold = 0;
++      result_hold = 0;
 +      time_blocks = 0;
      endfunction
  
      function void busy_knobs();
-@@ -766,12 +874,70 @@
+@@ -766,12 +876,70 @@
        patch_delay_max = random_range(0, 300);
        lookahead = random_range(2, 8);
      endfunction
@@ -479,7 +481,7 @@ diff -Nru a/tb/forktail_tb.sv b/tb/forktail_tb.sv
    int    seed = 1;
    real   power_up_ns = 100.0;
    int    block_total = 0;
-@@ -820,7 +986,7 @@
+@@ -820,7 +988,7 @@
      if (win_valid && !win_ready && rst_n) env.fill_waits++;
      if (win_valid && win_ready) env.window_taken(env.win_queue.pop_front());
      if (!win_valid || win_ready) begin
@@ -488,7 +490,7 @@ diff -Nru a/tb/forktail_tb.sv b/tb/forktail_tb.sv
          win_valid <= 1;
          win_addr <= env.win_queue[0].addr;
          win_data <= env.win_queue[0].data;
-@@ -833,7 +999,7 @@
+@@ -833,7 +1001,7 @@
  
    // PATCH DRIVER
    always @(posedge clk) begin
@@ -497,15 +499,18 @@ diff -Nru a/tb/forktail_tb.sv b/tb/forktail_tb.sv
      if (!patch_valid || patch_ready) begin
        if (env.patch_queue.size() > 0 && !env.patch_random.chance(env.patch_stall)) begin
          patch_valid <= 1;
-@@ -861,6 +1027,7 @@
+@@ -861,8 +1029,9 @@
  
    // RESULT CONSUMER
    always @(posedge clk) begin
 +    if (res_valid && rst_n) env.result_waiting();
      if (res_valid && res_ready && rst_n) env.take_result(res_data);
-     res_ready <= rst_n && !env.result_random.chance(env.res_stall);
+-    res_ready <= rst_n && !env.result_random.chance(env.res_stall);
++    res_ready <= rst_n && !env.result_random.chance(env.res_stall) && !env.result_hold;
    end
-@@ -1026,6 +1193,7 @@
+ 
+   // PROTOCOL MONITORS
+@@ -1026,6 +1195,7 @@
      request.write = write;
      request.index = index;
      request.data = data;
@@ -513,7 +518,7 @@ diff -Nru a/tb/forktail_tb.sv b/tb/forktail_tb.sv
      request.at_once = at_once;
      register_requests.push_back(request);
      ->register_request_posted;
-@@ -1061,7 +1229,7 @@
+@@ -1061,7 +1231,7 @@
    task automatic read_id();
      logic [31:0] data;
      reg_read(0, data);
@@ -522,7 +527,7 @@ diff -Nru a/tb/forktail_tb.sv b/tb/forktail_tb.sv
      else env.pixels_per_cycle = data[3:0];
    endtask
  
-@@ -1152,6 +1320,7 @@
+@@ -1152,6 +1322,7 @@
      env.lookahead = 6;
      env.plain_mode = PLAIN_NEVER;
      env.check_early_fill = 1;
@@ -530,7 +535,7 @@ diff -Nru a/tb/forktail_tb.sv b/tb/forktail_tb.sv
      env.result_cycles.delete();
      for (int index = 0; index < blocks_per_context; index++)
        for (int ctx = 0; ctx < 2; ctx++) issue_when_room(env.workload_block(index, ctx));
-@@ -1162,6 +1331,8 @@
+@@ -1162,6 +1333,8 @@
      $display("FIGURE pixels_per_cycle %0d", env.pixels_per_cycle);
      $display("workload: %0d blocks, %0d with both neighbors, block_cycles %0d against %0d, early window beats at most %0d",
               env.result_cycles.size(), env.both_neighbors, worst, goal, env.early_beats_worst);
@@ -539,7 +544,7 @@ diff -Nru a/tb/forktail_tb.sv b/tb/forktail_tb.sv
      check_status_idle(0, 0, "workload");
    endtask
  
-@@ -1183,11 +1354,19 @@
+@@ -1183,11 +1356,19 @@
        if (choice < 30) begin
          int steps = draw.chance(30) ? 0 : draw.chance(30) ? 15 : draw.range(1, 15);
          int lambda = draw.chance(30) ? draw.range(0, 8) : draw.range(0, 255);
@@ -562,7 +567,7 @@ diff -Nru a/tb/forktail_tb.sv b/tb/forktail_tb.sv
        end else if (choice < 80) begin
          low = env.results_since_reset;
          reg_read(3, data);
-@@ -1453,7 +1632,7 @@
+@@ -1453,7 +1634,7 @@
      check_status_idle(0, 0, "reset values");
      for (int index = 8; index < 256; index += 37) expect_register(index, 0, "unlisted index");
      reg_write(1, 32'hFFFF_FF00);
@@ -571,7 +576,26 @@ diff -Nru a/tb/forktail_tb.sv b/tb/forktail_tb.sv
      reg_write(1, 32'h0000_200F);
      expect_register(1, 32'h0000_200F, "SEARCH_CTRL with STEPS 15");
      reg_write(2, 32'hFFFF_1234);
-@@ -1902,14 +2081,291 @@
+@@ -1784,6 +1965,10 @@
+       previous = env.current_config.read(2);
+       value = {16'h0, previous[15:0] ^ 16'hA5C3};
+       if (kind == 1) env.issue(env.short_block(0, 8));
++
++      // The result of the block taken right after a core reset is held until the read-back below has settled whether
++      // the write was lost, because a block that stops early can finish before that read.
++      env.result_hold = kind != 1;
+       fork
+         reg_access(1, 2, value, data, completed, 0, kind == 1);
+         begin
+@@ -1823,6 +2008,7 @@
+                                 ack_time - (kind == 1 ? reg_reset_fall : core_reset_fall)));
+       end
+       expect_register(1, env.current_config.read(1), $sformatf("reset sweep %0d, offset %0.2f ns", kind, offset));
++      env.result_hold = 0;
+       drain("reset sweep");
+     end
+     check_settings($sformatf("reset sweep %0d", kind));
+@@ -1902,14 +2088,291 @@
      check_status_idle(0, 0, "reset_both end");
    endtask
  
@@ -863,7 +887,7 @@ diff -Nru a/tb/forktail_tb.sv b/tb/forktail_tb.sv
      env.segment_size = 64;
      env.seed_random(seed);
      reg_phase_ns = env.random_range(0, 9) + 0.05 + 0.1 * env.random_range(0, 3);
-@@ -1939,19 +2395,28 @@
+@@ -1939,19 +2402,28 @@
      read_id();
      $display("test %s seed %0d period %0.3f ns, P = %0d", test_name, seed, period_ns, env.pixels_per_cycle);
  

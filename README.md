@@ -68,3 +68,4 @@ Open, and weaknesses that we know of:
 - DRC runs on sampled windows of the die.
 - Hold at FF has 6.8 ps in hand, on the register port's write data inputs.
 - A register write that the core performs just before `rst_n` reaches it is lost although acknowledged; the specification tells software to write the registers again after a core reset.
+- A0's bench judges the first result after a core reset before its register read-back has shown whether such a write was lost. It passes only because an A0 block always runs all its steps; B0's bench holds that result until the read-back, and A0's frozen bench was left as it is.
