@@ -29,6 +29,30 @@ The whole run on the same layout with the new locked limits (tree of commit e417
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS forktail: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
+Before and after, both sign-off's figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``signoff-a0`` (c77ab5c)
+     - ``signoff-a0-closure`` (e417052)
+   * - die, core
+     - 23,671.9 um2, 191.808 x 119.880 um
+     - the same, now a locked goal (23,550 to 23,800)
+   * - cells after synthesis, ceiling
+     - 35,057, planned 100,000 in the limits
+     - 35,057, ceiling 70,000
+   * - setup at SS, hold at FF
+     - +31.9 ps, +6.8 ps
+     - +31.9 ps, +6.8 ps
+   * - static drop, power
+     - 1.21%, 66.3 mW
+     - 1.21%, 66.3 mW
+   * - pending rows
+     - 1 (``cells_limit``)
+     - 0
+
 Worst paths from sign-off's timing
 ----------------------------------
 
