@@ -96,12 +96,12 @@ The plan was reviewed twice against the requirements before design work, by work
      - New flops placed beside their sources all joined the chain of their nearest flop: 21 flops in one chain gave 861 against 840 flops, 2.5%.
      - medium
      - New flops go to the shortest chains first, and the stage fails above 2%.
-     - ``make eco`` chain report; ``make b0-check-netlist``; ``make b0-scan-shift``
+     - ``make eco`` (chains of 847 each, the stage fails above 2%); ``make signoff``: ``check-netlist`` and ``scan-shift`` on B0's final netlist
    * - B3
      - The margin field, placed beside the held write data in the ``reg_clk`` domain, joined a chain between two ``reg_clk`` flops with no lockup latch. A new flop on the nearest leaf could also land behind the window-fill clock gate and load only during fills.
      - medium
      - A new flop joins a chain only between two ``clk`` flops, and takes the nearest leaf that drives flops on the same clock and gate as in the B0 netlist.
-     - ``make eco`` leaf and chain report; ``make b0-scan-shift``; ``make b0-equivalence`` (clock gates compared as enables)
+     - ``make eco`` (build/b0/fill/clock_leaves.txt and scan_insertions.txt); ``make signoff``: ``scan-shift`` on B0's final netlist; ``make b0-equivalence`` (clock gates compared as enables)
    * - B4
      - The stage removes fill and fills again. Counted as cells, the fill around 187 new cells and the 40 swept A0 gates came to over 414, against 400.
      - low

@@ -221,6 +221,14 @@ proc clock_root {net} {
   }
   return ""
 }
+set channel [open $env(PATCH_DIR)/new_flops.tsv]
+foreach line [lrange [split [string trim [read $channel]] "\n"] 1 end] {
+  lassign [split $line "\t"] register instance master clock
+  if {$clock ne "clk"} {
+    error "eco: new register $register is clocked by $clock in the B0 netlist, not by the ungated clk"
+  }
+}
+close $channel
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]] || $inst in $new_flops} continue
