@@ -312,11 +312,11 @@ The ECO is a make stage on the routed A0 database, in this order:
 
 1. The B0 RTL and bench are the A0 files with the patches in eco/ applied, in a copy under build/.
 2. Synthesis runs on the B0 RTL with A0's script and settings.
-3. The A0 database is read with the parasitics that sign-off extracted for A0, and its fill cells are removed.
-4. A patch script matches the two netlists. Registers, macros and ports are matched by name, and every other net of the B0 netlist is matched to an A0 net by its value over random simulation of both netlists from the same register and port values, with patterns biased so that rare conditions such as an address decode or a borrow out of the subtractor occur. Each B0 register whose next state matches no A0 net, and each new register, gets the B0 gates of its fan-in cone copied into the database down to the first nets that match. A0 gates left without a load are removed. The script simulates the patched netlist again and fails unless every register, macro input and output computes what B0's does. A random match is not a proof, so the patched netlist is then proved equal to the B0 RTL by the equivalence run, and the stage stops before placement on any other verdict.
-5. New flops become scan flops. Each gets the leaf net of the clock tree nearest to it among those that drive flops on the same clock and gate as in the B0 netlist, so no new flop lands behind the window-fill or target-former gates, and no clock buffer is added or moved. Each new flop joins a chain between two neighboring `clk` flops of that chain, never next to a lockup latch or a `reg_clk` flop, so no chain gains a domain crossing. The flops go to the shortest chains first, and the stage fails if the chains then differ by more than 2%.
-6. New cells are placed beside the cells they connect to, with every other cell locked, then legalized. Setup and hold are repaired on the nets that the patch touched only, everything else being marked untouchable.
-7. An incremental global route, detailed route, fill and the GDS follow, as in A0.
+3. The A0 database is read with the parasitics that sign-off extracted for A0 (a copy without their date line), and its fill cells are removed.
+4. A patch script matches the two netlists. Registers, macros and ports are matched by name, and every other net of the B0 netlist is matched to an A0 net by its value over random simulation of both netlists from the same register and port values, with patterns biased so that rare conditions such as an address decode or a borrow out of the subtractor occur. For each B0 register whose next state matches no A0 net, the script first tries to move one input pin of an A0 gate near its data pin to a B0 net, or to put one AND, OR or select gate in front of its data pin, and takes a move only if it gives B0's value there and changes no register that already agrees, on two independent draws. The rest, and each new register, get the B0 gates of their fan-in cones copied into the database down to the first nets that match. A0 gates left without a load are removed. The script simulates the patched netlist again and fails unless every register, macro input and output computes what B0's does. A random match is not a proof, so the patched netlist is then proved equal to the B0 RTL by the equivalence run, and the stage stops before placement on any other verdict.
+5. New cells are placed beside the cells they connect to. A net that had under 150 ps of setup slack in A0 and that the patch taps gets one buffer at its driver in front of the new loads, so that its path sees one pin more.
+6. New flops become scan flops. Each is clocked by the ungated ``clk`` tree, as in the B0 netlist (the stage stops otherwise), on the leaf nearest to it, where each new flop already on a leaf counts as 10 um more distance so that no leaf takes many. No clock buffer is added or moved. Each new flop joins a chain between two neighboring ``clk`` flops of that chain, never after a lockup latch, a ``reg_clk`` flop or a synchronizer's first stage, so no chain gains a domain crossing. The flops go to the shortest chains first, and the stage fails if the chains then differ by more than 2%.
+7. Every A0 cell is locked while the new cells are legalized. The patch's nets are routed again (incremental global route, then detailed route) and extracted, and slew, setup and hold are repaired on the nets that the patch touched only, everything else being marked untouchable. The repair's cells are legalized and routed the same way, then fill and the GDS follow, as in A0.
 
 The project's equivalence run proves the routed B0 netlist equal to the B0 RTL, and B0's own sign-off configuration holds everything outside the ECO's list to the A0 database. A script of our own counts the cells added, removed, moved and resized, fill, taps and decaps aside since the stage removes and refills them, and fails above 400.
 
@@ -325,7 +325,7 @@ B0 tests
 
 The B0 bench is A0's with the patch applied, and its model gains the margin. It adds these runs to A0's:
 
-- margin 0 over the workload and the random traffic, where every result field equals the A0 model's, in order, and no result comes later than the A0 RTL's;
+- margin 0 over the workload and the random traffic, where every result field equals A0's, in order, and no result comes later than the A0 RTL's (both RTLs under the B0 bench, the A0 side in an A0 mode, since the two revisions must see the same traffic);
 - margins of 0, 1 and 255, a neighbor that beats the center by exactly the margin, and center costs at and below the margin, where the bound must saturate at 0 and not wrap;
 - blocks whose start position is already best and blocks with no valid neighbor, where step 1 must not stop on a bound left from the previous block;
 - termination at step 1, at the last but one step and at the last step, with STEPS of 1, 2 and 15, with the result 8 cycles after the compare in which the center stayed, and in a block that ends while the next block's target or window segment or a rate-table write waits, or whose end meets the next block's start;

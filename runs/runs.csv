@@ -16,3 +16,4 @@ eco-b0-rewire,786c9cd~,eco,4,,,22993.9,,0.000,0.000,0.000,,0,pin moves and gate 
 eco-b0-isolated,786c9cd~,eco,4,,,22993.9,,0.000,0.000,0.000,,0,bound off the loop over two cycles and buffers on tapped critical nets: 398 changed; loop +49.8 ps
 eco-b0,646c5ca,eco,4,39308,5896.7,22993.9,53.7,0.000,0.000,0.000,,0,group count cleared for the early end and slew repair: 341 changed (306 added; 35 removed); loop +48 ps in the flow's extraction
 signoff-b0,646c5ca,signoff,4,39308,5896.7,22993.9,54.2,0.032,0.000,0.007,0,0,whole sign-off of B0: SIGNOFF PASS; loop +63.5 ps (A0 +81.1)
+release-1.0,91978c6,signoff,4,39308,5896.7,22993.9,54.2,0.032,0.000,0.007,0,0,make signoff from a clean clone: A0 and B0 SIGNOFF PASS and every own check; 18.8 min; figures of B0

@@ -8,7 +8,7 @@ The picture is A0's routed layout: window macros in two columns of four in the m
 
 ## Targets and results
 
-Both revisions pass the whole sign-off run (`SIGNOFF PASS`) and the project's own checks. Runs `signoff-a0-closure` (commit e417052) and `signoff-b0` (commit 646c5ca) are recorded in `runs/`.
+Both revisions pass the whole sign-off run (`SIGNOFF PASS`) and the project's own checks from one `make signoff` on a clean clone of commit 91978c6, tagged `v1.0` (run `release-1.0`, 18.8 minutes). The figures below come from runs `signoff-a0-closure` (commit e417052) and `signoff-b0` (commit 646c5ca), which the release run matched figure for figure; all are recorded in `runs/`.
 
 | target | specification | A0 | B0 | run |
 |---|---|---|---|---|
@@ -58,6 +58,8 @@ The project needs the sign-off command `signoff`, which is the project's sign-of
 - `runs/`: the run table (`runs.csv`), sign-off figures (`signoff.csv`) and a record of each run that decided something.
 
 ## Status
+
+Release 1.0 is commit 91978c6 (tag `v1.0`): both revisions signed off from one clean `make signoff` (`runs/release-1.0.rst`).
 
 Closed: specification, reference model, RTL at P = 4, testbench, coverage and mutants, constraints for both modes, the flow to GDS, the whole sign-off of A0, the closure of A0 (locked outline, worst paths and hold margin from sign-off, mutant proofs), revision B0 by ECO with its own sign-off, equivalence and disturbance count, and the hand-off views of both. The RTL that first passed the testbench is tagged `frozen-spec-rtl` (37788f8). A0's RTL is frozen at tag `rtl-freeze` (RTL of commit 8c1c3a4).
 
