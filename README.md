@@ -23,11 +23,11 @@ Both revisions pass the whole sign-off run (`SIGNOFF PASS`) and the project's ow
 | outline | 1.6:1, 52% starting utilization; die 23,550 to 23,800 um2 | 191.8 x 119.9 um core, 51.8% at start, die 23,671.9 um2 | same outline | signoff-a0-closure, signoff-b0 |
 | signal and supply layers | M1 to M7, M8 and M9 for power | held | held | signoff-a0-closure, signoff-b0 |
 | static drop per rail at SS | ≤ 3% | VDD 0.86%, VSS 1.21% (own check with default activity: 2.80%, 2.20%) | same | signoff-a0-closure, signoff-b0 |
-| SLVT share | ≤ 35% of cells | 0% | 0% | `make check-netlist` on each |
-| scan | eight chains within 2% | 840 to 843 flops, all flushed | 847 each, all flushed | `make scan-shift` on each |
-| clock-path slew at SS | ≤ 60 ps (constraints) | 49 ps | 49.6 ps | `make clock-report` on each |
-| ECO disturbance | ≤ 400 cells added, removed, moved or resized | | 341 (306 added, 35 removed) | eco-b0 (646c5ca), `make eco-count` |
-| ECO equivalence | B0 routed netlist equal to the B0 RTL | | proved | `make b0-equivalence`, sign-off `equiv` and `rtl` |
+| SLVT share | ≤ 35% of cells | 0% | 0% | release-1.0 (`make check-netlist` on each) |
+| scan | eight chains within 2% | 840 to 843 flops, all flushed | 847 each, all flushed | release-1.0 (`make scan-shift` on each) |
+| clock-path slew at SS | ≤ 60 ps (constraints) | 49 ps | 49.6 ps | release-1.0 (`make clock-report` on each) |
+| ECO disturbance | ≤ 400 cells added, removed, moved or resized | | 341 (306 added, 35 removed) | eco-b0 (646c5ca), release-1.0 (`make eco-count`) |
+| ECO equivalence | B0 routed netlist equal to the B0 RTL | | proved | release-1.0 (`make b0-equivalence`), signoff-b0 (`equiv`, `rtl`) |
 | DRC, LVS, routing | clean | clean (DRC on sampled windows) | clean | signoff-a0-closure, signoff-b0 |
 
 Figures that depend on the SRAM macros rest on their typical-only views with a 10% derate and are estimates: the loop, the macro paths, power and drop. The design is one flat level, so there is no hierarchy for flat timing to join: sign-off times the flat layout directly.
