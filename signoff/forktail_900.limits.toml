@@ -1,0 +1,98 @@
+# Forktail-OMS sign-off limits of the 900 ps speed grade: the requirements (Physical, item 7) with the core clock
+# at 0.9 ns and the macros' stated power scaled with it
+kind = "block"
+kit = "asap7"
+# Twice the size that trial synthesis measured at four pixels per cycle (35,057 cells, macros aside)
+cells = 70000
+
+[[corner]]
+name = "SS"
+role = "slow"
+
+[[corner]]
+name = "TT"
+role = "typical"
+
+[[corner]]
+name = "FF"
+role = "fast"
+
+[limits]
+ir_drop_pct = 3.0
+
+# CLOCKS
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 0.9
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["reg_clk"]
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["clk", "reg_clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+# PORT BUDGETS
+
+[[timing.port]]
+name = ["src_*", "win_*", "patch_*", "fmv_*"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["res_*"]
+modes = ["func"]
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = ["reg_req", "reg_we", "reg_addr", "reg_wdata", "reg_ack", "reg_rdata"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# LAYERS AND POWER
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+mode = "func"
+corner = "SS"
+# 1.5, 3 and 1 mW at 1.0 GHz, times 1/0.9 and rounded up
+macro_mw = { fakeram7_128x64 = 1.67, fakeram_256x128 = 3.34, fakeram7_256x34 = 1.12 }
+
+# THROUGHPUT
+
+[[goal]]
+figure = "block_cycles_over_budget"
+value = "bench_block_cycles - 8 * (256 / bench_pixels_per_cycle + 9)"
+max = 0
+
+# OUTLINE
+# The frozen netlist at 52% starting utilization and 1.6:1 gives a 191.808 x 119.880 um core and a 23,671.9 um2 die.
+[[goal]]
+figure = "die_area_um2"
+min = 23550
+max = 23800
