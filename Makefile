@@ -3,10 +3,38 @@ include tools/tools.mk
 
 TOP := forktail
 P ?= 4
-VT ?= LVT RVT
+SYNTH_VT ?= LVT RVT
 SEED ?= 1
 PLACE_DENSITY ?= 0.60
+
+# SPEED GRADE
+# GRADE gives the core clock's period in ps. The base grade, 1000, builds in build/ and is signed off by
+# signoff/forktail.toml and signoff/forktail_b0.toml; the 900 grade builds in build/900 from the same RTL and
+# bench, with configurations of its own.
+GRADE ?= 1000
+ifeq ($(GRADE),1000)
 BUILD := build
+CONFIG_SUFFIX :=
+VT ?= $(SYNTH_VT)
+else ifeq ($(GRADE),900)
+BUILD := build/900
+CONFIG_SUFFIX := _900
+# Layout repair may swap cells on late paths to SLVT, which the limits allow on up to 35% of the cells.
+VT ?= LVT RVT SLVT
+else
+$(error GRADE must be 1000 or 900)
+endif
+export CLK_PERIOD := $(GRADE)
+A0_CONFIG := signoff/forktail$(CONFIG_SUFFIX).toml
+B0_CONFIG := signoff/forktail_b0$(CONFIG_SUFFIX).toml
+
+# Another grade's design description is design.json with clk at the grade's period, which the bench's runs take
+# as well, so that the workload's activity is the grade's.
+GRADE_DESIGN := import json, sys; path = sys.argv[1]; period = int(sys.argv[2]) / 1000; design = json.load(open(path)); \
+  clocks = [clock for clock in design["clocks"] if clock["port"] == "clk"]; assert len(clocks) == 1; \
+  clocks[0].update(period_ns=period, target_ns=period); \
+  design["bench"]["plusargs"] = [args + " +period_ns=" + format(period, "g") for args in design["bench"]["plusargs"]]; \
+  json.dump(design, open(path, "w"), indent=2)
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
@@ -24,13 +52,16 @@ CONSTRAINTS := $(wildcard constraints/*.sdc)
 # LIBRARIES
 # Synthesis maps at the slow corner; the macros' views come last because the first library sets the units.
 MACROS := fakeram7_128x64 fakeram_256x128 fakeram7_256x34
-SLOW_LIBS := $(foreach vt,$(VT),\
+slow_libs = $(foreach vt,$(1),\
   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
   $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+# Synthesis maps to SYNTH_VT; the netlists after layout may hold every threshold of VT.
+SYNTH_LIBS := $(call slow_libs,$(SYNTH_VT))
+SLOW_LIBS := $(call slow_libs,$(VT))
 
 # Flops map only to families with a scan twin; DFFHQx4 has none, and scan flops are swapped in after the floorplan.
 # Synthesis infers no clock gates, so the RTL's own ICG cells stay; layout repair may not add or resize them.
@@ -44,7 +75,7 @@ export SHIFT_SDC := constraints/shift.sdc
 export RUNS_FILE := $(BUILD)/runs.tsv
 export DONT_USE_LAYOUT := $(LAYOUT_DONT_USE)
 
-SETTINGS = P=$(P) VT=$(VT) SEED=$(SEED) THREADS=$(THREADS) DENSITY=$(PLACE_DENSITY) DONT_USE=$(DONT_USE) LAYOUT_DONT_USE=$(LAYOUT_DONT_USE)
+SETTINGS = P=$(P) VT=$(VT) SYNTH_VT=$(SYNTH_VT) SEED=$(SEED) THREADS=$(THREADS) DENSITY=$(PLACE_DENSITY) DONT_USE=$(DONT_USE) LAYOUT_DONT_USE=$(LAYOUT_DONT_USE)
 FLOW_COMMON := tools/layout.tcl flow/setup.tcl flow/pins_order.tcl flow/report.tcl flow/checks.tcl $(CONSTRAINTS)
 
 # A stage runs again only when the content of its inputs or its settings change.
@@ -77,12 +108,21 @@ all: flow
 flow: detail_place picture
 	$(MAKE) check-floorplan CHECK_STAGE=detail_place
 
+.PHONY: grade_design
+
+grade_design:
+ifneq ($(GRADE),1000)
+	@mkdir -p $(BUILD)
+	@cp design.json $(BUILD)/design.new && python3 -c '$(GRADE_DESIGN)' $(BUILD)/design.new $(GRADE)
+	@cmp -s $(BUILD)/design.new $(BUILD)/design.json && rm $(BUILD)/design.new || mv $(BUILD)/design.new $(BUILD)/design.json
+endif
+
 # FUNCTION
 # Sign-off's lock, design, bench, coverage and mutant checks.
 SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 
-test:
-	signoff run signoff/forktail.toml --only $(SIGNOFF_FUNCTION)
+test: grade_design
+	signoff run $(A0_CONFIG) --only $(SIGNOFF_FUNCTION)
 
 # MUTANT PROOFS
 # A surviving mutant that changes no output is proved equal to the RTL, from reset, with every output of its module
@@ -131,12 +171,12 @@ proofs-fault:
 SIGNOFF_B0_FUNCTION ?= lock,design,bench
 
 b0-test: b0_src
-	signoff run signoff/forktail_b0.toml --only $(SIGNOFF_B0_FUNCTION) --out $(BUILD)/signoff/b0_function
+	signoff run $(B0_CONFIG) --only $(SIGNOFF_B0_FUNCTION) --out $(BUILD)/signoff/b0_function
 
 # FLOW STAGES
 synth:
 	$(call stage,synth,$(RTL_FILES) $(SYNTH_SCRIPT) $(FUNC_SDC) constraints/common.sdc,\
-	  TOP=$(TOP) SYNTH_DIR=$(BUILD)/synth RTL_FILES="$(RTL_FILES)" SYNTH_LIBS="$(SLOW_LIBS)" \
+	  TOP=$(TOP) SYNTH_DIR=$(BUILD)/synth RTL_FILES="$(RTL_FILES)" SYNTH_LIBS="$(SYNTH_LIBS)" \
 	  DONT_USE="$(DONT_USE)" $(SYNTH) $(SYNTH_SCRIPT))
 	@grep -E '^(cells|registers|area|worst slack)' $(BUILD)/synth/log
 
@@ -206,11 +246,12 @@ b0_src:
 	$(call stage,b0/src,$(RTL_FILES) $(wildcard tb/*.sv) design.json $(ECO_PATCHES),\
 	  sh -c 'rm -rf $(B0_SRC)/rtl $(B0_SRC)/tb && mkdir -p $(B0_SRC) && cp -r rtl tb design.json $(B0_SRC)/ \
 	    && for patch in $(ECO_PATCHES); do patch -d $(B0_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done \
-	    && python3 -c '"'"'$(RELOCATE)'"'"' $(B0_SRC)')
+	    && python3 -c '"'"'$(RELOCATE)'"'"' $(B0_SRC) \
+	    && if [ $(GRADE) != 1000 ]; then python3 -c '"'"'$(GRADE_DESIGN)'"'"' $(B0_SRC)/design.json $(GRADE); fi')
 
 b0_synth: b0_src
 	$(call stage,b0/synth,$(B0_RTL_FILES) $(SYNTH_SCRIPT) $(FUNC_SDC) constraints/common.sdc,\
-	  TOP=$(TOP) SYNTH_DIR=$(B0)/synth RTL_FILES="$(B0_RTL_FILES)" SYNTH_LIBS="$(SLOW_LIBS)" \
+	  TOP=$(TOP) SYNTH_DIR=$(B0)/synth RTL_FILES="$(B0_RTL_FILES)" SYNTH_LIBS="$(SYNTH_LIBS)" \
 	  DONT_USE="$(DONT_USE)" $(SYNTH) $(SYNTH_SCRIPT))
 	@grep -E '^(cells|registers|area|worst slack)' $(B0)/synth/log
 
@@ -241,7 +282,7 @@ b0-compare-fault: b0_src
 # The stage starts from A0's routed database without its fill, patches it towards the B0 netlist, proves the patched
 # netlist against the B0 RTL, and then places, clocks, stitches, repairs and routes the new cells. It reads the
 # parasitics that A0's sign-off run extracted, so it runs after that run.
-SIGNOFF_PARASITICS ?= $(BUILD)/signoff/forktail/parasitics
+SIGNOFF_PARASITICS ?= build/signoff/forktail$(CONFIG_SUFFIX)/parasitics
 
 .PHONY: eco_start eco_patch eco_parasitics eco b0_gds b0_picture b0-equivalence equivalence-final
 
@@ -262,7 +303,7 @@ eco_patch: eco_start b0_synth
 	$(call stage,b0/patch,$(B0)/eco_start/forktail.v $(B0)/synth/forktail.v flow/eco_patch.py,\
 	  python3 flow/eco_patch.py --a0 $(B0)/eco_start/forktail.v --b0 $(B0)/synth/forktail.v --lib-dir $(LIB_DIR) \
 	    --out $(B0)/patch)
-	@python3 -c '$(FROZEN_LIST)' $(B0)/patch/summary.json signoff/forktail_b0.toml
+	@python3 -c '$(FROZEN_LIST)' $(B0)/patch/summary.json $(B0_CONFIG)
 	$(call stage,b0/patch_proof,$(B0)/patch/forktail.v $(B0_RTL_FILES),\
 	  HINTS=$(B0)/synth/stages $(EQUIVALENCE) $(TOP) $(B0)/patch_proof $(B0)/patch/forktail.v "$(B0_RTL_FILES)" "$(SLOW_LIBS)" $(P))
 
@@ -506,10 +547,10 @@ B0_CHECKS := CLOCK_DIR=$(B0)/fill NETLIST_CHECKED=$(B0)/fill/forktail.v CHECK_NE
   IR_DIR=$(B0)/fill SCAN_NETLIST=$(B0)/fill/forktail.v SCAN_DIR=$(B0)/scan_shift FOUR_STATE_DIR=$(B0)/four_state \
   FOUR_STATE_SOURCES="$(B0_RTL_FILES) $(B0_SRC)/tb/forktail_model.sv $(B0_SRC)/tb/forktail_tb.sv"
 
-signoff: gds route_picture
-	@signoff run signoff/forktail.toml; echo $$? > $(BUILD)/signoff.status
+signoff: grade_design gds route_picture
+	@signoff run $(A0_CONFIG); echo $$? > $(BUILD)/signoff.status
 	@$(MAKE) --no-print-directory b0_gds b0_picture; echo $$? > $(BUILD)/eco.status
-	@signoff run signoff/forktail_b0.toml; echo $$? > $(BUILD)/signoff_b0.status
+	@signoff run $(B0_CONFIG); echo $$? > $(BUILD)/signoff_b0.status
 	@status=0; \
 	for part in signoff eco signoff_b0; do [ "$$(cat $(BUILD)/$$part.status 2>/dev/null)" = 0 ] || status=1; done; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
@@ -541,8 +582,8 @@ ci: scan_stitch check-floorplan equivalence early
 equivalence: scan_stitch
 	$(EQUIVALENCE) $(TOP) $(BUILD)/equivalence $(BUILD)/scan_stitch/forktail.v "$(RTL_FILES)" "$(SLOW_LIBS)" $(P)
 
-early: scan_stitch
-	signoff run signoff/forktail.toml --early $(BUILD)/scan_stitch/forktail.def
+early: grade_design scan_stitch
+	signoff run $(A0_CONFIG) --early $(BUILD)/scan_stitch/forktail.def
 
 clean:
 	rm -rf $(BUILD)/*

@@ -1,5 +1,7 @@
 # CLOCKS
-create_clock -name clk -period 1000 [get_ports clk]
+# The speed grade gives the core clock's period in ps. The base grade runs at 1000.
+set clk_period [expr {[info exists ::env(CLK_PERIOD)] ? $::env(CLK_PERIOD) : 1000}]
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -39,7 +41,7 @@ set_output_delay {*}$register_clock -min 0 $register_outputs
 set_input_delay 0 -clock clk [get_ports rst_n]
 set_input_delay 0 -clock reg_clk [get_ports reg_rst_n]
 # Both resets are asynchronous at the pins and enter two-flop synchronizers, so they get a bound of one clk period in place of a clocked budget.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 # The synchronizers resolve the reset's arrival, so it has no hold check.
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
@@ -48,8 +50,8 @@ set_input_delay 0 -clock clk [get_ports {scan_in[*]}]
 set_output_delay 0 -clock clk [get_ports {scan_out[*]}]
 # Scan data moves only in shift mode, where its port budget applies. Here it is bounded like an asynchronous
 # input, by one clk period, so that the chain ends stay short without a budget of their own.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {scan_in[*]}]
-set_max_delay 1000 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_max_delay $clk_period -ignore_clock_latency -to [get_ports {scan_out[*]}]
 # No scan data is sampled in this mode, so it has no hold check either. The equivalence run holds scan_en at 0
 # and proves the stitched netlist equal to the RTL, which never reads scan_in, so no state depends on it here.
 set_false_path -hold -from [get_ports {scan_in[*]}]
@@ -57,9 +59,9 @@ set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # CROSSINGS BETWEEN CLK AND REG_CLK
 # reg_clk to clk carries the request into a two-flop synchronizer and the address and write data that the handshake holds, so one clk period bounds the skew between them.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 # clk to reg_clk carries the acknowledge into a two-flop synchronizer, the read data that the handshake holds and the core's reset state into its synchronizer.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 # The two clocks are asynchronous, so hold between them has no meaning once the bounds above hold.
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

@@ -1,4 +1,6 @@
 # CLOCKS
+# The bounds below are one period of the core clock in func mode, which the speed grade gives in ps.
+set clk_period [expr {[info exists ::env(CLK_PERIOD)] ? $::env(CLK_PERIOD) : 1000}]
 # Both clocks come from the tester's shift clock in this mode, so they are timed together.
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name reg_clk -period 10000 [get_ports reg_clk]
@@ -34,6 +36,6 @@ set_output_delay {*}$register_clock -min 0 $register_outputs
 set_input_delay 0 -clock clk [get_ports rst_n]
 set_input_delay 0 -clock reg_clk [get_ports reg_rst_n]
 # Both resets are asynchronous at the pins and enter two-flop synchronizers, so they get a bound of one clk period in place of a clocked budget.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 # The synchronizers resolve the reset's arrival, so it has no hold check.
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
