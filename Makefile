@@ -16,11 +16,14 @@ ifeq ($(GRADE),1000)
 BUILD := build
 CONFIG_SUFFIX :=
 VT ?= $(SYNTH_VT)
+M5_PITCH ?= 5.4
 else ifeq ($(GRADE),900)
 BUILD := build/900
 CONFIG_SUFFIX := _900
 # Layout repair may swap cells on late paths to SLVT, which the limits allow on up to 35% of the cells.
 VT ?= LVT RVT SLVT
+# The grade draws about a tenth more current, and the M5 straps at half the pitch keep each rail's drop under 3%.
+M5_PITCH ?= 2.7
 else
 $(error GRADE must be 1000 or 900)
 endif
@@ -69,13 +72,13 @@ SLOW_LIBS := $(call slow_libs,$(VT))
 DONT_USE := DFFHQx4* DFFLQ* DFFASRHQN* SDF* *x1p*_ASAP7* *xp*_ASAP7*
 LAYOUT_DONT_USE := DFFHQx4* DFFLQ* DFFASRHQN* ICG* *x1p*_ASAP7* *xp*_ASAP7*
 
-export PLATFORM_DIR VT THREADS P SEED PLACE_DENSITY PIN_ORDER
+export PLATFORM_DIR VT THREADS P SEED PLACE_DENSITY PIN_ORDER M5_PITCH
 export SDC := $(FUNC_SDC)
 export SHIFT_SDC := constraints/shift.sdc
 export RUNS_FILE := $(BUILD)/runs.tsv
 export DONT_USE_LAYOUT := $(LAYOUT_DONT_USE)
 
-SETTINGS = P=$(P) VT=$(VT) SYNTH_VT=$(SYNTH_VT) SEED=$(SEED) THREADS=$(THREADS) DENSITY=$(PLACE_DENSITY) DONT_USE=$(DONT_USE) LAYOUT_DONT_USE=$(LAYOUT_DONT_USE)
+SETTINGS = P=$(P) VT=$(VT) SYNTH_VT=$(SYNTH_VT) M5_PITCH=$(M5_PITCH) SEED=$(SEED) THREADS=$(THREADS) DENSITY=$(PLACE_DENSITY) DONT_USE=$(DONT_USE) LAYOUT_DONT_USE=$(LAYOUT_DONT_USE)
 FLOW_COMMON := tools/layout.tcl flow/setup.tcl flow/pins_order.tcl flow/report.tcl flow/checks.tcl $(CONSTRAINTS)
 
 # A stage runs again only when the content of its inputs or its settings change.
@@ -419,9 +422,14 @@ check-netlist-fault: fill
 # Static drop of each rail at ss, fed at 50 um points on the M9 straps; it writes the points for sign-off too.
 IR_DIR ?= $(BUILD)/fill
 
+# The macros' power comes from the grade's locked limits.
+MACRO_POWER_MW = $(shell python3 -c 'import sys, tomllib; power = tomllib.load(open(sys.argv[1], "rb"))["power"]["macro_mw"]; \
+  print(" ".join(f"{name} {value}" for name, value in power.items()))' signoff/forktail$(CONFIG_SUFFIX).limits.toml)
+
 check-ir: fill
 	@mkdir -p $(IR_DIR)/ir
-	@env -u SHIFT_SDC CORNERS=ss CLOCK_TREE_BUILT=1 INPUT_DB=$(IR_DIR)/forktail.odb SPEF=$(IR_DIR)/forktail.spef REPORT=$(IR_DIR)/ir \
+	@test -n "$(MACRO_POWER_MW)" || { echo "check_ir: FAIL, no macro power in the limits"; exit 1; }
+	@env -u SHIFT_SDC MACRO_POWER_MW="$(MACRO_POWER_MW)" CORNERS=ss CLOCK_TREE_BUILT=1 INPUT_DB=$(IR_DIR)/forktail.odb SPEF=$(IR_DIR)/forktail.spef REPORT=$(IR_DIR)/ir \
 	  $(call layout,ir,flow/check_ir.tcl) > $(IR_DIR)/ir/log 2>&1; status=$$?; \
 	  grep '^check_ir' $(IR_DIR)/ir/log; exit $$status
 

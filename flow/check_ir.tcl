@@ -4,14 +4,20 @@ set out $env(REPORT)
 read_parasitics $env(SPEF)
 
 # MACRO POWER
-# The SRAMs' Liberty views carry no real power, so each draws the specification's figure, in watts.
-set macro_power {fakeram7_128x64 1.5e-3 fakeram_256x128 3.0e-3 fakeram7_256x34 1.0e-3}
+# The SRAMs' Liberty views carry no real power, so each draws the figure that the limits state for the grade, in mW.
+set macro_power $env(MACRO_POWER_MW)
+set powered 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[dict exists $macro_power $master]} {
-    set_pdnsim_inst_power -inst [$inst getName] -power [dict get $macro_power $master] -corner ss
+    set_pdnsim_inst_power -inst [$inst getName] -power [expr {[dict get $macro_power $master] * 1e-3}] -corner ss
+    incr powered
   }
 }
+if {$powered != 12} {
+  error "check_ir: FAIL, $powered of 12 macros have a stated power"
+}
+puts "check_ir: macro power $macro_power mW"
 
 # FEED POINTS
 # The chip's bumps stand on a 50 um lattice for each rail, the VSS lattice shifted by half a pitch both ways, and

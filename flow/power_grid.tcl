@@ -12,7 +12,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.24 -pitch 5.4 -offset 1.2
+# Most of the drop lies in the rails between M5 straps, not in the mesh, so a grade that draws more current
+# sets the M5 straps closer (M5_PITCH).
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.24 -pitch $env(M5_PITCH) -offset 1.2
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 1.2
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 0.544
