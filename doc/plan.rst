@@ -331,3 +331,147 @@ The B0 bench is A0's with the patch applied, and its model gains the margin. It 
 - termination at step 1, at the last but one step and at the last step, with STEPS of 1, 2 and 15, with the result 8 cycles after the compare in which the center stayed, and in a block that ends while the next block's target or window segment or a rate-table write waits, or whose end meets the next block's start;
 - a MARGIN write during a block, which must only affect the next block, and a read back of MARGIN and the ID;
 - B0's throughput run, which prints ``FIGURE block_cycles`` and ``FIGURE pixels_per_cycle`` as A0's does.
+
+Speed grade 900
+---------------
+
+The 900 grade is the same block with ``clk`` at 0.9 ns (1.11 GHz) in func mode. RTL, bench, outline, pin order, macros, layers, scan, clock gating and margins are those of release 1.0, and so are the port budgets in picoseconds, so the block keeps 100 ps less of each port path. ``reg_clk`` and scan shift stay at 100 MHz. The macros' stated power scales with the clock to 1.67, 3.34 and 1.12 mW. Both revisions are built again, A0 from synthesis and B0 by the same ECO stage on the grade's A0 database, in ``build/900`` (``make GRADE=900``), and signed off by ``forktail_900`` and ``forktail_b0_900``. The 1.0 builds and their configurations stay as they are.
+
+Starting point
+~~~~~~~~~~~~~~
+
+Sign-off timed the routed 1.0 layouts at 0.9 ns (``runs/release-at-900.rst``). A0 misses by 68.1 ps at 349 endpoints, and B0 by the same at 385:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - A0 at 0.9 ns
+     - B0 at 0.9 ns
+   * - cost array
+     - −68.1 ps, 136 endpoints
+     - −68.1 ps, 138
+   * - neighbor prediction
+     - −65.4 ps, 79
+     - −65.6 ps, 81
+   * - target former
+     - −61.2 ps, 39
+     - −61.3 ps, 39
+   * - macro write paths
+     - −50.3 ps, 6
+     - −50.4 ps, 6
+   * - port paths
+     - −35.8 ps, 58
+     - −36.0 ps, 61
+   * - search control
+     - −34.3 ps, 22
+     - −55.3 ps, 36
+   * - compare-select loop
+     - −18.9 ps, 9
+     - −36.5 ps, 24
+   * - register port crossing
+     - +172.9 ps
+     - +79.2 ps
+
+Every datapath class misses by 35 to 70 ps, so the time cannot come from one class's fix.
+
+Where the time comes from
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1.0 layout was repaired to a 1.0 ns target and stopped once that was met, so its datapaths carry RVT cells and small drives that a 0.9 ns target replaces. We measured each lever by building the grade with one of them left out and timing the routed result with sign-off (runs ``grade-trial``, ``grade-no-slvt`` and ``grade-synthesis-1000``, ``runs/grade-900-a0.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - worst setup
+     - loop
+     - SLVT
+   * - release 1.0 layout at 0.9 ns
+     - −68.1 ps
+     - −18.9 ps
+     - 0
+   * - 1.0 netlist, layout repaired to 0.9 ns with SLVT
+     - +28.8 ps
+     - +65.0 ps
+     - 6.2%
+   * - 0.9 ns netlist, layout repaired to 0.9 ns without SLVT
+     - +34.6 ps
+     - +63.1 ps
+     - 0
+   * - 0.9 ns netlist, layout repaired to 0.9 ns with SLVT
+     - +41.8 ps
+     - +87.7 ps
+     - 5.6%
+
+- Sizing and LVT on the late paths give most of it: with the same netlist and placement rules, repair aimed at 0.9 ns takes the worst path from −68.1 to +28.8 ps.
+- The synthesis target of 0.9 ns adds 13 ps on the worst path (+41.8 against +28.8 ps) for 160 more cells (35,217 against 35,057 at 1.0 ns), which the outline's 52% absorbs.
+- SLVT adds 7 ps on the worst datapath and 25 ps on the loop. The loop gets it because its addresses fan out to eight macros and every stage of the pick is on the critical path, so a faster threshold is the only lever left once sizing is done. Layout repair swaps a cell to SLVT only on a path below its target, so SLVT stays on the loop and the datapaths that need it.
+- The loop's cells stay in the channel between the two window macro columns, with the same density cap, and the macros keep their positions. The loop closes there with 87.7 ps, which leaves B0's isolation buffers (17.6 ps at 1.0 GHz) a wide margin, so no cell or macro is moved for it.
+- No useful skew is used. Every class closes on a balanced tree, and skewing a leaf would move the port registers away from the mean arrival that their budgets count from and take hold margin at FF, which is the tightest figure.
+
+The port paths keep 900 − 450 − 30 = 420 ps inside the block for a fetch-side input and 470 ps for a result output. The worst is the fill skid register's enable, which ``win_valid`` drives across 128 flops through a buffer tree. It closes at +54.1 ps in the trial, so the skid registers need no new placement.
+
+SLVT share
+~~~~~~~~~~
+
+The limit is 35% of the cells. The trial has 5.6% and a second build 7.2%, with the cost array and the neighbor prediction builder holding about two thirds of them (``flow/slvt_by_module.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - SLVT cells
+     - share of the module
+   * - cost array
+     - 1,001
+     - 10.8%
+   * - neighbor prediction
+     - 789
+     - 10.7%
+   * - target former
+     - 385
+     - 7.8%
+   * - search control
+     - 272
+     - 5.4%
+   * - window store, neighbor motion, register port, ports
+     - 371
+     - 2.2%
+
+Even if every cell of the three arithmetic modules were SLVT (21,560 cells), the share would be 55%, so the limit binds only if repair runs away. ``make check-netlist`` fails above 35%.
+
+Hold at FF
+~~~~~~~~~~
+
+Faster cells shorten paths at FF too, but the cells that turn SLVT are on late paths, whose hold slack is hundreds of picoseconds. The ends with the least hold are the register port's write data inputs (+6.8 ps at 1.0 GHz, set by the port's zero minimum delay) and scan links between neighboring flops, none of which a setup repair changes. The trial has +5.8 ps at the worst end with the flow's 5 ps hold margin, so the hold margin is not raised. The B0 ECO repairs hold on its touched nets with the same margin.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+The own drop check gave 2.80% on VDD and 2.23% on VSS at 1.0 GHz. Dynamic power scales with the clock by 1/0.9, the macros' stated power too, and SLVT adds leakage, which at SS and 100 C is several times RVT's. The trial gave 3.08% on VDD with the 1.0 grid, over the 3% limit, and 2.72% without SLVT.
+
+The mesh is not where the drop is. With the resistance of M9 set near zero the trial's VDD drop fell only to 3.00%, and with M8's to 3.03%. The rest lies in the M1 and M2 rails and the vias between the M5 straps, whose pitch is 5.4 um. The grade therefore places the M5 straps at 2.7 um (``M5_PITCH``), which halves the rail length to the nearest strap and doubles the strap copper:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - VDD
+     - VSS
+   * - 1.0 grid, grade cells
+     - 3.08%
+     - 2.37%
+   * - M5 straps at 2.7 um
+     - 1.54%
+     - 2.04%
+   * - M5 and M6 straps at 2.7 um
+     - 1.28%
+     - 1.82%
+
+M5 at 2.7 um is kept. It takes 16% of M5's tracks in place of 8%, and the routes stayed free of overflow. M6 stays at 5.4 um, since halving it as well gains little. M8 and M9 carry only power, as in 1.0, and keep their straps. Sign-off's own drop uses the workload's activity and read 1.21% at 1.0 GHz.
+
+B0 at 0.9 ns
+~~~~~~~~~~~~
+
+B0 is built by the same ECO stage and patch on the grade's routed A0 database. The grade's netlists are new, so the patch matches them afresh and B0's frozen list of removed gates comes from the grade's patch. At 1.0 GHz the ECO changed 341 cells, 306 added and 35 removed, of which 18 were isolation buffers and 4 hold buffers. The grade adds no function, so the count changes only with the patch's matching and the hold buffers that the faster database needs. We allow up to 40 hold buffers, which keeps the total under 400. The loop loses about 18 ps to the isolation buffers, so it should close near +70 ps. B0's bound path (``bound_low`` to ``center_cost``, −55.3 ps in the 1.0 layout at 0.9 ns) is among the touched nets, so the ECO's setup repair on those nets covers it, with SLVT allowed as in A0.
