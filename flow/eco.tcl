@@ -310,10 +310,16 @@ proc follow {net {depth 0}} {
   return {}
 }
 set chains {}
+# Each chain is walked from its scan_in pin, since setup repair may have taken out the port's own buffer.
 for {set chain 0} {$chain < 8} {incr chain} {
-  set net [$block findNet scan_in_buffered_$chain]
+  set net NULL
+  foreach bterm [$block getBTerms] {
+    if {[regexp "^scan_in\\\\?\\\[$chain\\\\?\\\]\$" [$bterm getName]]} {
+      set net [$bterm getNet]
+    }
+  }
   if {$net eq "NULL"} {
-    error "eco: no net scan_in_buffered_$chain"
+    error "eco: no net at scan_in\[$chain\]"
   }
   set elements {}
   while 1 {
