@@ -198,7 +198,7 @@ The SRAMs have a typical Liberty view only, which serves every corner with a 10%
 Power and drop
 --------------
 
-Sign-off's power and static drop, on the workload run of the testbench at 1 GHz, with 1.5 mW for each 128x64, 3 mW for each 256x128 and 1 mW for each 256x34 macro, and each rail fed at points on its M9 straps 50 um apart:
+Sign-off's power and static drop, on the workload run of the testbench at 1 GHz, with each rail fed at points on its M9 straps 50 um apart:
 
 .. list-table::
    :header-rows: 1
@@ -216,7 +216,9 @@ Sign-off's power and static drop, on the workload run of the testbench at 1 GHz,
      - 1.21% (7.7 mV)
      - 1.21% (7.7 mV)
 
-Our own drop check (``make check-ir``), with the timer's default activity in place of the workload's, gives 2.80% on VDD and 2.20% on VSS for both revisions, against 3% per rail. The macros' power is their stated figure and their timing a typical view, so power and drop are estimates. A top that shares the 3% between levels must take the block's drop from these figures.
+The macros' figure is the sum of two parts, because sign-off's power check adds the stated 1.5 mW per 128x64, 3 mW per 256x128 and 1 mW per 256x34 macro (``[power] macro_mw`` in the limits) to the power of each macro's Liberty view. Of A0's 54.0 mW, 34.0 mW comes from the Liberty views, which charge 1.345 pJ on every clock edge whether the macro is accessed or not and give 0.13 mW of leakage, alike for all three sizes, and 20.0 mW is the stated figures (sign-off's power table ``build/signoff/forktail/power/instances.tsv``, whose figures equal run ``signoff-a0-closure``; B0's split differs by under 0.01 mW). The static drop analysis takes each instance's power from that table, so every macro draws 3.8 to 5.8 mW, 54.0 mW in all, and the 1.21% above is pessimistic against the specification's 20 mW. An integrator should budget the logic at 12.4 mW (A0) or 13.0 mW (B0) and the macros at their stated 20 mW, 32.4 or 33.0 mW in all. The totals of 66.3 and 66.9 mW count the Liberty views' clock-pin energy on top of the stated figures.
+
+Our own drop check (``make check-ir``), with the timer's default activity in place of the workload's and each macro at its stated figure alone, gives 2.80% on VDD and 2.20% on VSS for both revisions, against 3% per rail. The macros' timing and Liberty power come from a typical view and the rest of their power is a stated figure, so power and drop are estimates. A top that shares the 3% between levels must take the block's drop from these figures.
 
 Rebuilding
 ----------

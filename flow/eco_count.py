@@ -51,6 +51,60 @@ def read_components(path):
     return components
 
 
+def read_nets(path):
+    """Name to (pins, use, wires) for every regular net of a DEF."""
+    nets = {}
+    lines = []
+    with open(path) as channel:
+        for line in channel:
+            if line.startswith("NETS "):
+                break
+        else:
+            fail(f"{path} has no NETS section")
+        for line in channel:
+            if line.startswith("END NETS"):
+                break
+            lines.append(line)
+        else:
+            fail(f"{path} has no complete NETS section")
+    for statement in "".join(lines).split(";"):
+        statement = statement.strip()
+        if not statement.startswith("- "):
+            continue
+        head, _, routing = statement.partition("+ ROUTED")
+        words = head.split()
+        connections = head.split("+")[0].split("(")[1:]
+        pins = frozenset(" ".join(connection.replace(")", " ").split()) for connection in connections)
+        use = words[words.index("USE") + 1] if "USE" in words else "SIGNAL"
+        wires = set()
+        for segment in routing.split(" NEW "):
+            tokens = segment.replace("(", " ( ").replace(")", " ) ").split()
+            if not tokens:
+                continue
+            points = []
+            last = ("0", "0")
+            index = 1
+            rest = []
+            while index < len(tokens):
+                if tokens[index] == "(":
+                    end = tokens.index(")", index)
+                    point = tokens[index + 1:end]
+                    x = last[0] if point[0] == "*" else point[0]
+                    y = last[1] if point[1] == "*" else point[1]
+                    last = (x, y)
+                    points.append(tuple([x, y] + point[2:]))
+                    index = end + 1
+                else:
+                    rest.append(tokens[index])
+                    index += 1
+            # A wire between two points is the same wire in either direction.
+            if len(points) == 2 and not rest:
+                points.sort()
+            wires.add((tokens[0], tuple(points), tuple(rest)))
+        nets[words[1]] = (pins, use, frozenset(wires))
+    return nets
+
+
 def is_spacer(master):
     return master.startswith(SPACER_PREFIXES)
 
@@ -95,11 +149,23 @@ def main():
     print(f"eco_count: fill, taps and decaps left out: {spacers_before} before, {spacers_after} after, "
           f"{spacer_changes} changed")
 
+    # Nets of the base whose pins the ECO left alone but whose wires the router moved while it cleared its own
+    # violations. They are counted, not limited: sign-off times every net on its own extraction.
+    nets_before = read_nets(arguments.before)
+    nets_after = read_nets(arguments.after)
+    rerouted = [name for name, (pins, use, wires) in nets_before.items()
+                if name in nets_after and nets_after[name][0] == pins and nets_after[name][2] != wires]
+    clocks = [name for name in rerouted if nets_before[name][1] == "CLOCK"]
+    print(f"eco_count: nets with unchanged pins but new wires: {len(rerouted)}, {len(clocks)} of them clock nets"
+          + (f" ({' '.join(clocks)})" if clocks else ""))
+
     if arguments.list:
         with open(arguments.list, "w") as listing:
             for category, names in changes.items():
                 for name, old_master, new_master in names:
                     listing.write(f"{category} {name} {old_master} {new_master}\n")
+            for name in rerouted:
+                listing.write(f"rerouted {name} {nets_before[name][1]}\n")
 
     if total > arguments.limit:
         print(f"eco_count: FAIL {total} cells changed, over the limit of {arguments.limit}")

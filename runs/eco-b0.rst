@@ -105,7 +105,7 @@ All figures are sign-off's, from runs ``signoff-a0-closure`` and ``signoff-b0``.
      - 99.4% / 98.4%, 29 of 30 and 18 of 20
      - 99.4% / 98.5%, 29 of 30 and 18 of 20
 
-The loop keeps 63.5 ps, above the 40 ps that the plan kept for B0. Its cells are A0's; it lost its margin to the one buffer pin on each tapped net and to the routes of those nets, which the stage routes again. The five new endpoints under 10 ps of hold are ``win_data`` inputs into the window store's skid register (8.8 to 9.8 ps), which the ECO did not touch; we did not trace what moved them.
+The loop keeps 63.5 ps, above the 40 ps that the plan kept for B0. Its cells are A0's; it lost its margin to the one buffer pin on each tapped net and to the routes of those nets, which the stage routes again. The new endpoints under 10 ps of hold are ``win_data`` inputs into the window store's skid register, which the ECO did not touch (see below).
 
 Worst paths of B0 from sign-off's timing (``build/signoff/forktail_b0/timing``):
 
@@ -124,7 +124,89 @@ Worst paths of B0 from sign-off's timing (``build/signoff/forktail_b0/timing``):
 Own checks on B0
 ----------------
 
-``make clock-report`` with ``CLOCK_DIR=build/b0/fill`` passes (worst clock-pin slew 49.6 ps at SS, skew 15.3 ps, window macros at 243.5 ps against 245.2 ps at the search control), ``make check-netlist`` passes (no SLVT, chains of 847), ``make check-ir`` gives 2.80% on VDD and 2.20% on VSS, and ``make scan-shift`` flushes all eight chains (6,776 scan flops). ``make b0-compare`` finds every result of B0 with MARGIN at 0 equal to A0's, in order, and none later.
+``make clock-report`` with ``CLOCK_DIR=build/b0/fill`` passes (worst clock-pin slew 49.6 ps at SS, skew 15.3 ps, window macros at 243.7 ps against 245.5 ps at the search control, read with the stage's own extraction ``build/b0/fill/forktail.spef``), ``make check-netlist`` passes (no SLVT, chains of 847), ``make check-ir`` gives 2.80% on VDD and 2.20% on VSS, and ``make scan-shift`` flushes all eight chains (6,776 scan flops). ``make b0-compare`` finds every result of B0 with MARGIN at 0 equal to A0's, in order, and none later.
+
+The window-macro figures first written here, 243.5 and 245.2 ps, came from none of the B0 databases and extractions that the build keeps. The stage's own extraction gives 243.7 and 245.5 ps, as the clean ``make signoff`` of commit a78f77d did, and sign-off's extraction of B0 gives 244.3 and 245.1 ps. The stage ran eleven times before this run (``build/runs.tsv``), and the figures were probably read on one of the earlier databases.
+
+Hold at the window skid registers
+---------------------------------
+
+Six ``win_data`` endpoints of the skid register ``u_window_store.tail_beat`` fell under 10 ps of hold at FF in B0, the same in both modes, and one macro write-data endpoint rose above it (``g_bank[0]`` ``wd_in[41]``, 9.9 to 10.7 ps), hence 15 and 20 in the table above. From sign-off's ``sta.tsv`` of ``func`` at FF, A0 and then B0:
+
+::
+
+   slack  min  hold  0  0.010412  u_window_store.tail_beat[116]$_DFFE_PP_/D  win_data[116]
+   slack  min  hold  0  0.008757  u_window_store.tail_beat[116]$_DFFE_PP_/D  win_data[116]
+
+We timed both layouts again with sign-off's own script, corner and parasitics, which gives the same slacks, and split each change. The capture clock reaches every one of these registers 1.1 to 2.0 ps later in B0. The launch is the input delay, which counts from the registers' mean clock arrival and so moves only 0.35 to 0.54 ps with it, and a reg-to-reg path on the same leaf loses nothing (``tail_beat[113]`` to ``tail_beat[116]/SI`` stays at 21.8 to 21.9 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``tail_beat`` bit
+     - leaf (new flops on it)
+     - A0 (ps)
+     - B0 (ps)
+     - clock later by (ps)
+     - at the leaf buffer and its wire (ps)
+     - input delay later by (ps)
+   * - 116
+     - ``clknet_leaf_117_clk`` (3)
+     - 10.4
+     - 8.8
+     - 2.0
+     - 1.3
+     - 0.45
+   * - 103
+     - ``clknet_leaf_115_clk`` (2)
+     - 10.2
+     - 9.1
+     - 1.4
+     - 0.7
+     - 0.35
+   * - 106
+     - ``clknet_leaf_115_clk`` (2)
+     - 10.2
+     - 9.5
+     - 1.1
+     - 0.4
+     - 0.47
+   * - 108
+     - ``clknet_leaf_115_clk`` (2)
+     - 10.7
+     - 9.5
+     - 1.5
+     - 0.8
+     - 0.44
+   * - 122
+     - ``clknet_leaf_117_clk`` (3)
+     - 10.9
+     - 9.8
+     - 1.5
+     - 0.9
+     - 0.54
+   * - 113
+     - ``clknet_leaf_117_clk`` (3)
+     - 11.6
+     - 10.0
+     - 2.0
+     - 1.3
+     - 0.53
+
+The cause is the clock leaves. The stage hung ``block_margin[5]``, ``center_true_cost[0]`` and ``center_true_cost[19]`` on leaf 117 and ``bound_low[3]`` and ``center_true_cost[11]`` on leaf 115, the leaves that also clock these skid registers. The capture path of bit 116 shows the extra load and the leaf net's new route, which the stage gives every net whose pins change:
+
+::
+
+   A0   51  32.9709  22.6870  20.2238  145.2004 ^ clkbuf_leaf_117_clk/Y
+                     23.0606   1.7164  146.9168 ^ u_window_store.tail_beat[116]$_DFFE_PP_/CLK
+   B0   54  36.3642  24.9957  20.5310  146.1909 ^ clkbuf_leaf_117_clk/Y
+                     25.8855   2.7123  148.9033 ^ u_window_store.tail_beat[116]$_DFFE_PP_/CLK
+
+The other 0.68 ps arrive above the leaf, on tree nets whose wires and pins are A0's. Their extracted capacitance grew by 0.1 to 0.6 fF, mostly coupling to the patch's wires beside them (``clknet_5_14__f_clk`` 8.99 to 9.55 fF). The slower clock edge also adds 0.07 to 0.17 ps of library hold time.
+
+The incremental router also moved wires that the stage did not hand it. Comparing the routed DEFs of A0 (``build/fill/forktail.def``) and B0 (``build/b0/fill/forktail.def``), the stage's list holds the 525 nets that it routed again (223 A0 nets whose pins changed, 27 of them ``clk`` leaves, and 302 new nets) and the 11 nets of the repair. Of the 42,598 A0 nets outside it, whose pins are unchanged and which the repair held, 53 have different wires: 52 signal nets (1,390.5 um of wire in A0, 1,399.2 um in B0) and one clock net, ``clknet_0_clk``, from the root buffer to the first branch, whose via stack at ``clkbuf_1_0__f_clk/A`` moved. The router moved them while it cleared its violations (176 after the first pass of the first route). None lies on the skid-register paths but ``clknet_0_clk``, which adds 0.01 ps. Through the 50 of them that carry hold paths, hold at FF is 19.6 ps at worst (18.5 ps in A0) and changed by -0.9 to +30 ps.
+
+We decided that the stage does not hold them, and counts them instead. The router gives no way to keep the wires of a net on a routed database other than by splicing DEF in a session of its own, and the nets it moves are the ones it needs to clear its own violations. Their timing is not left open, since sign-off extracts and times every net of B0 afresh, and the loss at the skid registers came from the leaf loads, not from a moved net. ``flow/eco_count.py`` now prints the nets whose pins are unchanged but whose wires differ, clock nets by name, so that every ECO run's record gives the figure (53 and ``clknet_0_clk`` here). The leaf choice does not yet weigh the hold slack of port-input registers already on a leaf, which is what cost the skid registers 0.7 to 1.7 ps. That stays a known weakness of the stage.
 
 What was not checked, or is weak
 --------------------------------
