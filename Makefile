@@ -131,7 +131,7 @@ test: grade_design
 # A surviving mutant that changes no output is proved equal to the RTL, from reset, with every output of its module
 # compared in every cycle. Each proof makes its mutant copy from the RTL with its own sed script, and is refused if
 # that script no longer changes the RTL, since it would then prove the RTL against itself.
-PROOFS := mutant_15:nbr_motion mutant_110:search_ctrl
+PROOFS := mutant_15:nbr_motion mutant_110:search_ctrl mutant_93:nbr_pred
 PROOF_DIR := $(BUILD)/proofs
 
 .PHONY: proofs proofs-fault b0-test

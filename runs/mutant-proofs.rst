@@ -113,3 +113,80 @@ Not checked
 
 - The proofs are at P = 4, the configuration that is built. P = 2 was not run.
 - They start from zeros, as sign-off's own mutant proofs do, and not from an arbitrary state of the registers without reset.
+
+Mutant 93 in B0's draw
+----------------------
+
+B0's sign-off (``signoff/forktail_b0.toml``) left three survivors: 15 among the mutants drawn over all modules, 90 and 93 among those drawn in control logic. 15 and 90 are the mutants above, since ``nbr_motion.sv`` is the same in both revisions. 93 is ``nbr_pred.sv`` line 71, ``patch_push`` stuck at 1 in the load condition of the patch skid's main register. A0's draw made the same mutation, also numbered 93, and sign-off proved it equivalent there, so 110 was drawn in its place. ``nbr_pred.sv`` is not touched by the ECO patch.
+
+The condition loads both ``patch_main_data`` and ``patch_main_last``. The mutant loads them from ``patch_data`` and ``patch_last`` in every cycle in which the main register is empty and nothing is popped, whether or not a beat is accepted. The RTL loads them only when a beat is pushed. The copies therefore differ only while ``patch_main_valid`` is low:
+
+- the register becomes valid by a pop, which loads the same beat in both copies, or by a push into an empty skid, which loads ``patch_data`` in both;
+- while it is valid, neither copy loads it except by a pop;
+- every reader (``patch_mismatch_set``, ``tile_pixels`` and the end of the patch in the tile sequence) looks at it only under ``patch_pop``, which needs ``patch_main_valid``.
+
+No output can differ, so no bench run can catch it.
+
+Why B0's draw left it
+~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off gives a surviving mutant two proofs. The first follows the mutant's difference through the whole design with ``pdr``, under a processor-time limit set by the model's size. The second is a miter of the two designs with signal correspondence and a bounded ``dprove``. On A0 the first proof closed in 0.6 s. On B0 the same proof was stopped at its limit at 11.8 s without a verdict, and the miter stopped at its bound of 8 frames. The miter cannot close because the two copies' ``patch_main_data`` really differ while the skid is empty, so signal correspondence keeps every register behind it apart. The mutation is the same in both revisions, and only the run time of the first proof differs. Its model holds the whole design, including the ECO's logic.
+
+::
+
+   A0 spread93.log   Property proved.  Time =     0.60 sec
+   B0 spread93.log   15 : 0 2 9 12 16 14 10 9 17 33 19 56 53 94 93 952    31  1129     11.81 sec
+   B0 proof93.log    No output failed in 7 frames.  Time =     0.01 sec
+                     Reached limit on the number of timeframes (8).
+
+Proof
+~~~~~
+
+``mutant_93`` is proved like 15 and 110, on a miter of ``nbr_pred`` and a copy made by ``tests/proofs/mutant_93.sed``, from reset with every output compared in every cycle. The miter also asserts that the copies hold the same ``patch_main_data`` and ``patch_main_last`` whenever the reference's ``patch_main_valid`` is set. That is the invariant of the argument above. Without it the proof was still open after 300 s, with ``pdr`` at frame 8. With it, signal correspondence merges every register and ``pdr`` closes at once. The fault task changes the same line to ``if (1'b1)``, so the main register is also overwritten while it holds a beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - task
+     - verdict
+     - time
+   * - ``make proofs``
+     - ``mutant_93``
+     - PASS
+     - 10 s
+   * - ``make proofs-fault``
+     - ``mutant_93`` fault: the main register loaded in every cycle without a pop
+     - FAIL, held-beat assertion at step 4
+     - 22 s
+   * - scratch run without the held-beat assertions
+     - ``mutant_93`` fault
+     - FAIL, output assertion at step 7
+     - 21 s
+
+::
+
+   SBY [build/proofs/mutant_93] summary: engine_0 (abc pdr) returned PASS
+   SBY [build/proofs/mutant_93-fault] summary:   failed assertion nbr_pred_miter._witness_.check_799 at nbr_pred_miter.sv:69.7-69.68 step 4
+
+The last row shows that the fault reaches an output. In the project's run the held-beat assertion fails first, in the cycle after the held beat is overwritten.
+
+.. list-table::
+   :header-rows: 1
+
+   * - B0 draw
+     - before
+     - after
+   * - all modules
+     - 29 of 30 caught, 15 unanswered
+     - 29 of 30 caught, 15 proved
+   * - control logic
+     - 18 of 20 caught, 90 and 93 unanswered
+     - 18 of 20 caught, 93 proved, 90 listed
+
+Not checked
+~~~~~~~~~~~
+
+- The proofs run on ``rtl/``. They stand for B0 only while the ECO patch leaves ``nbr_pred.sv`` and ``nbr_motion.sv`` as they are.
+- Sign-off still reports 93 as a survivor of B0's draw, because it does not read these proofs.
+- The proof starts from zeros, as the others do.
