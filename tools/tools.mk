@@ -57,7 +57,7 @@ four-state:
 	@mkdir -p $(FOUR_STATE_DIR)
 	@for run in $(FOUR_STATE_RUNS); do \
 	  poppy sim --top forktail_tb $(FOUR_STATE_SOURCES) macros/*.sv -v $(CELL_MODELS) \
-	    +test=$$run +period_ns=1 > $(FOUR_STATE_DIR)/$$run.log 2>&1 \
+	    +test=$$run +period_ns=$(CLK_PERIOD_NS) > $(FOUR_STATE_DIR)/$$run.log 2>&1 \
 	    && tail -1 $(FOUR_STATE_DIR)/$$run.log | grep -q 'BENCH PASS' \
 	    || { grep -m3 -E 'BENCH FAIL|unknown|rror' $(FOUR_STATE_DIR)/$$run.log; echo "four-state: $$run failed"; exit 1; }; \
 	  echo "four-state: $$run passes"; \
