@@ -28,6 +28,7 @@ else
 $(error GRADE must be 1000 or 900)
 endif
 export CLK_PERIOD := $(GRADE)
+CLK_PERIOD_NS := $(shell python3 -c 'print($(GRADE) / 1000)')
 A0_CONFIG := signoff/forktail$(CONFIG_SUFFIX).toml
 B0_CONFIG := signoff/forktail_b0$(CONFIG_SUFFIX).toml
 
@@ -569,6 +570,12 @@ signoff: grade_design gds route_picture
 	$(MAKE) --no-print-directory eco-count || status=1; \
 	$(MAKE) --no-print-directory b0-compare || status=1; \
 	if [ $$status = 0 ]; then echo "signoff: PASS"; else echo "signoff: FAIL"; fi; exit $$status
+
+# The 0.9 ns grade's sign-off, from its own build folder.
+.PHONY: signoff-900
+
+signoff-900:
+	$(MAKE) --no-print-directory signoff GRADE=900
 
 # EQUIVALENCE OF THE FINAL NETLISTS
 equivalence-final: fill
