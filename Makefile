@@ -17,6 +17,7 @@ BUILD := build
 CONFIG_SUFFIX :=
 VT ?= $(SYNTH_VT)
 M5_PITCH ?= 5.4
+HOLD_MARGIN ?= 5
 else ifeq ($(GRADE),900)
 BUILD := build/900
 CONFIG_SUFFIX := _900
@@ -24,6 +25,9 @@ CONFIG_SUFFIX := _900
 VT ?= LVT RVT SLVT
 # The grade draws about a tenth more current, and the M5 straps at half the pitch keep each rail's drop under 3%.
 M5_PITCH ?= 2.7
+# Hold is repaired to 15 ps at FF, because the faster cells leave the ports' hold thin in a timing model that the
+# top drives without a port buffer.
+HOLD_MARGIN ?= 15
 else
 $(error GRADE must be 1000 or 900)
 endif
@@ -73,13 +77,13 @@ SLOW_LIBS := $(call slow_libs,$(VT))
 DONT_USE := DFFHQx4* DFFLQ* DFFASRHQN* SDF* *x1p*_ASAP7* *xp*_ASAP7*
 LAYOUT_DONT_USE := DFFHQx4* DFFLQ* DFFASRHQN* ICG* *x1p*_ASAP7* *xp*_ASAP7*
 
-export PLATFORM_DIR VT THREADS P SEED PLACE_DENSITY PIN_ORDER M5_PITCH
+export PLATFORM_DIR VT THREADS P SEED PLACE_DENSITY PIN_ORDER M5_PITCH HOLD_MARGIN
 export SDC := $(FUNC_SDC)
 export SHIFT_SDC := constraints/shift.sdc
 export RUNS_FILE := $(BUILD)/runs.tsv
 export DONT_USE_LAYOUT := $(LAYOUT_DONT_USE)
 
-SETTINGS = P=$(P) VT=$(VT) SYNTH_VT=$(SYNTH_VT) M5_PITCH=$(M5_PITCH) SEED=$(SEED) THREADS=$(THREADS) DENSITY=$(PLACE_DENSITY) DONT_USE=$(DONT_USE) LAYOUT_DONT_USE=$(LAYOUT_DONT_USE)
+SETTINGS = P=$(P) VT=$(VT) SYNTH_VT=$(SYNTH_VT) M5_PITCH=$(M5_PITCH) HOLD_MARGIN=$(HOLD_MARGIN) SEED=$(SEED) THREADS=$(THREADS) DENSITY=$(PLACE_DENSITY) DONT_USE=$(DONT_USE) LAYOUT_DONT_USE=$(LAYOUT_DONT_USE)
 FLOW_COMMON := tools/layout.tcl flow/setup.tcl flow/pins_order.tcl flow/report.tcl flow/checks.tcl $(CONSTRAINTS)
 
 # A stage runs again only when the content of its inputs or its settings change.

@@ -44,7 +44,7 @@ estimate_parasitics -placement
 # Setup at ss, then hold at ff in both modes. The macros' inputs ask for 50 ps of hold, which takes several buffers
 # each.
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $env(HOLD_MARGIN)
 detailed_placement
 optimize_mirroring
 estimate_parasitics -placement

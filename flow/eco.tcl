@@ -454,7 +454,7 @@ set repaired_before [llength [$block getInsts]]
 global_route -start_incremental
 repair_design -slew_margin 10
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $env(HOLD_MARGIN)
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
     $inst setPlacementStatus LOCKED

@@ -16,7 +16,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $env(HOLD_MARGIN)
 
 # The cells that the repairs moved and added are legalized and their nets routed again.
 global_route -start_incremental
