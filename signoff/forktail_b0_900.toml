@@ -84,16 +84,16 @@ reason = "held stable by clk while the synchronized acknowledge is high"
 # FROZEN
 # B0 is an ECO on A0's routed database: clock tree, macros, pins, outline and every A0 cell stay as they are, but
 # for the new flops, which join existing clk leaves, and the A0 gates that the patch left without a load. The
-# second list is the patch's own (build/b0/patch/summary.json); make eco_patch fails if the two differ.
+# second list is the grade's patch's own (build/900/b0/patch/summary.json); make eco_patch fails if the two differ.
 [frozen]
 start = "$build/fill/forktail.def"
 keep = ["clock_tree", "placement", "pins", "pin_order", "outline", "ports"]
 except = [
   "u_reg_port.cfg_margin*", "u_search_ctrl.block_margin*", "u_search_ctrl.bound_due*", "u_search_ctrl.bound_low*",
   "u_search_ctrl.bound_ready*", "u_search_ctrl.center_moved*", "u_search_ctrl.center_stayed*", "u_search_ctrl.center_true_cost*",
-  "_40436_", "_40437_", "_40498_", "_40499_", "_40516_", "_40517_", "_40518_", "_40520_", "_40521_", "_40522_",
-  "_40524_", "_40526_", "_40527_", "_40529_", "_40530_", "_40531_", "_40533_", "_40534_", "_40535_", "_40537_",
-  "_40538_", "_40540_", "_40542_", "_40543_", "_41487_", "_41493_", "_41499_", "_41506_", "_41508_", "_41515_",
-  "_41518_", "_41521_", "_41985_", "_41987_", "_41989_",
+  "_40805_", "_40820_", "_40821_", "_40822_", "_40824_", "_40825_", "_40826_", "_40828_", "_40829_", "_40832_",
+  "_40833_", "_40854_", "_40856_", "_40857_", "_40860_", "_40861_", "_40863_", "_40864_", "_40890_", "_40891_",
+  "_40892_", "_42010_", "_42016_", "_42019_", "_42022_", "_42025_", "_42028_", "_42037_", "_42040_", "_42043_",
+  "_42045_", "_42048_", "_42054_", "_42060_",
 ]
 reason = "the B0 registers that the ECO adds, on existing clk leaves, and the A0 gates of the changed registers' next state that the patch replaced and removed"
