@@ -1,7 +1,7 @@
 Forktail-OMS design review
 ==========================
 
-The plan was reviewed twice against the requirements before design work, by working concrete cases through it. The first review (R1 to R10) covered ordinary operation, limits and mode changes, and budgets. The second (S1 to S5) read the plan's ordering, reset and interface rules again. The B0 change and its ECO stage were reviewed the same way before the patch was written (B1 to B5), and the closure of A0 added the faults that its records found (C1 onward). Each finding below holds for the plan as it then stood. The fix is now in the specification, and the last column names the testbench run (``+test=NAME``) or flow run that covers it.
+The plan was reviewed twice against the requirements before design work, by working concrete cases through it. The first review (R1 to R10) covered ordinary operation, limits and mode changes, and budgets. The second (S1 to S5) read the plan's ordering, reset and interface rules again. The B0 change and its ECO stage were reviewed the same way before the patch was written (B1 to B5), the closure of A0 added the faults that its records found (C1 onward), and the plan of the 0.9 ns grade was reviewed by working its loop, SLVT share, hold, drop, ECO count and port paths through (G1 to G6). Each finding below holds for the plan as it then stood. The fix is now in the specification, and the last column names the testbench run (``+test=NAME``) or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -132,8 +132,40 @@ The plan was reviewed twice against the requirements before design work, by work
      - low
      - Mutants 15 and 110 proved equal to the RTL at their module's outputs; 90 listed as a weakness of the testbench.
      - ``make proofs``, ``make proofs-fault``
+   * - G1
+     - The grade's figures (worst setup +41.8 ps, loop +87.7 ps, hold +5.8 ps, SLVT 5.6%) came from builds on 1.0's power grid, while the database that B0 is built on has M5 straps at 2.7 um and gave +32.5 ps, +98.9 ps, +2.6 ps and 7.2%. The grid change alone moved the worst path by 9.3 ps, more than the 7 ps credited to SLVT.
+     - medium
+     - The plan gives the lever builds as measured on 1.0's grid, with their shares good to about 10 ps, and quotes the final database's figures beside them. The record holds every build.
+     - ``runs/grade-900-a0.rst``; sign-off of ``forktail_900``
+   * - G2
+     - Hold at FF: the plan named the register port and scan links as the worst ends, but the worst was a window macro's write data at +2.6 ps, 42 ends were under 10 ps, 111 scan flops had turned SLVT (27.6 against 38.0 ps clock to output at FF), and a timing model driven without a port buffer gave −6.1 ps at ``patch_data[44]``.
+     - medium
+     - The grade repairs hold to 15 ps after the tree, after global routing and in the ECO (``HOLD_MARGIN``). Sign-off's worst hold rose to +6.5 ps, with 27 ends under 15 ps.
+     - sign-off of ``forktail_900`` and ``forktail_b0_900`` (hold at FF); ``make handoff GRADE=900`` (port hold in the models)
+   * - G3
+     - The plan quoted 1.0's ECO as 18 isolation buffers; the record gives 12 isolation, 7 slew and 4 hold buffers. The 150 ps isolation threshold does not scale with the period, so the tapped nets under it on the 1.0 layout grow from 8 to 43 at 0.9 ns, and the plan bounded none of it.
+     - low
+     - Breakdown corrected; the plan bounds the isolation buffers by the 139 nets that the patch taps, budgets 14 of them on the grade's database and relies on the count, which every ECO run checks.
+     - ``make eco-count GRADE=900``
+   * - G4
+     - The plan gave the fetch-side inputs 420 ps inside the block. The capture register's clock can be 20 ps before the mean arrival that the budget counts from, and setup takes about 18 ps, which leaves about 366 ps. The worst port path is ``src_valid`` to the source skid register, not ``win_valid``.
+     - low
+     - Budget restated as about 366 ps, the worst path named.
+     - sign-off ``slack`` of ``forktail_900`` (port paths)
+   * - G5
+     - The plan blamed SLVT leakage for the drop's rise, but the 1.0 figure scaled by the clock (2.80% / 0.9 = 3.11%) already gives the 3.08% seen. It quoted two sensitivity runs that no record keeps, and it left out that the closer M5 straps also take M3 and M4 routing resource.
+     - low
+     - The plan gives the clock scaling as the cause, drops the unrecorded runs and gives the routing cost (9.9% of M5, 7.8% of M3, 4.0% of M4).
+     - ``make check-ir GRADE=900``; global route of the grade
+   * - G6
+     - ``signoff/forktail_b0_900.toml`` still listed the gates that 1.0's patch removed, so ``make eco_patch GRADE=900`` failed.
+     - low
+     - The list is written from the grade's patch, and the plan says it must be written again after any new synthesis.
+     - ``make eco_patch GRADE=900`` (frozen-list check)
 
 Checked and held
 ----------------
 
 Macro areas (6,448 um2) and the outline (about 211 x 132 um at 52%), pin counts on both edges, the SRAM read paths (218 ps clock to output, 50 ps setup, 10% derate), port budgets against the edge registers, window addressing at P = 2 and 4 for every alignment, and the fill rate at 16x16 were recomputed and held. The loop was recounted at about 15 gate levels and closes at 1 GHz only with LVT on it.
+
+For the 0.9 ns grade these held: the B0 loop at 0.9 ns with the bound and the isolation buffers (+74.7 ps in the flow's extraction after the ECO), the SLVT share (7.2% and 7.1% against 35%), the drop per rail with the scaled macro power and the SS 100 C libraries (1.54% and 2.04% in the own check), the ECO count (340 against 400), and the port paths and the register port's crossing.

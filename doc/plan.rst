@@ -378,7 +378,7 @@ Every datapath class misses by 35 to 70 ps, so the time cannot come from one cla
 Where the time comes from
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The 1.0 layout was repaired to a 1.0 ns target and stopped once that was met, so its datapaths carry RVT cells and small drives that a 0.9 ns target replaces. We measured each lever by building the grade with one of them left out and timing the routed result with sign-off (runs ``grade-trial``, ``grade-no-slvt`` and ``grade-synthesis-1000``, ``runs/grade-900-a0.rst``):
+The 1.0 layout was repaired to a 1.0 ns target and stopped once that was met, so its datapaths carry RVT cells and small drives that a 0.9 ns target replaces. We measured each lever by building the grade with one of them left out and timing the routed result with sign-off (``runs/grade-900-a0.rst``). These builds used 1.0's power grid. The grid of the grade (below) moved the worst path by 9.3 ps on its own, so each lever's share is known to about 10 ps, not better:
 
 .. list-table::
    :header-rows: 1
@@ -403,19 +403,26 @@ The 1.0 layout was repaired to a 1.0 ns target and stopped once that was met, so
      - +41.8 ps
      - +87.7 ps
      - 5.6%
+   * - the same on the grade's grid, hold repaired to 15 ps
+     - +26.8 ps
+     - +92.3 ps
+     - 6.7%
 
 - Sizing and LVT on the late paths give most of it: with the same netlist and placement rules, repair aimed at 0.9 ns takes the worst path from −68.1 to +28.8 ps.
-- The synthesis target of 0.9 ns adds 13 ps on the worst path (+41.8 against +28.8 ps) for 160 more cells (35,217 against 35,057 at 1.0 ns), which the outline's 52% absorbs.
-- SLVT adds 7 ps on the worst datapath and 25 ps on the loop. The loop gets it because its addresses fan out to eight macros and every stage of the pick is on the critical path, so a faster threshold is the only lever left once sizing is done. Layout repair swaps a cell to SLVT only on a path below its target, so SLVT stays on the loop and the datapaths that need it.
-- The loop's cells stay in the channel between the two window macro columns, with the same density cap, and the macros keep their positions. The loop closes there with 87.7 ps, which leaves B0's isolation buffers (17.6 ps at 1.0 GHz) a wide margin, so no cell or macro is moved for it.
+- The synthesis target of 0.9 ns gave 13 ps on the worst path (+41.8 against +28.8 ps) for 160 more cells (35,217 against 35,057 at 1.0 ns), which the outline's 52% absorbs.
+- SLVT gave 7 ps on the worst datapath and 25 ps on the loop. The loop gets it because its addresses fan out to eight macros and every stage of the pick is on the critical path, so a faster threshold is the last lever once sizing is done. Layout repair swaps a cell to SLVT only on a path below its target, so SLVT stays on the loop and the datapaths that need it.
+- The loop's cells stay in the channel between the two window macro columns, with the same density cap, and the macros keep their positions. The loop closes there with about 90 ps, which leaves B0's isolation buffers a wide margin, so no cell or macro is moved for it.
 - No useful skew is used. Every class closes on a balanced tree, and skewing a leaf would move the port registers away from the mean arrival that their budgets count from and take hold margin at FF, which is the tightest figure.
 
-The port paths keep 900 − 450 − 30 = 420 ps inside the block for a fetch-side input and 470 ps for a result output. The worst is the fill skid register's enable, which ``win_valid`` drives across 128 flops through a buffer tree. It closes at +54.1 ps in the trial, so the skid registers need no new placement.
+Port paths
+~~~~~~~~~~
+
+The budgets count from the registers' mean clock arrival, 232 ps at SS. A fetch-side input keeps 900 − 450 − 30 = 420 ps from there, but the capture register's own clock can arrive up to 20 ps before the mean, and its setup takes about 18 ps, so about 366 ps are left for the input buffer, the wire and any logic. A result output keeps 900 − 400 − 30 = 470 ps for clock to output, the wire and the output buffer. The worst port path is ``src_valid`` into the source skid register's spare word (+35.7 ps in the first grade build), whose input also carries hold buffers for the FF corner. ``win_valid`` into the fill skid register follows. Neither needs a new placement.
 
 SLVT share
 ~~~~~~~~~~
 
-The limit is 35% of the cells. The trial has 5.6% and a second build 7.2%, with the cost array and the neighbor prediction builder holding about two thirds of them (``flow/slvt_by_module.py``):
+The limit is 35% of the cells. The grade's A0 has 6.7% (2,700 of 40,166 cells), and the cost array and the neighbor prediction builder hold about two thirds of them (``flow/slvt_by_module.py``, gates counted in the module of the first register they drive):
 
 .. list-table::
    :header-rows: 1
@@ -424,34 +431,40 @@ The limit is 35% of the cells. The trial has 5.6% and a second build 7.2%, with 
      - SLVT cells
      - share of the module
    * - cost array
-     - 1,001
-     - 10.8%
+     - 903
+     - 9.7%
    * - neighbor prediction
-     - 789
+     - 795
      - 10.7%
    * - target former
-     - 385
-     - 7.8%
+     - 399
+     - 8.0%
    * - search control
-     - 272
-     - 5.4%
+     - 289
+     - 5.7%
    * - window store, neighbor motion, register port, ports
-     - 371
-     - 2.2%
+     - 314
+     - 2.3%
 
-Even if every cell of the three arithmetic modules were SLVT (21,560 cells), the share would be 55%, so the limit binds only if repair runs away. ``make check-netlist`` fails above 35%.
+B0's repair adds no SLVT cell, since it repairs only the patch's nets, which are short. ``make check-netlist`` fails above 35%.
 
 Hold at FF
 ~~~~~~~~~~
 
-Faster cells shorten paths at FF too, but the cells that turn SLVT are on late paths, whose hold slack is hundreds of picoseconds. The ends with the least hold are the register port's write data inputs (+6.8 ps at 1.0 GHz, set by the port's zero minimum delay) and scan links between neighboring flops, none of which a setup repair changes. The trial has +5.8 ps at the worst end with the flow's 5 ps hold margin, so the hold margin is not raised. The B0 ECO repairs hold on its touched nets with the same margin.
+The ends with the least hold are not where the faster cells went, with one exception:
+
+- Window macro write data (``fill_data`` into a macro's ``wd_in``), whose hold rests on the macros' typical-only view with its 10% derate.
+- Scan links that start at an SLVT scan flop. Repair swapped 111 scan flops to SLVT, and SDFHx1's clock to output at FF is 27.6 ps in SLVT against 38.0 ps in RVT, so each swap takes about 10 ps off its own scan link.
+- The register port's write data and the stream inputs, set by the ports' zero minimum delay.
+
+With the 1.0 flow's 5 ps hold margin the first grade build had +2.6 ps at a window macro's write data and 42 ends under 10 ps. A timing model of that build, which the top drives without a port buffer, gave −6.1 ps at ``patch_data[44]``. The grade therefore repairs hold to 15 ps (``HOLD_MARGIN``) after the clock tree and after global routing, and the ECO stage uses the same margin on its nets. That cost 765 cells and about 15 ps of setup in the worst datapath, and gave +6.5 ps at the worst end in sign-off (a window macro's write data again) with 27 ends under 15 ps.
 
 Power and drop
 ~~~~~~~~~~~~~~
 
-The own drop check gave 2.80% on VDD and 2.23% on VSS at 1.0 GHz. Dynamic power scales with the clock by 1/0.9, the macros' stated power too, and SLVT adds leakage, which at SS and 100 C is several times RVT's. The trial gave 3.08% on VDD with the 1.0 grid, over the 3% limit, and 2.72% without SLVT.
+The own drop check gave 2.80% on VDD and 2.23% on VSS at 1.0 GHz. Dynamic power scales with the clock by 1/0.9, the macros' stated power too, so the drop should rise to about 3.1%, and the first grade build gave 3.08% on VDD with the 1.0 grid, over the 3% limit. SLVT leaks about 40 times as much as RVT at SS and 100 C (INVx1), but all the cells' leakage is under 2 mW of the 74 mW that sign-off gives, so it moves the drop little.
 
-The mesh is not where the drop is. With the resistance of M9 set near zero the trial's VDD drop fell only to 3.00%, and with M8's to 3.03%. The rest lies in the M1 and M2 rails and the vias between the M5 straps, whose pitch is 5.4 um. The grade therefore places the M5 straps at 2.7 um (``M5_PITCH``), which halves the rail length to the nearest strap and doubles the strap copper:
+The drop lies mostly in the M1 and M2 rails and the vias between the M5 straps, whose pitch is 5.4 um. The grade places the M5 straps at 2.7 um (``M5_PITCH``), which halves the rail length to the nearest strap and doubles the strap copper:
 
 .. list-table::
    :header-rows: 1
@@ -469,9 +482,15 @@ The mesh is not where the drop is. With the resistance of M9 set near zero the t
      - 1.28%
      - 1.82%
 
-M5 at 2.7 um is kept. It takes 16% of M5's tracks in place of 8%, and the routes stayed free of overflow. M6 stays at 5.4 um, since halving it as well gains little. M8 and M9 carry only power, as in 1.0, and keep their straps. Sign-off's own drop uses the workload's activity and read 1.21% at 1.0 GHz.
+M5 at 2.7 um is kept. Its straps and their vias take 9.9% of M5's routing resource, 7.8% of M3's and 4.0% of M4's in the global router's count, and the routes stayed free of overflow. M6 stays at 5.4 um, since halving it as well gains little. M8 and M9 carry only power, as in 1.0, and keep their straps. Sign-off's own drop uses the workload's activity, which gave 1.21% at 1.0 GHz.
 
 B0 at 0.9 ns
 ~~~~~~~~~~~~
 
-B0 is built by the same ECO stage and patch on the grade's routed A0 database. The grade's netlists are new, so the patch matches them afresh and B0's frozen list of removed gates comes from the grade's patch. At 1.0 GHz the ECO changed 341 cells, 306 added and 35 removed, of which 18 were isolation buffers and 4 hold buffers. The grade adds no function, so the count changes only with the patch's matching and the hold buffers that the faster database needs. We allow up to 40 hold buffers, which keeps the total under 400. The loop loses about 18 ps to the isolation buffers, so it should close near +70 ps. B0's bound path (``bound_low`` to ``center_cost``, −55.3 ps in the 1.0 layout at 0.9 ns) is among the touched nets, so the ECO's setup repair on those nets covers it, with SLVT allowed as in A0.
+B0 is built by the same ECO stage and patch on the grade's routed A0 database. The grade's netlists are new, so the patch matches them afresh, and B0's frozen list of removed gates comes from the grade's patch. ``make eco_patch`` fails while the configuration's list differs from the patch, so the list must be written again after any new synthesis. At 1.0 GHz the ECO changed 341 cells: 306 added (of which 12 isolation, 7 slew and 4 hold buffers) and 35 removed.
+
+- Isolation buffers. The stage isolates every tapped net with under 150 ps of setup slack. That threshold is fixed in picoseconds, so more nets fall under it at 0.9 ns: on the 1.0 layout, 8 tapped nets at 1.0 ns and 43 at 0.9 ns. The grade's patch connects to 139 A0 nets, which bounds the buffers, and the faster grade database leaves 14 of them under the threshold.
+- Hold buffers. With the margin at 15 ps the stage may need more of them on its own nets. At 1.0 GHz it needed 4.
+- The grade adds no function, so the rest of the count changes only with the patch's matching.
+
+With 280 patch cells, 35 removed, 14 isolation buffers and up to 40 repair buffers the count stays under 400. A database on which all 139 tapped nets fell under the threshold would break the limit, so the count is checked on every run. The loop loses about 10 to 18 ps to the isolation buffers and should close above +70 ps. B0's bound path (``bound_low`` to ``center_cost``, −55.3 ps in the 1.0 layout at 0.9 ns) is among the touched nets, so the ECO's setup repair on those nets covers it, with SLVT allowed as in A0.
