@@ -25,8 +25,8 @@ CONFIG_SUFFIX := _900
 VT ?= LVT RVT SLVT
 # The grade draws about a tenth more current, and the M5 straps at half the pitch keep each rail's drop under 3%.
 M5_PITCH ?= 2.7
-# Hold is repaired to 15 ps at FF, because the faster cells leave the ports' hold thin in a timing model that the
-# top drives without a port buffer.
+# Hold is repaired to 15 ps at FF, because with 5 ps the faster cells left sign-off's hold at a window macro's write
+# data under 3 ps.
 HOLD_MARGIN ?= 15
 else
 $(error GRADE must be 1000 or 900)

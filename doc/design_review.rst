@@ -140,7 +140,7 @@ The plan was reviewed twice against the requirements before design work, by work
    * - G2
      - Hold at FF: the plan named the register port and scan links as the worst ends, but the worst was a window macro's write data at +2.6 ps, 42 ends were under 10 ps, 111 scan flops had turned SLVT (27.6 against 38.0 ps clock to output at FF), and a timing model driven without a port buffer gave −6.1 ps at ``patch_data[44]``.
      - medium
-     - The grade repairs hold to 15 ps after the tree, after global routing and in the ECO (``HOLD_MARGIN``). Sign-off's worst hold rose to +6.5 ps, with 27 ends under 15 ps.
+     - The grade repairs hold to 15 ps after the tree, after global routing and in the ECO (``HOLD_MARGIN``). Sign-off's worst hold rose to +6.5 ps, with 4 ends under 10 ps. The model's input hold, which leaves out the top's driver (about 18 ps at FF for a BUFx4), stays negative (−9.5 ps at ``patch_data[50]``), and the hand-off notes give it to the top.
      - sign-off of ``forktail_900`` and ``forktail_b0_900`` (hold at FF); ``make handoff GRADE=900`` (port hold in the models)
    * - G3
      - The plan quoted 1.0's ECO as 18 isolation buffers; the record gives 12 isolation, 7 slew and 4 hold buffers. The 150 ps isolation threshold does not scale with the period, so the tapped nets under it on the 1.0 layout grow from 8 to 43 at 0.9 ns, and the plan bounded none of it.

@@ -457,7 +457,9 @@ The ends with the least hold are not where the faster cells went, with one excep
 - Scan links that start at an SLVT scan flop. Repair swapped 111 scan flops to SLVT, and SDFHx1's clock to output at FF is 27.6 ps in SLVT against 38.0 ps in RVT, so each swap takes about 10 ps off its own scan link.
 - The register port's write data and the stream inputs, set by the ports' zero minimum delay.
 
-With the 1.0 flow's 5 ps hold margin the first grade build had +2.6 ps at a window macro's write data and 42 ends under 10 ps. A timing model of that build, which the top drives without a port buffer, gave −6.1 ps at ``patch_data[44]``. The grade therefore repairs hold to 15 ps (``HOLD_MARGIN``) after the clock tree and after global routing, and the ECO stage uses the same margin on its nets. That cost 765 cells and about 15 ps of setup in the worst datapath, and gave +6.5 ps at the worst end in sign-off (a window macro's write data again) with 27 ends under 15 ps.
+With the 1.0 flow's 5 ps hold margin the grade build had +2.6 ps at a window macro's write data and 42 ends under 10 ps in sign-off. The grade therefore repairs hold to 15 ps (``HOLD_MARGIN``) after the clock tree and after global routing, and the ECO stage uses the same margin on its nets. That cost 765 cells and 5.7 ps of setup on the worst datapath, and gave +6.5 ps at the worst end in sign-off (a window macro's write data again) with 4 ends under 10 ps.
+
+The port inputs' hold depends on the driver outside. Sign-off and the flow drive every port with a BUFx4, as the limits state, and give +8.9 ps at ``patch_data[50]``. The timing model that the top reads has no driver in it, since the top brings its own, and there the same input has −9.5 ps at FF: the BUFx4's own delay at FF is about 18 ps. The margin is the top's to keep with its driver and wire, and the hand-off notes say so. At 1.0 GHz the model's worst input hold was +2.1 ps.
 
 Power and drop
 ~~~~~~~~~~~~~~

@@ -17,3 +17,13 @@ eco-b0-isolated,786c9cd~,eco,4,,,22993.9,,0.000,0.000,0.000,,0,bound off the loo
 eco-b0,646c5ca,eco,4,39308,5896.7,22993.9,53.7,0.000,0.000,0.000,,0,group count cleared for the early end and slew repair: 341 changed (306 added; 35 removed); loop +48 ps in the flow's extraction
 signoff-b0,646c5ca,signoff,4,39308,5896.7,22993.9,54.2,0.032,0.000,0.007,0,0,whole sign-off of B0: SIGNOFF PASS; loop +63.5 ps (A0 +81.1)
 release-1.0,91978c6,signoff,4,39308,5896.7,22993.9,54.2,0.032,0.000,0.007,0,0,make signoff from a clean clone: A0 and B0 SIGNOFF PASS and every own check; 18.8 min; figures of B0
+release-a0-at-900,d2eba8d,signoff,4,39037,5857.4,22993.9,53.5,-0.068,-8.231,0.007,,,the release's A0 timed at 0.9 ns by sign-off: 349 ends fail in four datapath classes; loop -18.9 ps
+release-b0-at-900,d2eba8d,signoff,4,39308,5896.7,22993.9,53.7,-0.068,-9.271,0.007,,,the release's B0 timed at 0.9 ns: 385 ends fail; loop -36.5 ps; bound path -55.3 ps
+grade-trial,d2eba8d,route,4,39558,5891.9,22993.9,53.7,0.042,0.000,0.006,0,0,synthesis and layout at 0.9 ns with SLVT open to repair: met; loop +87.7 ps; SLVT 5.6%; own drop 3.08% on VDD fails
+grade-no-slvt,d2eba8d,route,4,39506,5926.4,22993.9,53.8,0.035,0.000,0.005,0,0,lever left out: LVT and RVT only; loop +63.1 ps; own drop 2.72%
+grade-synthesis-1000,d2eba8d,route,4,39432,5865.5,22993.9,53.6,0.029,0.000,0.006,0,0,lever left out: 1.0 ns netlist; loop +65.0 ps; SLVT 6.2%
+grade-grid-m5,42a1f44,route,4,39401,5883.6,22993.9,53.6,0.032,0.000,0.003,0,0,M5 straps at 2.7 um: own drop 1.54% VDD and 2.04% VSS; hold +2.6 ps at a window macro's write data
+grade-grid-m5-m6,d2eba8d,route,4,39680,5903.9,22993.9,53.7,,,,0,0,M5 and M6 straps at 2.7 um: own drop 1.28% VDD and 1.82% VSS; not kept
+signoff-a0-900-hold5,42a1f44,signoff,4,39401,5883.6,22993.9,54.1,0.032,0.000,0.003,0,0,whole sign-off of A0 at 0.9 ns with 5 ps hold margin: all passed but record; timing model -6.1 ps port hold at FF
+signoff-b0-900-hold5,750873d,signoff,4,39672,5923.8,22993.9,,0.032,0.000,0.003,0,0,whole sign-off of B0 on that database: SIGNOFF PASS; loop +88.5 ps; superseded by the 15 ps hold margin
+signoff-a0-900,d43f5a4,signoff,4,40166,5948.5,22993.9,54.3,0.027,0.000,0.007,0,0,whole sign-off of A0 at 0.9 ns: SIGNOFF PASS; loop +92.3 ps; hold repaired to 15 ps; SLVT 6.7%; 74.2 mW; drop 1.34%
