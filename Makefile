@@ -401,6 +401,17 @@ clock-report-fault: fill
 	  grep -E '^(FAIL|clock_report:)' $(BUILD)/clock_fault/log | head -8; echo "clock-report-fault: the report failed as it should"; \
 	fi
 
+# LOOP REPORT
+# The compare-select loop's slack at SS, with the parasitics of a sign-off run (LOOP_SPEF) or the flow's own.
+LOOP_DIR ?= $(BUILD)/fill
+LOOP_SPEF ?= $(LOOP_DIR)/forktail.spef
+
+loop-report:
+	@mkdir -p $(LOOP_DIR)/loop
+	@env -u SHIFT_SDC CORNERS=ss CLOCK_TREE_BUILT=1 INPUT_DB=$(LOOP_DIR)/forktail.odb SPEF=$(LOOP_SPEF) \
+	  REPORT=$(LOOP_DIR)/loop/loop.rpt $(call layout,check,flow/loop_report.tcl) > $(LOOP_DIR)/loop/log 2>&1; status=$$?; \
+	  grep '^loop_report' $(LOOP_DIR)/loop/log || tail -5 $(LOOP_DIR)/loop/log; exit $$status
+
 # NETLIST CHECK
 # The final netlist against the SLVT share, the utilization and the scan chain balance.
 NETLIST_CHECKED ?= $(BUILD)/fill/forktail.v

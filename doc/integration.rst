@@ -220,7 +220,67 @@ The macros' figure is the sum of two parts, because sign-off's power check adds 
 
 Our own drop check (``make check-ir``), with the timer's default activity in place of the workload's and each macro at its stated figure alone, gives 2.80% on VDD and 2.20% on VSS for both revisions, against 3% per rail. The macros' timing and Liberty power come from a typical view and the rest of their power is a stated figure, so power and drop are estimates. A top that shares the 3% between levels must take the block's drop from these figures.
 
+Speed grades
+------------
+
+The block is delivered in two speed grades of the same RTL, outline, macros, pins and pin order: release 1.0 with ``clk`` at 1.0 ns, and the 0.9 ns grade (1.11 GHz). Each grade has both revisions, built and signed off in their own folders (``build/`` and ``build/900/``) by their own configurations (``forktail``, ``forktail_b0``, ``forktail_900``, ``forktail_b0_900``). ``reg_clk`` and scan shift run at 100 MHz in both. The port budgets are the same in picoseconds, so the 0.9 ns grade keeps 100 ps less of each port path inside the block. The grades differ in their layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.0 ns (A0, B0)
+     - 0.9 ns (A0, B0)
+   * - synthesis target
+     - 1.0 ns
+     - 0.9 ns
+   * - thresholds
+     - LVT and RVT
+     - LVT, RVT and 6.7% SLVT (2,700 cells, on late paths of the cost array, prediction builder, target former and search control)
+   * - cells placed
+     - 39,037, 39,308
+     - 40,166, 40,451
+   * - M5 power straps
+     - 5.4 um pitch
+     - 2.7 um pitch
+   * - hold repaired to, at FF
+     - 5 ps
+     - 15 ps
+   * - ``clk`` latency at SS, early and late (A0)
+     - 197.7, 231.4 ps
+     - 207.5, 240.5 ps
+   * - ``clk`` latency at FF, early and late (A0)
+     - 122.8, 142.0 ps
+     - 128.0, 147.1 ps
+   * - worst input setup at SS in the model (A0)
+     - +74.2 ps (``win_valid``)
+     - +48.8 ps (``src_valid``)
+   * - worst output setup at SS in the model (A0)
+     - +232.8 ps (``patch_ready``)
+     - +141.8 ps (``res_data[51]``)
+   * - worst input hold at FF in the model (A0)
+     - +2.1 ps (``reg_wdata[20]``)
+     - −9.5 ps (``patch_data[50]``)
+   * - hold at FF in sign-off
+     - +6.8 ps
+     - +6.5 ps (A0), the B0 figure in ``runs/grade-900-b0.rst``
+   * - power on the workload (A0)
+     - 66.3 mW, logic 12.4 mW
+     - 74.2 mW, logic 14.3 mW
+   * - static drop, sign-off (A0)
+     - VDD 0.86%, VSS 1.21%
+     - VDD 0.95%, VSS 1.34%
+   * - static drop, own check
+     - VDD 2.80%, VSS 2.23%
+     - VDD 1.57%, VSS 2.07%
+
+The latencies and port slacks come from the hand-off sessions (``build/900/handoff/a0/work/``). B0's ``clk`` latency lies within 0.5 ps of A0's in both grades.
+
+The worst input hold in the models is negative in the 0.9 ns grade. A timing model carries no port driver, since the top brings its own, and sign-off, which drives every port with a BUFx4 as the limits state, gives +8.9 ps at the same input. The BUFx4's delay at FF is about 18 ps. A top that drives ``patch_data`` with a faster driver or a shorter wire must check that input's hold at its own FF corner.
+
+The 0.9 ns grade's power is 59.8 mW in the macros, of which 22.3 mW is their stated power scaled by 1/0.9 (1.67, 3.34 and 1.12 mW) and 37.5 mW their Liberty views' clock-pin energy at 1.11 GHz, and 14.3 mW in the logic. An integrator should budget 14.3 mW and the stated 22.3 mW, 36.6 mW in all. Every figure that passes through the macros (their paths, the clock latency, whose tree ends on their clock pins, power and drop) rests on their typical-only views and is an estimate in both grades.
+
 Rebuilding
 ----------
 
-``make signoff`` from a clean checkout rebuilds A0 from the RTL to GDS, runs A0's sign-off, runs the ECO on A0's routed database with the parasitics that sign-off extracted, runs B0's sign-off and then the project's own checks on both. ``make handoff`` then writes both revisions' views. Both need the tools listed in ``tools/README.rst`` and the ASAP7 platform in ``$FLOW_HOME/platforms/asap7``.
+``make signoff`` (1.0 ns) or ``make signoff-900`` from a clean checkout rebuilds A0 from the RTL to GDS, runs A0's sign-off, runs the ECO on A0's routed database with the parasitics that sign-off extracted, runs B0's sign-off and then the project's own checks on both. ``make handoff`` (or ``make handoff GRADE=900``) then writes both revisions' views. Both need the tools listed in ``tools/README.rst`` and the ASAP7 platform in ``$FLOW_HOME/platforms/asap7``.

@@ -27,3 +27,5 @@ grade-grid-m5-m6,d2eba8d,route,4,39680,5903.9,22993.9,53.7,,,,0,0,M5 and M6 stra
 signoff-a0-900-hold5,42a1f44,signoff,4,39401,5883.6,22993.9,54.1,0.032,0.000,0.003,0,0,whole sign-off of A0 at 0.9 ns with 5 ps hold margin: all passed but record; timing model -6.1 ps port hold at FF
 signoff-b0-900-hold5,750873d,signoff,4,39672,5923.8,22993.9,,0.032,0.000,0.003,0,0,whole sign-off of B0 on that database: SIGNOFF PASS; loop +88.5 ps; superseded by the 15 ps hold margin
 signoff-a0-900,d43f5a4,signoff,4,40166,5948.5,22993.9,54.3,0.027,0.000,0.007,0,0,whole sign-off of A0 at 0.9 ns: SIGNOFF PASS; loop +92.3 ps; hold repaired to 15 ps; SLVT 6.7%; 74.2 mW; drop 1.34%
+eco-b0-900,750873d,eco,4,40451,5989.7,22993.9,,0.000,0.000,0.000,,0,ECO on the grade's A0 database (hold margin 15 ps): 353 changed (319 added; 34 removed); 16 isolation and 24 repair buffers; 97 A0 nets rerouted
+signoff-b0-900,d43f5a4,signoff,4,40451,5989.7,22993.9,54.5,0.024,0.000,0.007,0,0,whole sign-off of B0 at 0.9 ns: SIGNOFF PASS; loop +79.8 ps (16 pins at least +75.6); 74.9 mW; drop 1.34%
