@@ -476,10 +476,14 @@ HANDOFF_VIEWS := forktail.gds forktail.lef forktail.v pin_order.txt \
 HANDOFF_SESSION = SDC=$(HANDOFF_DIR)/work/func.sdc SHIFT_SDC=$(HANDOFF_DIR)/work/shift.sdc \
   INPUT_DB=$(HANDOFF_DB_DIR)/forktail.odb HANDOFF_DIR=$(HANDOFF_DIR)
 
-# Both revisions, each from its own final database.
+# Both revisions, each from its own final database; from the base grade, the 0.9 ns grade's views follow in
+# build/900/handoff.
 handoff: gds b0_gds
 	@$(MAKE) --no-print-directory handoff-view REV=a0
 	@$(MAKE) --no-print-directory handoff-view REV=b0 HANDOFF_DB_DIR=$(B0)/fill HANDOFF_GDS=$(B0)/gds/forktail.gds
+ifeq ($(GRADE),1000)
+	@$(MAKE) --no-print-directory handoff GRADE=900
+endif
 
 handoff-view:
 	@for file in $(HANDOFF_DB_DIR)/forktail.odb $(HANDOFF_GDS) $(PIN_ORDER) $(CONSTRAINTS); do \

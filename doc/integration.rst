@@ -88,7 +88,7 @@ Integration rules
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both revisions from their final routed databases into ``build/handoff/a0/`` and ``build/handoff/b0/``. No flow stage runs again for them. The views are built, not committed.
+``make handoff`` writes the views of both revisions from their final routed databases into ``build/handoff/a0/`` and ``build/handoff/b0/``, and those of the 0.9 ns grade into ``build/900/handoff/a0/`` and ``build/900/handoff/b0/``, where the Liberty models and constraints have ``clk`` at 0.9 ns. No flow stage runs again for them. The views are built, not committed.
 
 .. list-table::
    :header-rows: 1
@@ -283,4 +283,4 @@ The 0.9 ns grade's power is 59.8 mW in the macros, of which 22.3 mW is their sta
 Rebuilding
 ----------
 
-``make signoff`` (1.0 ns) or ``make signoff-900`` from a clean checkout rebuilds A0 from the RTL to GDS, runs A0's sign-off, runs the ECO on A0's routed database with the parasitics that sign-off extracted, runs B0's sign-off and then the project's own checks on both. ``make handoff`` (or ``make handoff GRADE=900``) then writes both revisions' views. Both need the tools listed in ``tools/README.rst`` and the ASAP7 platform in ``$FLOW_HOME/platforms/asap7``.
+``make signoff`` (1.0 ns) or ``make signoff-900`` from a clean checkout rebuilds A0 from the RTL to GDS, runs A0's sign-off, runs the ECO on A0's routed database with the parasitics that sign-off extracted, runs B0's sign-off and then the project's own checks on both. ``make handoff`` then writes the views of both revisions in both grades, or ``make handoff GRADE=900`` of the 0.9 ns grade alone. Both need the tools listed in ``tools/README.rst`` and the ASAP7 platform in ``$FLOW_HOME/platforms/asap7``.
