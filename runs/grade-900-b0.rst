@@ -82,16 +82,19 @@ The loop: 40 of the 56 window address pins have their worst path from ``best_cos
      - 3: ``patch_data[50]`` (+9.0 ps) and two window macro write data (+8.8 ps)
    * - cells placed, SLVT
      - 40,166, 2,700 (6.7%)
-     - 40,451, 2,700 (6.7%)
+     - 40,451, 2,700 (6.7%), A0's cells, by module in ``runs/grade-900-a0.rst``
    * - power on the workload
-     - 74.2 mW
-     - 74.9 mW
+     - 74.2 mW (1.0: 66.3 mW)
+     - 74.9 mW (1.0: 66.9 mW)
+   * - timing exceptions
+     - 14, as at 1.0 GHz
+     - 14, as at 1.0 GHz
    * - static drop, sign-off
      - VDD 0.95%, VSS 1.34%
      - VDD 0.95%, VSS 1.34%
    * - ``clk`` mean arrival at SS, skew
-     - 232.8 ps, 34.4 ps
-     - 233.2 ps, 34.4 ps
+     - 232.8 ps, 34.4 ps (1.0: 225.4 ps, 28.2 ps)
+     - 233.2 ps, 34.4 ps (1.0: 226.3 ps, 28.2 ps)
    * - frozen check
      - 
      - clock tree, placement, pins, pin order, outline and ports unchanged, every listed name used
