@@ -18,7 +18,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 1.0 GHz
+     - core clock, 1.0 GHz, or 1.11 GHz (0.9 ns) in the 0.9 ns grade
    * - ``rst_n``
      - in
      - 1

@@ -1,7 +1,7 @@
 Forktail-OMS design plan
 ========================
 
-Forktail-OMS is the overlapped-block motion search and decision unit of the AV1 encoder core. For one 8x8 to 32x32 block of 8-bit luma at a time it reads the above and left neighbors' finalized motion, builds their predictions over the overlap regions, forms the weighted target and mask of overlapped block motion compensation (OBMC), refines an integer-pel small diamond on that target and reports the best vector, its cost and whether overlapped or plain prediction is cheaper. It runs at 1.0 GHz in ASAP7 as one flat block with 12 SRAM macros.
+Forktail-OMS is the overlapped-block motion search and decision unit of the AV1 encoder core. For one 8x8 to 32x32 block of 8-bit luma at a time it reads the above and left neighbors' finalized motion, builds their predictions over the overlap regions, forms the weighted target and mask of overlapped block motion compensation (OBMC), refines an integer-pel small diamond on that target and reports the best vector, its cost and whether overlapped or plain prediction is cheaper. It runs at 1.0 GHz in ASAP7 as one flat block with 12 SRAM macros, and in a second speed grade at 0.9 ns.
 
 This document is the specification. Ports, registers and field layouts are in the interface document (doc/interface.rst). The south-edge pin order is in doc/integration.rst.
 
@@ -204,7 +204,7 @@ Clocks, resets and modes
      - shift
      - domain
    * - ``clk``
-     - 1.0 ns
+     - 1.0 ns (0.9 ns in the 0.9 ns grade)
      - 10 ns
      - everything but the register port's request side
    * - ``reg_clk``
@@ -491,8 +491,8 @@ B0 at 0.9 ns
 
 B0 is built by the same ECO stage and patch on the grade's routed A0 database. The grade's netlists are new, so the patch matches them afresh, and B0's frozen list of removed gates comes from the grade's patch. ``make eco_patch`` fails while the configuration's list differs from the patch, so the list must be written again after any new synthesis. At 1.0 GHz the ECO changed 341 cells: 306 added (of which 12 isolation, 7 slew and 4 hold buffers) and 35 removed.
 
-- Isolation buffers. The stage isolates every tapped net with under 150 ps of setup slack. That threshold is fixed in picoseconds, so more nets fall under it at 0.9 ns: on the 1.0 layout, 8 tapped nets at 1.0 ns and 43 at 0.9 ns. The grade's patch connects to 139 A0 nets, which bounds the buffers, and the faster grade database leaves 14 of them under the threshold.
+- Isolation buffers. The stage isolates every tapped net with under 150 ps of setup slack. That threshold is fixed in picoseconds, so more nets fall under it at 0.9 ns: on the 1.0 layout, 8 tapped nets at 1.0 ns and 43 at 0.9 ns. The grade's patch connects to 139 A0 nets, which bounds the buffers. On the first grade database 14 of them were under the threshold, and on the final one 16.
 - Hold buffers. With the margin at 15 ps the stage may need more of them on its own nets. At 1.0 GHz it needed 4.
 - The grade adds no function, so the rest of the count changes only with the patch's matching.
 
-With 280 patch cells, 35 removed, 14 isolation buffers and up to 40 repair buffers the count stays under 400. A database on which all 139 tapped nets fell under the threshold would break the limit, so the count is checked on every run. The loop loses about 10 to 18 ps to the isolation buffers and should close above +70 ps. B0's bound path (``bound_low`` to ``center_cost``, −55.3 ps in the 1.0 layout at 0.9 ns) is among the touched nets, so the ECO's setup repair on those nets covers it, with SLVT allowed as in A0.
+With 280 patch cells, 35 removed, 16 isolation buffers and up to 40 repair buffers the count stays under 400, and the grade's ECO changed 353 cells (279 patch cells, 16 isolation and 24 repair buffers, 34 removed). A database on which all 139 tapped nets fell under the threshold would break the limit, so the count is checked on every run. The loop loses about 10 to 18 ps to the isolation buffers. B0's loop closed at +79.8 ps in sign-off against A0's +92.3 ps. B0's bound path (``bound_low`` to ``center_cost``, −55.3 ps in the 1.0 layout at 0.9 ns) is among the touched nets, so the ECO's setup repair on those nets covers it, with SLVT allowed as in A0.
