@@ -11,23 +11,25 @@ PLACE_DENSITY ?= 0.60
 # GRADE gives the core clock's period in ps. The base grade, 1000, builds in build/ and is signed off by
 # signoff/forktail.toml and signoff/forktail_b0.toml; the 900 grade builds in build/900 from the same RTL and
 # bench, with configurations of its own.
+# Each grade's settings are assigned here rather than taken from the environment, because a make of one grade
+# that calls the other exports its own; a setting given on the command line still wins.
 GRADE ?= 1000
 ifeq ($(GRADE),1000)
 BUILD := build
 CONFIG_SUFFIX :=
-VT ?= $(SYNTH_VT)
-M5_PITCH ?= 5.4
-HOLD_MARGIN ?= 5
+VT := $(SYNTH_VT)
+M5_PITCH := 5.4
+HOLD_MARGIN := 5
 else ifeq ($(GRADE),900)
 BUILD := build/900
 CONFIG_SUFFIX := _900
 # Layout repair may swap cells on late paths to SLVT, which the limits allow on up to 35% of the cells.
-VT ?= LVT RVT SLVT
+VT := LVT RVT SLVT
 # The grade draws about a tenth more current, and the M5 straps at half the pitch keep each rail's drop under 3%.
-M5_PITCH ?= 2.7
+M5_PITCH := 2.7
 # Hold is repaired to 15 ps at FF, because with 5 ps the faster cells left sign-off's hold at a window macro's write
 # data under 3 ps.
-HOLD_MARGIN ?= 15
+HOLD_MARGIN := 15
 else
 $(error GRADE must be 1000 or 900)
 endif
