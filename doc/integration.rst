@@ -163,7 +163,7 @@ The top times the block with ideal clocks, so each SDC gives the insertion delay
      - 128.7
      - 146.1
 
-These are 2 to 12 ps below the means of ``make clock-report``, which drives the clock ports with a BUFx4. B0's 49 new flops sit on A0's leaves, and its ``clk`` latency is 198.3 and 232.2 ps at SS, 150.3 and 174.9 ps at TT and 123.1 and 142.4 ps at FF, within 1 ps of A0's. Its ``reg_clk`` tree is A0's.
+These are 2 to 13 ps below the means of ``make clock-report``, which drives the clock ports with a BUFx4. B0's 49 new flops sit on A0's leaves, and its ``clk`` latency is 198.3 and 232.2 ps at SS, 150.3 and 174.9 ps at TT and 123.1 and 142.4 ps at FF, within 1 ps of A0's. Its ``reg_clk`` tree is A0's.
 
 The worst port paths of func mode in the same sessions:
 

@@ -4,7 +4,8 @@ set out $env(REPORT)
 read_parasitics $env(SPEF)
 
 # MACRO POWER
-# The SRAMs' Liberty views carry no real power, so each draws the figure that the limits state for the grade, in mW.
+# The SRAMs' Liberty power is a generic clock-pin figure, so each draws the figure that the limits state for the
+# grade, in mW.
 set macro_power $env(MACRO_POWER_MW)
 set powered 0
 foreach inst [$block getInsts] {

@@ -29,3 +29,5 @@ signoff-b0-900-hold5,750873d,signoff,4,39672,5923.8,22993.9,,0.032,0.000,0.003,0
 signoff-a0-900,d43f5a4,signoff,4,40166,5948.5,22993.9,54.3,0.027,0.000,0.007,0,0,whole sign-off of A0 at 0.9 ns: SIGNOFF PASS; loop +92.3 ps; hold repaired to 15 ps; SLVT 6.7%; 74.2 mW; drop 1.34%
 eco-b0-900,750873d,eco,4,40451,5989.7,22993.9,,0.000,0.000,0.000,,0,ECO on the grade's A0 database (hold margin 15 ps): 353 changed (319 added; 34 removed); 16 isolation and 24 repair buffers; 97 A0 nets rerouted
 signoff-b0-900,d43f5a4,signoff,4,40451,5989.7,22993.9,54.5,0.024,0.000,0.007,0,0,whole sign-off of B0 at 0.9 ns: SIGNOFF PASS; loop +79.8 ps (16 pins at least +75.6); 74.9 mW; drop 1.34%
+release-1.1-first,c295e3a,signoff,4,39506,5926.4,22993.9,,0.035,0.000,0.005,0,0,clean make signoff PASS; make signoff-900 failed only record: the grade inherited 1.0's threshold list, M5 pitch and hold margin from make's environment
+release-1.1,c1ed2c3,signoff,4,40451,5989.7,22993.9,54.5,0.024,0.000,0.007,0,0,make signoff and make signoff-900 from one clean clone: all four configurations SIGNOFF PASS and every own check; 1.0 DEFs identical to release 1.0; tagged v1.1; figures of B0 at 0.9 ns

@@ -34,7 +34,7 @@ Both revisions pass the whole sign-off run (`SIGNOFF PASS`) and the project's ow
 
 ### 0.9 ns grade
 
-The grade is built with `make signoff-900` in `build/900` and signed off by `signoff/forktail_900.toml` and `signoff/forktail_b0_900.toml`, on the locked limits of the grade, which differ from 1.0's only in the period and the macros' stated power. The figures come from runs `signoff-a0-900` and `signoff-b0-900` (layout of commit d43f5a4, `runs/grade-900-a0.rst`, `runs/grade-900-b0.rst`); the release run is named under Status.
+The grade is built with `make signoff-900` in `build/900` and signed off by `signoff/forktail_900.toml` and `signoff/forktail_b0_900.toml`, on the locked limits of the grade, which differ from 1.0's only in the period and the macros' stated power. The figures come from runs `signoff-a0-900` and `signoff-b0-900` (layout of commit d43f5a4, `runs/grade-900-a0.rst`, `runs/grade-900-b0.rst`); the release run `release-1.1` (commit c1ed2c3, tag `v1.1`) rebuilt both from a clean clone and matched them.
 
 | target | specification | A0 | B0 | run |
 |---|---|---|---|---|
@@ -87,6 +87,10 @@ The project needs the sign-off command `signoff`, which is the project's sign-of
 ## Status
 
 Release 1.0 is commit 91978c6 (tag `v1.0`): both revisions at 1.0 GHz signed off from one clean `make signoff` (`runs/release-1.0.rst`). It still builds and passes from the current scripts.
+
+Release 1.1 is commit c1ed2c3 (tag `v1.1`): `make signoff` and `make signoff-900` from one clean clone gave SIGNOFF PASS for all four configurations and passed every own check, and `make handoff` wrote the views of both revisions in both grades (`runs/release-1.1.rst`). The 1.0 layouts it rebuilt are byte for byte those of release 1.0.
+
+By grade: 1.0 GHz, A0 and B0 closed and signed off; 0.9 ns, A0 and B0 closed and signed off, B0 within 353 of the 400 cells. No item of either grade is open, so there is no `tb/pending`. What stays weak is listed below.
 
 Closed: specification, reference model, RTL at P = 4, testbench, coverage and mutants, constraints for both modes, the flow to GDS, the whole sign-off of A0, the closure of A0 (locked outline, worst paths and hold margin from sign-off, mutant proofs), revision B0 by ECO with its own sign-off, equivalence and disturbance count, the hand-off views of both, and the 0.9 ns grade of both revisions with its plan, its review (G1 to G6 in `doc/design_review.rst`) and its hand-off views. The RTL that first passed the testbench is tagged `frozen-spec-rtl` (37788f8). A0's RTL is frozen at tag `rtl-freeze` (RTL of commit 8c1c3a4); both grades use it.
 
