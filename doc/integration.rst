@@ -223,7 +223,7 @@ Our own drop check (``make check-ir``), with the timer's default activity in pla
 Speed grades
 ------------
 
-The block is delivered in two speed grades of the same RTL, outline, macros, pins and pin order: release 1.0 with ``clk`` at 1.0 ns, and the 0.9 ns grade (1.11 GHz). Each grade has both revisions, built and signed off in their own folders (``build/`` and ``build/900/``) by their own configurations (``forktail``, ``forktail_b0``, ``forktail_900``, ``forktail_b0_900``). ``reg_clk`` and scan shift run at 100 MHz in both. The port budgets are the same in picoseconds, so the 0.9 ns grade keeps 100 ps less of each port path inside the block. The grades differ in their layouts:
+The block is delivered in two speed grades of the same RTL, outline, macros, pins and pin order: release 1.0 with ``clk`` at 1.0 ns, and the 0.9 ns grade (1.11 GHz). Each grade has both revisions, built and signed off in their own folders (``build/`` and ``build/900/``) by their own configurations (``forktail``, ``forktail_b0``, ``forktail_900``, ``forktail_b0_900``). ``reg_clk`` and scan shift run at 100 MHz in both. The RTL is the same, so the ID register reads the same in both grades and software cannot tell them apart. The port budgets are the same in picoseconds, so the 0.9 ns grade keeps 100 ps less of each port path inside the block. The grades differ in their layouts:
 
 .. list-table::
    :header-rows: 1

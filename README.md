@@ -90,7 +90,7 @@ Release 1.0 is commit 91978c6 (tag `v1.0`): both revisions at 1.0 GHz signed off
 
 Release 1.1 is commit c1ed2c3 (tag `v1.1`): `make signoff` and `make signoff-900` from one clean clone gave SIGNOFF PASS for all four configurations and passed every own check, and `make handoff` wrote the views of both revisions in both grades (`runs/release-1.1.rst`). The 1.0 layouts it rebuilt are byte for byte those of release 1.0.
 
-By grade: 1.0 GHz, A0 and B0 closed and signed off; 0.9 ns, A0 and B0 closed and signed off, B0 within 353 of the 400 cells. No item of either grade is open, so there is no `tb/pending`. What stays weak is listed below.
+By grade: 1.0 GHz, A0 and B0 closed and signed off; 0.9 ns, A0 and B0 closed and signed off, with 353 of the 400 ECO cells used. No item of either grade is open, so there is no `tb/pending`. What stays weak is listed below.
 
 Closed: specification, reference model, RTL at P = 4, testbench, coverage and mutants, constraints for both modes, the flow to GDS, the whole sign-off of A0, the closure of A0 (locked outline, worst paths and hold margin from sign-off, mutant proofs), revision B0 by ECO with its own sign-off, equivalence and disturbance count, the hand-off views of both, and the 0.9 ns grade of both revisions with its plan, its review (G1 to G6 in `doc/design_review.rst`) and its hand-off views. The RTL that first passed the testbench is tagged `frozen-spec-rtl` (37788f8). A0's RTL is frozen at tag `rtl-freeze` (RTL of commit 8c1c3a4); both grades use it.
 
