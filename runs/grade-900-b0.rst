@@ -27,7 +27,7 @@ From the stage's log and ``make eco-count GRADE=900``:
    eco_count: nets with unchanged pins but new wires: 97, 0 of them clock nets
    eco_count: PASS 353 cells changed, within the limit of 400
 
-The patched netlist was proved equal to B0's RTL before placement (``b0/patch_proof``), and the routed one after (``make b0-equivalence GRADE=900``, EQUIVALENT). Hold repair on the patch's nets ended with ``RSZ-0064 Unable to repair all hold checks within margin``: the 15 ps margin is not met at every touched end, but sign-off's hold below is positive everywhere.
+The patched netlist was proved equal to B0's RTL before placement (``b0/patch_proof``), and the routed one after (``make b0-equivalence GRADE=900``, EQUIVALENT). Hold repair on the patch's nets warned that it could not reach the 15 ps margin at every touched end, but sign-off's hold below is positive everywhere.
 
 .. list-table::
    :header-rows: 1
@@ -113,7 +113,7 @@ What failed or went unchecked
 -----------------------------
 
 - The ECO first stopped twice, on the frozen list and on the chain walk, both fixed as above.
-- The hold repair on the patch's nets left ends under its 15 ps margin (``RSZ-0064``); sign-off's worst hold is +7.0 ps.
+- The hold repair on the patch's nets left ends under its 15 ps margin. Sign-off's worst hold is +7.0 ps.
 - Sign-off's mutant draw on B0 again left 15, 90 and 93 alive. 15 and 93 are proved by ``make proofs``, and 90 is listed.
 - Sign-off's ``rtl`` check rests 900 compare points on random cycles.
 - The leaf choice for new flops still does not weigh the hold of port registers on the same leaf.
