@@ -496,3 +496,106 @@ B0 is built by the same ECO stage and patch on the grade's routed A0 database. T
 - The grade adds no function, so the rest of the count changes only with the patch's matching.
 
 With 280 patch cells, 35 removed, 16 isolation buffers and up to 40 repair buffers the count stays under 400, and the grade's ECO changed 353 cells (279 patch cells, 16 isolation and 24 repair buffers, 34 removed). A database on which all 139 tapped nets fell under the threshold would break the limit, so the count is checked on every run. The loop loses about 10 to 18 ps to the isolation buffers. B0's loop closed at +79.8 ps in sign-off against A0's +92.3 ps. B0's bound path (``bound_low`` to ``center_cost``, −55.3 ps in the 1.0 layout at 0.9 ns) is among the touched nets, so the ECO's setup repair on those nets covers it, with SLVT allowed as in A0.
+
+Spare cells and revision A1
+---------------------------
+
+From release 1.2 the base carries spare cells, so that a late fix can ship on new metal masks alone. A0 is built again with them in both grades and signed off on the same limits and outline. Revision A1 then delivers B0's early termination a second way, as a metal-only change of the 1.0 GHz base: its RTL is B0's with the ID register's revision byte at 0xA1, and it uses only spare cells and A0's own cells, joined by new metal and vias. B0 stays the all-layer route to the same function and is built again on the spare base in both grades by the same ECO stage. The 0.9 ns grade has no A1.
+
+Spare mix
+~~~~~~~~~
+
+The mix follows what the early-termination change needs once it is mapped onto a small set of cell types. We synthesized B0's RTL with the logic library limited to the types below and ran the ECO patch against A0's routed netlist. The patch came to 391 cells: 124 AO22x1, 88 INVx1, 60 OR2x2, 49 flops, 39 AND2x2, 11 OAI21x1, 7 XNOR2x1, 5 AOI22x1, 3 NOR2x1, 2 AOI21x1, 2 OAI22x1 and 1 XOR2x1, with 20 A0 gates left without a load. The AO22 serves as the two-input select, since the kit has no mux cell. A0's ECO patch with the full library was 283 cells, so the smaller set costs about 40% more cells, which is the usual price of a spare mix.
+
+The set is built from one unit of 33 cells, about two flops' worth of that patch plus the cells that a small fix elsewhere (a wrong decode, a missing enable, an inverted flag) and the timing repair of a metal change need:
+
+.. list-table::
+   :header-rows: 1
+
+   * - type
+     - per unit
+     - use
+   * - SDFHx1
+     - 2
+     - new register bits, already on a ``clk`` leaf and in a chain
+   * - AO22x1
+     - 5
+     - selects and load enables
+   * - INVx1
+     - 4
+     - polarity, and the Q of a QN-only flop
+   * - OR2x2, AND2x2
+     - 3, 2
+     - enables and terms
+   * - NAND2x1, NOR2x1, AOI21x1, OAI21x1, AOI22x1, OAI22x1
+     - 1 each
+     - decodes and small logic
+   * - XOR2x1, XNOR2x1
+     - 1 each
+     - sums, compares, an inverted bit
+   * - BUFx2
+     - 2
+     - slew repair and isolation of a critical net
+   * - HB1xp67
+     - 2
+     - hold repair
+   * - TIELOx1, TIEHIx1
+     - 4, 1
+     - four tie the unit's inputs low, each to at most 16 pins; the TIEHI is itself a spare constant
+
+A unit's area is 3.53 um2. The set has 38 units: 20 on a grid over the core, four units in each of four clusters at the search loop and two at the register port's configuration registers. That is 1,254 cells (76 flops) and 134 um2, which raises the starting utilization by 0.58 points on the frozen outline, well inside the die-area goal, and the post-layout cell count by about 3%. Spares in the loop clusters are LVT, because a fix there meets the loop's timing, and the rest RVT. From the kit's SS Liberty at 100 C a unit leaks 172 nW in LVT and 25 nW in RVT, so the set leaks about 3.3 uW, under 0.2% of the block's leakage. The set draws no switching current, since every input is tied and the flops hold a constant, apart from the spare flops' clock pins, 76 of about 6,800 sinks, about 1% more clock power.
+
+Where the spares go
+~~~~~~~~~~~~~~~~~~~
+
+- The grid divides the core into 5 x 4 fields of 38.4 x 30.0 um and puts one unit at each field's center. A center that falls on a macro or its halo moves to the nearest free point beside it. Without moved centers, no point of the core is more than 19.2 + 15.0 = 34.2 um (Manhattan) from a cluster holding every type. The record gives the measured figure with the moved centers.
+- The loop clusters are found by query, at the mean place of register groups of the search control after global placement: the compare-select operands (``best_cost``, ``center_cost``), the result and center capture (``result_cost``, ``center_vx``, ``center_vy``), the step sequencing (``block_groups``, ``phase``, ``candidate_ok``, ``select_neighbor``) and the termination select with the next-address sets in the window channel (``step_select``, ``step_set``, ``block_first_set``). The first two are where B0's patch sits.
+- The register port cluster sits at the mean place of the configuration registers (``cfg_*``), where B0 adds its margin field.
+
+Spares are created after global placement, at their cluster points, and legalized with every other cell in detailed placement, so the channel's density cap around the compare-select is kept.
+
+How they sit
+~~~~~~~~~~~~
+
+- Every spare input is tied low and every output is open. The spare logic cells and their tie nets are marked untouchable, so that no repair resizes, buffers or removes them.
+- Spare flops take ``clk`` (the ungated tree) before the clock tree is built, so the tree builder puts them on its leaves, and ``scan_en`` before its buffer tree is repaired. Scan stitching then treats them as every other flop, by place, so they are in the chains from the start and the chains stay balanced within 2%. A metal change that uses a spare flop takes its data pin off the tie and its QN to the new loads: its clock leaf, its place in the chain and the tree's cells, places and sinks stay as they are.
+- The flops are left free during the tree build, which refuses to connect an untouchable sink, and are marked untouchable once the tree is built.
+- A spare flop's data pin is tied, so it holds 0 (QN at 1) in functional mode and has no timing path there, and the equivalence runs see a register that nothing reads.
+
+Revision A1
+~~~~~~~~~~~
+
+A1's RTL is B0's with the revision byte at 0xA1, as a patch in ``eco/`` applied after B0's. Its bench is B0's bench with that ID. A1 is a make stage on the routed and filled 1.0 GHz A0 database with spares, in this order:
+
+1. Synthesis runs on A1's RTL with A0's script, the logic library limited to the spare types and flops mapped as in A0. This netlist is A1's ``files.synth``.
+2. The B0 patch script matches it against A0's netlist as for B0 and writes the patch: new flops, new gates of spare types, and A0 gates left without a load.
+3. Each new flop takes the nearest free spare flop, and each new gate the nearest free spare of its type, whatever its threshold, in the order of the patch from the registers outward, nearest meaning closest to the mean place of the cells the gate already connects to. The stage fails if a type runs out.
+4. A0 gates that the patch leaves without a load stay in place, with their outputs disconnected, like spares. A0 nets that had under 150 ps of setup slack and that the patch taps get a free spare BUFx2 in front of the new loads, the one nearest the net's driver, as B0's stage does with a new buffer.
+5. Only nets whose pins change lose their wires. They are routed in a scratch session in which every other net is held as fixed wiring, and their new wiring is spliced into the patched database, so no other net, clock nets included, changes.
+6. The routed result is extracted and timed. A hold miss at FF gets free spare HB1xp67 or BUFx2 cells in front of its end, and a slew miss a spare BUFx2, nearest first, and the nets they touch are routed again the same way. Nothing else repairs.
+7. Fill, taps and every cell stay where they were. The GDS, netlist and parasitics follow as for A0.
+
+The stage never adds, removes, moves or resizes a cell, so sign-off's ``[frozen]`` table for A1 keeps ``base_layers`` (the same cells in the same places, fill too) with the clock tree, pins, pin order, outline and ports, started from A0's final layout. A1's own count reports cells added, removed, moved and resized (all zero), spares used by type against those present, and nets routed again, none of them a clock net.
+
+The revision byte
+~~~~~~~~~~~~~~~~~
+
+Synthesis folds the ID constant into the read-data select, so A0 holds no cell for the revision byte. 0xA0 and 0xA1 differ in bit 8, so A1's patch changes the next state of ``core_rdata[8]``: a read of the ID index (0) now gives 1 there. It is one more endpoint of the same patch, mapped onto spares beside the register port, in the same way as B0's 0xB0 changes bit 12.
+
+The loop in A1
+~~~~~~~~~~~~~~
+
+B0's all-layer ECO closed the loop at +63.5 ps at 1.0 GHz with its isolation buffers placed at the drivers of the tapped nets. A1 reaches its buffers where the spares are. The compare-select cluster sits at the mean place of the operand registers, which lie within about 10 um of one another, so the buffer on a tapped loop net is a few microns from its driver: at about 0.2 fF/um of M2 to M4 wire and 0.6 fF for the buffer's pin, 10 um adds about 2.6 fF to a net that drives 1 to 4 pins through an LVT gate with about 1.5 ps/fF, some 4 ps. The loop keeps about 60 ps of A0's 81 ps, and A1 must close it with at least 40 ps, as B0 did. The other changed paths (the bound's two cycles, the margin copy and the register field) had over 300 ps in B0 and can take the longer wires to the grid clusters.
+
+Hold in A1
+~~~~~~~~~~
+
+No spare flop changes its clock leaf and no clock cell is touched, so the hold of every A0 path stays as it was. The new ends are the spare flops' data pins, fed through at least one spare gate from ``clk`` registers of the same tree, and the changed A0 registers, whose data now passes the patch's gates. At FF a flop's clock to output is about 25 ps and a gate 5 to 10 ps, against 8 ps of uncertainty, so a new path from a register on the same or a nearby leaf needs no repair. A path from a far leaf with up to 14 ps of skew could; each HB1xp67 gives about 12 ps at FF, and the set has 76 of them, two in every cluster.
+
+B0 on the spare base
+~~~~~~~~~~~~~~~~~~~~
+
+B0 is built by the ECO stage above on each grade's new A0 database, with two changes.
+
+- Clock nets are held. At 1.0 GHz the router re-routed ``clknet_0_clk`` although the patch never touched it. The stage now routes in the scratch session with every clock net held as fixed wiring except the leaf nets that gain a new flop, and compares each clock net's wiring with A0's afterwards, failing on any other change. The stage's count lists the nets routed again outside the patch, clock nets by name.
+- Port registers' hold. A new flop adds a pin and some wire to its leaf, which delays that leaf by 1 to 2 ps. Registers that capture an input port have their hold at FF set by the ports' zero minimum delay, so the stage never hangs a new flop on a leaf that clocks one of them. There are enough other leaves within a few microns everywhere but at the port rows, where no B0 register sits.
