@@ -199,7 +199,7 @@ scan_replace: floorplan
 	  STAGE_DIR=$(BUILD)/scan_replace INPUT_DB=$(BUILD)/floorplan/forktail.odb $(call layout,scan_replace,flow/scan_replace.tcl))
 
 global_place: scan_replace
-	$(call stage,global_place,$(BUILD)/scan_replace/forktail.odb $(FLOW_COMMON) flow/global_place.tcl,\
+	$(call stage,global_place,$(BUILD)/scan_replace/forktail.odb $(FLOW_COMMON) flow/global_place.tcl flow/spares.tcl flow/spare_set.tcl,\
 	  STAGE_DIR=$(BUILD)/global_place INPUT_DB=$(BUILD)/scan_replace/forktail.odb $(call layout,global_place,flow/global_place.tcl))
 
 scan_stitch: global_place
@@ -425,7 +425,7 @@ check-netlist: fill
 	@NETLIST=$(NETLIST_CHECKED) $(NETLIST_CHECK_VIEWS) $(call layout,check,flow/check_netlist.tcl) > $(CHECK_NETLIST_DIR)/log 2>&1; status=$$?; \
 	  grep '^check_netlist' $(CHECK_NETLIST_DIR)/log; exit $$status
 
-# The check must fail on the final netlist with every RVT cell turned SLVT.
+# The check must fail on the final netlist with every RVT cell turned SLVT, and on one with a spare left out.
 check-netlist-fault: fill
 	@mkdir -p $(BUILD)/check_netlist_fault
 	sed -E 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(BUILD)/fill/forktail.v > $(BUILD)/check_netlist_fault/forktail.v
@@ -434,6 +434,17 @@ check-netlist-fault: fill
 	  echo "check-netlist-fault: the check passed a faulty netlist"; exit 1; \
 	else \
 	  grep -E '^check_netlist: FAIL' $(BUILD)/check_netlist_fault/log; echo "check-netlist-fault: the check failed as it should"; \
+	fi
+	sed '/ spare_grid00_AO22x1_0 (/,/);$$/d' $(BUILD)/fill/forktail.v > $(BUILD)/check_netlist_fault/spare.v
+	@if cmp -s $(BUILD)/fill/forktail.v $(BUILD)/check_netlist_fault/spare.v; then \
+	  echo "check-netlist-fault: no spare was left out"; exit 1; fi
+	@if NETLIST=$(BUILD)/check_netlist_fault/spare.v $(NETLIST_CHECK_VIEWS) $(call layout,check,flow/check_netlist.tcl) \
+	    > $(BUILD)/check_netlist_fault/spare.log 2>&1; then \
+	  echo "check-netlist-fault: the check passed a netlist short of a spare"; exit 1; \
+	elif ! grep -q '^check_netlist: FAIL spare-AO22x1' $(BUILD)/check_netlist_fault/spare.log; then \
+	  tail -3 $(BUILD)/check_netlist_fault/spare.log; echo "check-netlist-fault: the check failed for another reason"; exit 1; \
+	else \
+	  grep -E '^check_netlist: FAIL' $(BUILD)/check_netlist_fault/spare.log; echo "check-netlist-fault: the spare count failed as it should"; \
 	fi
 
 # POWER GRID CHECK

@@ -89,6 +89,22 @@ set longest [tcl::mathfunc::max {*}$lengths]
 set shortest [tcl::mathfunc::min {*}$lengths]
 verdict chain-balance [expr {$longest - $shortest <= 0.02 * $shortest}] "chains of $shortest to $longest flops, within 2%"
 
+# SPARE CELLS
+# Every spare of the set is present, by type and whatever its threshold, used or not.
+source [file join [file dirname [info script]] spare_set.tcl]
+set found {}
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  regsub {_ASAP7_75t_\w+$} [[$inst getMaster] getName] "" type
+  dict incr found $type
+}
+set expected [spare_expected]
+foreach type [lsort -unique [concat [dict keys $expected] [dict keys $found]]] {
+  set want [expr {[dict exists $expected $type] ? [dict get $expected $type] : 0}]
+  set have [expr {[dict exists $found $type] ? [dict get $found $type] : 0}]
+  verdict spare-$type [expr {$want == $have}] "$have of $want"
+}
+
 if {$failures} {
   error "check_netlist: FAIL, $failures items"
 }

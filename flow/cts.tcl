@@ -8,9 +8,19 @@ estimate_parasitics -placement
 # CLOCK TREES
 # One tree for clk reaches the registers, both clock gates and all twelve macros, so the window macros are balanced
 # against the search control's registers rather than given a tree of their own; reg_clk gets a small tree.
+# The tree builder refuses untouchable sinks, so the spare flops are free while it runs.
+set spare_flops [lsearch -all -inline -glob [lmap inst [[ord::get_db_block] getInsts] {
+  expr {[string match SDFH* [[$inst getMaster] getName]] ? [$inst getName] : [continue]}
+}] spare_*]
+foreach name $spare_flops {
+  [[ord::get_db_block] findInst $name] setDoNotTouch 0
+}
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   {*}$tree_options
 report_cts -out_file $out/cts.rpt
+foreach name $spare_flops {
+  [[ord::get_db_block] findInst $name] setDoNotTouch 1
+}
 
 # REGISTER PORT CLOCK
 # In shift mode both clocks come from the tester's shift clock and are timed together, so reg_clk's tree is

@@ -16,6 +16,10 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   odb::dbBlockage_destroy $blockage
 }
 
+# SPARE CELLS
+# They join before repair, so that the spare flops' scan enable pins are buffered with the rest.
+source [file join [file dirname [info script]] spares.tcl]
+
 # ELECTRICAL REPAIR
 # scan_en is held at 0 in the functional constraints, so its buffer tree to every scan flop and clock gate needs
 # the case analysis ports to be repaired too.
