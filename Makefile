@@ -329,7 +329,7 @@ eco_parasitics:
 	done
 
 eco: eco_patch eco_parasitics
-	$(call stage,b0/fill,$(B0)/eco_start/forktail.odb $(B0)/patch/patch.tcl $(FLOW_COMMON) flow/eco.tcl \
+	$(call stage,b0/fill,$(B0)/eco_start/forktail.odb $(B0)/patch/patch.tcl $(FLOW_COMMON) flow/eco.tcl flow/eco_common.tcl \
 	  $(B0)/parasitics/SS.spef $(B0)/parasitics/FF.spef,\
 	  CLOCK_TREE_BUILT=1 STAGE_DIR=$(B0)/fill INPUT_DB=$(B0)/eco_start/forktail.odb PATCH_DIR=$(B0)/patch \
 	  SIGNOFF_PARASITICS=$(B0)/parasitics $(call layout,eco,flow/eco.tcl))

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] report.tcl]
 source [file join [file dirname [info script]] checks.tcl]
+source [file join [file dirname [info script]] eco_common.tcl]
 set out $env(STAGE_DIR)
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -12,36 +13,12 @@ foreach scene [get_scenes] {
   read_spef -corner $name $env(SIGNOFF_PARASITICS)/[string toupper [lindex [split $name _] 0]].spef
 }
 
-# The compare-select loop: the ranked and center costs through the comparator and the pick to the window macros.
-proc report_loop {file} {
-  set macros [get_cells -filter "ref_name == fakeram7_128x64" *]
-  set address [get_pins -of_objects $macros -filter "direction == input && name =~ addr_in*"]
-  set starts [get_cells {u_search_ctrl.best_cost* u_search_ctrl.center_cost*}]
-  report_checks -path_delay max -corner ss -from $starts -to $address -format full_clock_expanded > $file
-  set channel [open $file]
-  set text [read $channel]
-  close $channel
-  if {![regexp {(-?[0-9.]+)\s+slack} $text -> slack]} {
-    error "eco: no loop path in $file"
-  }
-  return $slack
-}
 set loop_before [report_loop $out/loop_before.rpt]
 puts [format "eco: loop slack before the patch %.1f ps" $loop_before]
 
-# Nets with little setup slack at SS in A0, as sign-off's parasitics give it; the patch may tap them only behind a
-# buffer. The compare-select loop is among them.
-set critical_slack 150
-set critical_nets {}
-foreach net [$block getNets] {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-  set slack [get_property [get_pins [$driver getName]] slack_max]
-  if {$slack ne "" && $slack < $critical_slack} {
-    dict set critical_nets [$net getName] $slack
-  }
-}
-puts "eco: [dict size $critical_nets] nets with under $critical_slack ps of setup slack"
+# Nets with little setup slack at SS in A0, as sign-off's parasitics give it.
+set critical_nets [critical_nets 150]
+puts "eco: [dict size $critical_nets] nets with under 150 ps of setup slack"
 
 # PATCH
 # The patch script's odb commands add the B0 gates and flops, rewire the changed registers and remove the gates left
@@ -49,9 +26,6 @@ puts "eco: [dict size $critical_nets] nets with under $critical_slack ps of setu
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
-}
-proc net_pins {net} {
-  lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
 }
 set old_pins {}
 foreach net [$block getNets] {

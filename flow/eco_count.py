@@ -115,6 +115,9 @@ def main():
     parser.add_argument("after", help="DEF of the changed revision")
     parser.add_argument("--limit", type=int, default=400, help="most cells that may change (default 400)")
     parser.add_argument("--list", metavar="FILE", help="write each changed cell to FILE")
+    parser.add_argument("--spares", action="store_true", help="report the spare cells used, by type")
+    parser.add_argument("--hold-clocks", action="store_true",
+                        help="fail if a clock net's wires changed while its pins did not")
     arguments = parser.parse_args()
 
     before = read_components(arguments.before)
@@ -158,6 +161,35 @@ def main():
     clocks = [name for name in rerouted if nets_before[name][1] == "CLOCK"]
     print(f"eco_count: nets with unchanged pins but new wires: {len(rerouted)}, {len(clocks)} of them clock nets"
           + (f" ({' '.join(clocks)})" if clocks else ""))
+    repinned = [name for name, (pins, use, wires) in nets_after.items()
+                if name not in nets_before or nets_before[name][0] != pins]
+    repinned_clocks = [name for name in repinned if nets_after[name][1] == "CLOCK"]
+    print(f"eco_count: nets with changed pins: {len(repinned)}, {len(repinned_clocks)} of them clock nets"
+          + (f" ({' '.join(repinned_clocks)})" if repinned_clocks else ""))
+
+    # A spare is used once one of its pins meets a net other than its ties; a spare flop once its data pin does.
+    if arguments.spares:
+        component_pins = {}
+        for name, (pins, use, wires) in nets_after.items():
+            for pin in pins:
+                component, _, terminal = pin.partition(" ")
+                component_pins.setdefault(component, {})[terminal] = name
+        present, used = {}, {}
+        for name, (master, placement) in after.items():
+            if not name.startswith("spare_") or "_tie_" in name:
+                continue
+            kind = master.split("_ASAP7_75t_")[0]
+            present[kind] = present.get(kind, 0) + 1
+            pins = component_pins.get(name, {})
+            if kind.startswith("SDFH"):
+                taken = "D" in pins and "_low_" not in pins["D"]
+            else:
+                taken = any(not (net.startswith("spare_") and "_low_" in net) for net in pins.values())
+            if taken:
+                used[kind] = used.get(kind, 0) + 1
+        for kind in sorted(present):
+            print(f"eco_count: spares {kind:<10} {used.get(kind, 0):4d} used of {present[kind]:4d}")
+        print(f"eco_count: spares used {sum(used.values())} of {sum(present.values())}")
 
     if arguments.list:
         with open(arguments.list, "w") as listing:
@@ -167,6 +199,9 @@ def main():
             for name in rerouted:
                 listing.write(f"rerouted {name} {nets_before[name][1]}\n")
 
+    if arguments.hold_clocks and clocks:
+        print(f"eco_count: FAIL clock nets with new wires: {' '.join(clocks)}")
+        return 1
     if total > arguments.limit:
         print(f"eco_count: FAIL {total} cells changed, over the limit of {arguments.limit}")
         return 1

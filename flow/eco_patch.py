@@ -1500,7 +1500,10 @@ class Patcher:
                 changed.append(key)
                 by_pattern += differs
         self.log(f"changed endpoints: {len(changed)}, {by_pattern} of them seen to differ in simulation")
+        # Spare flops of the base hold a constant and feed only their chain, so B0 has no counterpart for them.
         for key in a0_keys - set(b0.endpoints):
+            if key[0] == "register" and key[1].startswith("spare_"):
+                continue
             if key[0] != "register" or a0.model(a0.netlist.instances[key[1]]).kind == "flop":
                 raise PatchError(f"A0 endpoint {key} is missing in B0")
         # New registers keep their B0 names, so that equivalence pairs them with the RTL.
