@@ -338,6 +338,35 @@ b0_gds: eco
 	$(call stage,b0/gds,$(B0)/fill/forktail.def flow/gds.py,\
 	  DEF=$(B0)/fill/forktail.def GDS=$(B0)/gds/forktail.gds $(KLAYOUT_PYTHON) flow/gds.py)
 
+# REVISION A1
+# A1 is B0's function as a metal-only change of the routed A0 with spares: B0's RTL and bench with the patch
+# eco/a1.patch on top, which sets the revision byte to 0xA1. Its synthesis maps the logic onto the spare types only,
+# so that every gate of its patch has a spare to take.
+A1 := $(BUILD)/a1
+A1_SRC := $(A1)/src
+A1_RTL_FILES := $(addprefix $(A1_SRC)/,$(RTL_FILES))
+A1_PATCHES := $(ECO_PATCHES) eco/a1.patch
+A1_CONFIG := signoff/forktail_a1.toml
+A1_DONT_USE = $(DONT_USE) $(shell python3 flow/spare_types.py flow/spare_set.tcl $(SYNTH_LIBS))
+
+.PHONY: a1_src a1_synth a1-test a1_patch a1 a1_gds a1_picture a1-equivalence
+
+a1_src:
+	$(call stage,a1/src,$(RTL_FILES) $(wildcard tb/*.sv) design.json $(A1_PATCHES),\
+	  sh -c 'rm -rf $(A1_SRC)/rtl $(A1_SRC)/tb && mkdir -p $(A1_SRC) && cp -r rtl tb design.json $(A1_SRC)/ \
+	    && for patch in $(A1_PATCHES); do patch -d $(A1_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done \
+	    && python3 -c '"'"'$(RELOCATE)'"'"' $(A1_SRC)')
+
+a1_synth: a1_src
+	$(call stage,a1/synth,$(A1_RTL_FILES) $(SYNTH_SCRIPT) $(FUNC_SDC) constraints/common.sdc flow/spare_set.tcl flow/spare_types.py,\
+	  TOP=$(TOP) SYNTH_DIR=$(A1)/synth RTL_FILES="$(A1_RTL_FILES)" SYNTH_LIBS="$(SYNTH_LIBS)" \
+	  DONT_USE="$(A1_DONT_USE)" $(SYNTH) $(SYNTH_SCRIPT))
+	@grep -E '^(cells|registers|area|worst slack)' $(A1)/synth/log
+
+# A1's lock, design and bench checks, on the patched RTL and bench.
+a1-test: a1_src
+	signoff run $(A1_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/a1_function
+
 # PICTURE AND CHECKS
 picture: detail_place
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/detail_place/forktail.def IMAGE=$(BUILD)/detail_place/forktail.png \
