@@ -1,7 +1,7 @@
 Forktail-OMS design review
 ==========================
 
-The plan was reviewed twice against the requirements before design work, by working concrete cases through it. The first review (R1 to R10) covered ordinary operation, limits and mode changes, and budgets. The second (S1 to S5) read the plan's ordering, reset and interface rules again. The B0 change and its ECO stage were reviewed the same way before the patch was written (B1 to B5), the closure of A0 added the faults that its records found (C1 onward), and the plan of the 0.9 ns grade was reviewed by working its loop, SLVT share, hold, drop, ECO count and port paths through (G1 to G6). Each finding below holds for the plan as it then stood. The fix is now in the specification, and the last column names the testbench run (``+test=NAME``) or flow run that covers it.
+The plan was reviewed twice against the requirements before design work, by working concrete cases through it. The first review (R1 to R10) covered ordinary operation, limits and mode changes, and budgets. The second (S1 to S5) read the plan's ordering, reset and interface rules again. The B0 change and its ECO stage were reviewed the same way before the patch was written (B1 to B5), the closure of A0 added the faults that its records found (C1 onward), the plan of the 0.9 ns grade was reviewed by working its loop, SLVT share, hold, drop, ECO count and port paths through (G1 to G6), and the plan of the spare cells and revision A1 by mapping the early-termination change onto the spare set and working its loop, chains, hold, drop and a fix elsewhere through (P1 to P10). Each finding below holds for the plan as it then stood. The fix is now in the specification, and the last column names the testbench run (``+test=NAME``) or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -163,9 +163,62 @@ The plan was reviewed twice against the requirements before design work, by work
      - The list is written from the grade's patch, and the plan says it must be written again after any new synthesis.
      - ``make eco_patch GRADE=900`` (frozen-list check)
 
+   * - P1
+     - The early-termination change mapped onto the spare types with the plan's assignment rule ran out of spares beside the search control (38 flops, 99 AO22, 68 INV and 47 OR2 wanted within 20 um of its clusters against 26, 65, 52 and 39 there), so half the AO22 landed over 20 um away and the bound's second cycle (``bound_low`` to ``center_cost``, +44.7 ps in B0) took about 340 um of wire, some 200 to 370 ps at SS. The plan also quoted over 300 ps of B0 slack on those paths, where B0 has 44.7 to 58.2 ps.
+     - high
+     - The search control's clusters are sized to the trial patch's demand there (8, 6 and 6 units, the termination-select cluster dropped), the register port gets five units, and the stage times every end behind the patch at SS with estimated wires before routing and fails on a negative slack. The slacks are quoted from B0's sign-off.
+     - ``make a1`` (spare choice and setup estimate), sign-off of ``forktail_a1``
+   * - P2
+     - After A1 the set could not serve the small fix elsewhere that it was sized for: beside the target former the nearest eight AO22 moved from 21 to 45 um away and the nearest two flops from 25 to 43 um, and each grid unit holds one XOR2 and one XNOR2.
+     - medium
+     - The search control's own clusters now cover A1, so the grid units stay whole wherever A1 does not reach them, and the A1 record lists what is left of each type by region.
+     - ``make eco-count`` on A1 (spares used by type); ``runs/a1.rst``
+   * - P3
+     - Step 4 disconnected the outputs of the gates that B0 sweeps; some feed one another, which left 11 input pins on 10 gates undriven (``_40499_/A``, ``_40540_/A``).
+     - medium
+     - Swept gates keep every connection, and an input that the patch leaves open goes back to its old net.
+     - ``make a1`` (restored inputs counted); sign-off ``structure`` and ``equiv`` of ``forktail_a1``
+   * - P4
+     - The interface document lists the ID as 0x4654_A004 or 0x4654_B004 and MARGIN as reserved in A0, so A1 (0x4654_A104, MARGIN live) reads as A0 to software.
+     - medium
+     - A1 joins the interface document's revision table.
+     - ``make a1-test`` (``b0_regs`` reads the ID)
+   * - P5
+     - The leakage figures averaged the VSS pin's zero entries in: a unit leaks 344 nW in LVT and 50 nW in RVT, not 172 and 25.
+     - low
+     - Corrected, with the larger set: about 8.1 uW, 0.5% of A0's leakage.
+     - sign-off ``power`` of ``forktail``
+   * - P6
+     - The port-register rule assumed that no B0 register sits at the port rows, but 41 of 130 ungated leaves clock a register that captures an input port, among them the ``win_data`` skid registers beside the search control, and 11 of B0's 49 flops had one as nearest leaf.
+     - low
+     - The rule stays, with the measured figures: the next allowed leaf is at most 4.4 um further, and the 10 um penalty for each flop already on a leaf spreads them.
+     - ``make eco`` (leaves refused and chosen listed); sign-off hold of ``forktail_b0``
+   * - P7
+     - On the first spare base one spare flop had been upsized and the loop clusters' LVT flops swapped to RVT while they were left free from global placement to the tree.
+     - low
+     - Spare flops are untouchable with the rest except while the tree is built; ``make check-netlist`` counts spares by type and failed on that base.
+     - ``make check-netlist``
+   * - P8
+     - The loop estimate took 1.5 ps/fF for the tapped nets' drivers, which are INVx1 in LVT at 4 to 5 ps/fF, and the spare buffers lie 2.5 to 9.4 um away.
+     - low
+     - Corrected: A1 loses 5 to 7 ps more than B0 and keeps about 56 ps.
+     - loop report and sign-off of ``forktail_a1``
+   * - P9
+     - The plan said that A1 leaves the hold of every A0 path as it was, but B0's new wires delayed held tree nets by up to 0.7 ps through coupling, and A1 lays about three times B0's wire.
+     - low
+     - The plan allows 1 ps for it and has the 15 A0 hold ends under 10 ps read again.
+     - sign-off hold of ``forktail_a1``
+   * - P10
+     - The plan did not say that the patch script must pass by the spare flops, which made it stop with "A0 endpoint missing in B0", nor what sign-off's structure check makes of open spare outputs and swept gates.
+     - low
+     - The plan states both. The spare base passed ``structure`` with no new entry; A1's run answers the swept gates.
+     - ``make eco_patch``; sign-off ``structure`` of ``forktail`` and ``forktail_a1``
+
 Checked and held
 ----------------
 
 Macro areas (6,448 um2) and the outline (about 211 x 132 um at 52%), pin counts on both edges, the SRAM read paths (218 ps clock to output, 50 ps setup, 10% derate), port budgets against the edge registers, window addressing at P = 2 and 4 for every alignment, and the fill rate at 16x16 were recomputed and held. The loop was recounted at about 15 gate levels and closes at 1 GHz only with LVT on it.
 
 For the 0.9 ns grade these held: the B0 loop at 0.9 ns with the bound and the isolation buffers (+74.7 ps in the flow's extraction after the ECO), the SLVT share (7.2% and 7.1% against 35%), the drop per rail with the scaled macro power and the SS 100 C libraries (1.54% and 2.04% in the own check), the ECO count (340 against 400), and the port paths and the register port's crossing.
+
+For the spare set these held: the unit's area and the set's cells and area, the tie fanout (62 inputs a unit against four ties of 16), the grid distance (34.4 um worst with the moved centers), the window channel's density with the spares in (27.8% against the 60% cap), the chain balance with the spare flops and B0's flops, the clock tree's sink count, the revision byte's single bit, the loop isolation buffers' supply near the drivers and the drop, which the set raises by about 0.1% of power.

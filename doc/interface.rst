@@ -308,13 +308,13 @@ An access starts when ``reg_req`` rises with ``reg_we``, ``reg_addr`` and ``reg_
    * - 0
      - ID
      - read
-     - 0x4654_A004 (A0) or 0x4654_B004 (B0) at P = 4
-     - bits 31:16 0x4654, bits 15:8 revision (0xA0 or 0xB0), bits 3:0 PIXELS_PER_CYCLE
+     - 0x4654_A004 (A0), 0x4654_B004 (B0) or 0x4654_A104 (A1) at P = 4
+     - bits 31:16 0x4654, bits 15:8 revision (0xA0, 0xB0 or 0xA1), bits 3:0 PIXELS_PER_CYCLE
    * - 1
      - SEARCH_CTRL
      - read/write
      - 0x0000_0408
-     - bits 3:0 STEPS (a write of 0 stores 1), bits 15:8 LAMBDA, bits 23:16 MARGIN (B0 only; reserved in A0, where it reads 0 and ignores writes)
+     - bits 3:0 STEPS (a write of 0 stores 1), bits 15:8 LAMBDA, bits 23:16 MARGIN (B0 and A1; reserved in A0, where it reads 0 and ignores writes)
    * - 2
      - BIAS
      - read/write
@@ -333,20 +333,20 @@ An access starts when ``reg_req`` rises with ``reg_we``, ``reg_addr`` and ``reg_
 
 The vector rate of a candidate is RATE[min(|vx − PRED_X|, 15)] + RATE[min(|vy − PRED_Y|, 15)] in integer pel.
 
-Revisions A0 and B0
--------------------
+Revisions A0, B0 and A1
+-----------------------
 
-The two revisions have the same ports, pins, timing and stream formats. They differ in the ID register's revision byte and in ``SEARCH_CTRL.MARGIN``, which B0 uses to end a block's search early.
+The revisions have the same ports, pins, timing and stream formats. They differ in the ID register's revision byte and in ``SEARCH_CTRL.MARGIN``, which B0 uses to end a block's search early. A1 is B0's function built as a metal change of A0, and behaves at the ports and registers exactly as B0 but for its ID.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - A0
-     - B0
+     - B0 and A1
    * - ID
      - 0x4654_A00P
-     - 0x4654_B00P
+     - 0x4654_B00P (B0), 0x4654_A10P (A1)
    * - SEARCH_CTRL bits 23:16
      - reserved: reads 0, writes ignored
      - MARGIN, read/write, reset 0
@@ -360,7 +360,7 @@ The two revisions have the same ports, pins, timing and stream formats. They dif
      - as above
      - as above, with COST the true cost of the final center
 
-In B0 a step moves the center to the ranked neighbor only if the neighbor's cost is below max(C − MARGIN, 0), where C is the current center's cost. On step 1 the center has no cost and the bound is the maximum, 0xFFFFF, whatever MARGIN holds, so step 1 moves to its best valid neighbor as in A0. When a step before the last does not move the center, the block ends: its result is taken 8 cycles after that step's compare-select cycle, where a block that runs all STEPS steps is taken in the compare-select cycle itself. The next block's first reads leave in that cycle if the next block is eligible, as at the end of any block. A block whose center first stays at step k < STEPS therefore takes k steps and 8 cycles.
+In B0 and A1 a step moves the center to the ranked neighbor only if the neighbor's cost is below max(C − MARGIN, 0), where C is the current center's cost. On step 1 the center has no cost and the bound is the maximum, 0xFFFFF, whatever MARGIN holds, so step 1 moves to its best valid neighbor as in A0. When a step before the last does not move the center, the block ends: its result is taken 8 cycles after that step's compare-select cycle, where a block that runs all STEPS steps is taken in the compare-select cycle itself. The next block's first reads leave in that cycle if the next block is eligible, as at the end of any block. A block whose center first stays at step k < STEPS therefore takes k steps and 8 cycles.
 
 Cases that follow from the rule:
 

@@ -543,14 +543,15 @@ The set is built from one unit of 33 cells, about two flops' worth of that patch
      - 4, 1
      - four tie the unit's inputs low, each to at most 16 pins; the TIEHI is itself a spare constant
 
-A unit's area is 3.53 um2. The set has 38 units: 20 on a grid over the core, four units in each of four clusters at the search loop and two at the register port's configuration registers. That is 1,254 cells (76 flops) and 134 um2, which raises the starting utilization by 0.58 points on the frozen outline, well inside the die-area goal, and the post-layout cell count by about 3%. Spares in the loop clusters are LVT, because a fix there meets the loop's timing, and the rest RVT. From the kit's SS Liberty at 100 C a unit leaks 172 nW in LVT and 25 nW in RVT, so the set leaks about 3.3 uW, under 0.2% of the block's leakage. The set draws no switching current, since every input is tied and the flops hold a constant, apart from the spare flops' clock pins, 76 of about 6,800 sinks, about 1% more clock power.
+A unit's area is 3.53 um2. The set has 45 units: 20 on a grid over the core, and 25 in four clusters where B0's change lands (eight units at the compare-select operands, six each at the result capture and the step sequencing, five at the register port's configuration registers). The cluster sizes follow the trial patch's demand near each: its cells whose mean neighbor lies within 20 um of the search control's three clusters need 38 flops, 99 AO22, 68 INV and 47 OR2, which 20 units cover (40, 100, 80 and 60), and those near the register port need 24 AO22, 11 AND2 and 7 flops, which five units cover with the grid unit beside them. That is 1,485 cells (90 flops) and 159 um2, which raises the starting utilization by 0.69 points on the frozen outline, well inside the die-area goal, and the post-layout cell count by about 4%. Spares in the loop clusters are LVT, because a fix there meets the loop's timing, and the rest RVT. From the kit's SS Liberty at 100 C (the VDD pin's leakage) a unit leaks 344 nW in LVT and 50 nW in RVT, so the set leaks about 8.1 uW, 0.5% of the 1.67 mW that sign-off gives for A0's leakage. The set draws no switching current, since every input is tied and the flops hold a constant, apart from the spare flops' clock pins, 90 of about 6,800 sinks, about 1.3% more clock power.
 
 Where the spares go
 ~~~~~~~~~~~~~~~~~~~
 
 - The grid divides the core into 5 x 4 fields of 38.4 x 30.0 um and puts one unit at each field's center. A center that falls on a macro or its halo moves to the nearest free point beside it. Without moved centers, no point of the core is more than 19.2 + 15.0 = 34.2 um (Manhattan) from a cluster holding every type. The record gives the measured figure with the moved centers.
-- The loop clusters are found by query, at the mean place of register groups of the search control after global placement: the compare-select operands (``best_cost``, ``center_cost``), the result and center capture (``result_cost``, ``center_vx``, ``center_vy``), the step sequencing (``block_groups``, ``phase``, ``candidate_ok``, ``select_neighbor``) and the termination select with the next-address sets in the window channel (``step_select``, ``step_set``, ``block_first_set``). The first two are where B0's patch sits.
+- The loop clusters are found by query, at the mean place of register groups of the search control after global placement: the compare-select operands (``best_cost``, ``center_cost``), the result and center capture (``result_cost``, ``center_vx``, ``center_vy``) and the step sequencing (``block_groups``, ``phase``, ``candidate_ok``, ``select_neighbor``). These lie in the channel's south mouth and below the odd-word window column, between the window macros and the rest of the search control. The termination select and the next-address sets higher in the window channel take no cell of B0's change, and two grid units lie in that channel.
 - The register port cluster sits at the mean place of the configuration registers (``cfg_*``), where B0 adds its margin field.
+- After A1 the grid units stay whole wherever A1 did not need them, and the record lists what is left of each type near each unit, which is what a later fix elsewhere has. Each grid unit holds one XOR2 and one XNOR2, so a wider compare must gather them from several units.
 
 Spares are created after global placement, at their cluster points, and legalized with every other cell in detailed placement, so the channel's density cap around the compare-select is kept.
 
@@ -559,7 +560,7 @@ How they sit
 
 - Every spare input is tied low and every output is open. The spare logic cells and their tie nets are marked untouchable, so that no repair resizes, buffers or removes them.
 - Spare flops take ``clk`` (the ungated tree) before the clock tree is built, so the tree builder puts them on its leaves, and ``scan_en`` before its buffer tree is repaired. Scan stitching then treats them as every other flop, by place, so they are in the chains from the start and the chains stay balanced within 2%. A metal change that uses a spare flop takes its data pin off the tie and its QN to the new loads: its clock leaf, its place in the chain and the tree's cells, places and sinks stay as they are.
-- The flops are left free during the tree build, which refuses to connect an untouchable sink, and are marked untouchable once the tree is built.
+- The flops are marked untouchable with the rest, except while the tree is built, since the tree builder refuses to connect an untouchable sink. Left free from global placement on, one spare flop was upsized by the electrical repair and the loop clusters' LVT flops swapped to RVT, so ``make check-netlist`` counts the spares by type.
 - A spare flop's data pin is tied, so it holds 0 (QN at 1) in functional mode and has no timing path there, and the equivalence runs see a register that nothing reads.
 
 Revision A1
@@ -570,7 +571,7 @@ A1's RTL is B0's with the revision byte at 0xA1, as a patch in ``eco/`` applied 
 1. Synthesis runs on A1's RTL with A0's script, the logic library limited to the spare types and flops mapped as in A0. This netlist is A1's ``files.synth``.
 2. The B0 patch script matches it against A0's netlist as for B0 and writes the patch: new flops, new gates of spare types, and A0 gates left without a load.
 3. Each new flop takes the nearest free spare flop, and each new gate the nearest free spare of its type, whatever its threshold, in the order of the patch from the registers outward, nearest meaning closest to the mean place of the cells the gate already connects to. The stage fails if a type runs out.
-4. A0 gates that the patch leaves without a load stay in place, with their outputs disconnected, like spares. A0 nets that had under 150 ps of setup slack and that the patch taps get a free spare BUFx2 in front of the new loads, the one nearest the net's driver, as B0's stage does with a new buffer.
+4. A0 gates that the patch leaves without a load stay in place and keep every connection, so a dead cone's inner nets stay driven and only its last output loses its load. An A0 input pin that the patch took off its net and did not connect again goes back to its old net. A0 nets that had under 150 ps of setup slack and that the patch taps get a free spare BUFx2 in front of the new loads, the one nearest the net's driver, as B0's stage does with a new buffer.
 5. Only nets whose pins change lose their wires. They are routed in a scratch session in which every other net is held as fixed wiring, and their new wiring is spliced into the patched database, so no other net, clock nets included, changes.
 6. The routed result is extracted and timed. A hold miss at FF gets free spare HB1xp67 or BUFx2 cells in front of its end, and a slew miss a spare BUFx2, nearest first, and the nets they touch are routed again the same way. Nothing else repairs.
 7. Fill, taps and every cell stay where they were. The GDS, netlist and parasitics follow as for A0.
@@ -585,17 +586,19 @@ Synthesis folds the ID constant into the read-data select, so A0 holds no cell f
 The loop in A1
 ~~~~~~~~~~~~~~
 
-B0's all-layer ECO closed the loop at +63.5 ps at 1.0 GHz with its isolation buffers placed at the drivers of the tapped nets. A1 reaches its buffers where the spares are. The compare-select cluster sits at the mean place of the operand registers, which lie within about 10 um of one another, so the buffer on a tapped loop net is a few microns from its driver: at about 0.2 fF/um of M2 to M4 wire and 0.6 fF for the buffer's pin, 10 um adds about 2.6 fF to a net that drives 1 to 4 pins through an LVT gate with about 1.5 ps/fF, some 4 ps. The loop keeps about 60 ps of A0's 81 ps, and A1 must close it with at least 40 ps, as B0 did. The other changed paths (the bound's two cycles, the margin copy and the register field) had over 300 ps in B0 and can take the longer wires to the grid clusters.
+B0's all-layer ECO closed the loop at +63.5 ps at 1.0 GHz with its isolation buffers placed at the drivers of the tapped nets. A1 reaches its buffers where the spares are. The compare-select cluster sits at the mean place of the operand registers, which lie within about 10 um of one another, and the trial patch taps five loop nets whose nearest spare BUFx2 lies 2.5 to 9.4 um from the driver. Four of those drivers are INVx1 in LVT at 4 to 5 ps/fF, and at about 0.2 fF/um of M2 to M4 wire plus 0.6 fF for the buffer's pin the wire costs 5 to 7 ps more than B0's buffers at the drivers. The loop keeps about 56 ps of A0's 81 ps, and A1 must close it with at least 40 ps, as B0 did.
+
+The bound's second cycle is the tightest of the other changed paths: ``bound_low`` through up to 15 new gates to ``center_cost`` had +44.7 to +54.3 ps in B0's sign-off, and ``candidate_ok`` +58.2 ps. Those paths must find their gates in one cluster. With the search control's clusters sized to the patch, the assignment above keeps a chain of new gates beside the cells it started from. Before routing, the stage times every end that the patch touched at SS with estimated wires and fails on a negative slack there. Spread over the grid, the same chain would take over 300 um of wire, some 200 ps or more at SS. Slew and setup have no repair in A1 other than spare buffers, so the estimate is read before routing and sign-off has the final word.
 
 Hold in A1
 ~~~~~~~~~~
 
-No spare flop changes its clock leaf and no clock cell is touched, so the hold of every A0 path stays as it was. The new ends are the spare flops' data pins, fed through at least one spare gate from ``clk`` registers of the same tree, and the changed A0 registers, whose data now passes the patch's gates. At FF a flop's clock to output is about 25 ps and a gate 5 to 10 ps, against 8 ps of uncertainty, so a new path from a register on the same or a nearby leaf needs no repair. A path from a far leaf with up to 14 ps of skew could; each HB1xp67 gives about 12 ps at FF, and the set has 76 of them, two in every cluster.
+No spare flop changes its clock leaf and no clock cell is touched, so the hold of every A0 path stays as it was, but for coupling: B0's new wires beside held tree nets delayed the skid registers' clock by up to 0.7 ps, and A1 lays about three times B0's wire. The 15 A0 hold ends under 10 ps are read again in A1's sign-off, with 1 ps allowed for this. The new ends are the spare flops' data pins, fed through at least one spare gate from ``clk`` registers of the same tree, and the changed A0 registers, whose data now passes the patch's gates. At FF a flop's clock to output is 31 to 40 ps and a gate 5 to 10 ps, against 8 ps of uncertainty, so a new path from a register on the same or a nearby leaf needs no repair. A path from a far leaf with up to 14 ps of skew could; each HB1xp67 gives 15 to 19 ps at FF, and the set has 90 of them, two in every unit.
 
 B0 on the spare base
 ~~~~~~~~~~~~~~~~~~~~
 
-B0 is built by the ECO stage above on each grade's new A0 database, with two changes.
+B0 is built by the ECO stage above on each grade's new A0 database. The patch script passes by the spare flops, which hold a constant and have no counterpart in B0's netlist, and the stage has two changes.
 
 - Clock nets are held. At 1.0 GHz the router re-routed ``clknet_0_clk`` although the patch never touched it. The stage now routes in the scratch session with every clock net held as fixed wiring except the leaf nets that gain a new flop, and compares each clock net's wiring with A0's afterwards, failing on any other change. The stage's count lists the nets routed again outside the patch, clock nets by name.
-- Port registers' hold. A new flop adds a pin and some wire to its leaf, which delays that leaf by 1 to 2 ps. Registers that capture an input port have their hold at FF set by the ports' zero minimum delay, so the stage never hangs a new flop on a leaf that clocks one of them. There are enough other leaves within a few microns everywhere but at the port rows, where no B0 register sits.
+- Port registers' hold. A new flop adds a pin and some wire to its leaf, which delays that leaf by 1 to 2 ps. Registers that capture an input port have their hold at FF set by the ports' zero minimum delay, so the stage never hangs a new flop on a leaf that clocks one of them. On A0 at 1.0 GHz 41 of the 130 ungated ``clk`` leaves clock such a register, among them the leaves of the ``win_data`` skid registers beside the search control, and for 11 of B0's 49 flops the nearest leaf is one of them. The next allowed leaf is at most 4.4 um further, and the stage's penalty of 10 um for each flop already on a leaf keeps any one leaf from taking many.
