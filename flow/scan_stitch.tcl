@@ -136,6 +136,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 
 # STITCHING
+# Spare flops are untouchable, which also bars new connections, so they are freed while the chains are stitched.
+set held_flops [lmap flop $flops { expr {[[lindex $flop 0] isDoNotTouch] ? [lindex $flop 0] : [continue]} }]
+foreach inst $held_flops {
+  $inst setDoNotTouch 0
+}
 set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_R]
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set summary {}
@@ -191,6 +196,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend summary [format "chain %d: %d flops, %d lockup latch, from %s to %s" $chain [llength $order] $lockups \
     [[lindex $order 0] getName] [[lindex $order end] getName]]
 }
+foreach inst $held_flops {
+  $inst setDoNotTouch 1
+}
 set file [open $out/chains.txt w]
 puts $file [join $summary "\n"]
 close $file
@@ -198,7 +206,7 @@ puts [join $summary "\n"]
 
 # Tie cells that fed only the scan outputs are left without loads.
 foreach inst [$block getInsts] {
-  if {![regexp {^TIE(LO|HI)} [[$inst getMaster] getName]]} continue
+  if {![regexp {^TIE(LO|HI)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {![$iterm isOutputSignal] || $net eq "NULL"} continue

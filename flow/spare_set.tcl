@@ -22,15 +22,14 @@ set spare_unit {
 set spare_ties 4
 set spare_tie_pins 16
 
-# Clusters: a grid of one unit each over the core, four units at each register group of the search loop and two
-# at the register port's configuration registers. Loop clusters are LVT, the others RVT.
+# Clusters: a grid of one unit each over the core, and at the registers of the search loop and of the register
+# port as many units as B0's change, mapped onto the spare types, needs there. Loop clusters are LVT, the others RVT.
 set spare_grid {5 4}
 set spare_groups {
-  loop_compare {4 L {u_search_ctrl.best_cost* u_search_ctrl.center_cost*}}
-  loop_result  {4 L {u_search_ctrl.result_cost* u_search_ctrl.center_vx* u_search_ctrl.center_vy*}}
-  loop_step    {4 L {u_search_ctrl.block_groups* u_search_ctrl.phase* u_search_ctrl.candidate_ok* u_search_ctrl.select_neighbor*}}
-  loop_select  {4 L {u_search_ctrl.step_select* u_search_ctrl.step_set* u_search_ctrl.block_first_set*}}
-  register     {2 R {u_reg_port.cfg_*}}
+  loop_compare {8 L {u_search_ctrl.best_cost* u_search_ctrl.center_cost*}}
+  loop_result  {6 L {u_search_ctrl.result_cost* u_search_ctrl.center_vx* u_search_ctrl.center_vy*}}
+  loop_step    {6 L {u_search_ctrl.block_groups* u_search_ctrl.phase* u_search_ctrl.candidate_ok* u_search_ctrl.select_neighbor*}}
+  register     {5 R {u_reg_port.cfg_*}}
 }
 
 # Expected count of each type in the whole set, for the netlist check.

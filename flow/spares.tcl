@@ -81,19 +81,24 @@ foreach {name group} $spare_groups {
 }
 
 # CELLS
-# Each cluster's cells are set down in rows of about 6 um around its point; detailed placement finds them sites.
+# Each cluster's cells are set down in rows around its point, 6 um long for one unit and longer for more, and
+# detailed placement finds them sites.
 set row_height [ord::microns_to_dbu 0.27]
-set row_width [ord::microns_to_dbu 6.0]
 set created 0
 set report [open $env(STAGE_DIR)/spares.txt w]
 foreach {name units threshold point} $clusters {
   lassign $point center_x center_y
+  set row_width [ord::microns_to_dbu [expr {6.0 * sqrt($units)}]]
+  # Each unit ties its inputs to its own four ties, in order, so that every tie has loads.
   set cells {}
   for {set unit 0} {$unit < $units} {incr unit} {
     foreach {type count} $spare_unit {
       for {set k 0} {$k < $count} {incr k} {
-        lappend cells $type
+        lappend cells [list $unit $type]
       }
+    }
+    for {set k 0} {$k < $spare_ties} {incr k} {
+      lappend cells [list $unit TIE]
     }
   }
   set ties {}
@@ -107,11 +112,11 @@ foreach {name units threshold point} $clusters {
   set x [expr {$center_x - $row_width / 2}]
   set y $center_y
   set row 0
-  set tied 0
   set index {}
-  set all_cells [concat $cells [lrepeat [expr {$spare_ties * $units}] TIE]]
+  set tied {}
   set tie_index 0
-  foreach type $all_cells {
+  foreach cell $cells {
+    lassign $cell unit type
     if {$type eq "TIE"} {
       set inst [lindex $ties [expr {2 * $tie_index}]]
       incr tie_index
@@ -123,12 +128,12 @@ foreach {name units threshold point} $clusters {
         if {![$iterm isInputSignal]} continue
         set pin [[$iterm getMTerm] getName]
         if {[string match SDFH* $type] && $pin in {CLK SE SI}} continue
-        set net [lindex $ties [expr {2 * ($tied / $spare_tie_pins) + 1}]]
-        if {$net eq ""} {
-          error "spares: the $name cluster has more inputs than its ties hold"
+        dict incr tied $unit
+        set slot [expr {([dict get $tied $unit] - 1) / $spare_tie_pins}]
+        if {$slot >= $spare_ties} {
+          error "spares: a unit has more inputs than its ties hold"
         }
-        $iterm connect $net
-        incr tied
+        $iterm connect [lindex $ties [expr {2 * ($unit * $spare_ties + $slot) + 1}]]
       }
       if {[string match SDFH* $type]} {
         [$inst findITerm CLK] connect $clock_net
