@@ -387,8 +387,8 @@ check-floorplan: $(CHECK_STAGE)
 	  || { grep '^check_floorplan' $(BUILD)/$(CHECK_STAGE)/check_floorplan.log; exit 1; }
 	@grep '^check_floorplan' $(BUILD)/$(CHECK_STAGE)/check_floorplan.log
 
-# The check must fail on a layout with deliberate faults: a macro turned, a stream pin moved to the west edge
-# and a chain made longer than the others.
+# The check must fail on a layout with deliberate faults: a macro turned, a stream pin moved to the west edge,
+# a chain cut short and a spare cell left out.
 check-floorplan-fault: scan_stitch
 	@mkdir -p $(BUILD)/check_fault
 	STAGE_DIR=$(BUILD)/check_fault INPUT_DB=$(BUILD)/scan_stitch/forktail.odb $(call layout,check,flow/floorplan_fault.tcl) \
@@ -396,6 +396,8 @@ check-floorplan-fault: scan_stitch
 	@if INPUT_DB=$(BUILD)/check_fault/forktail.odb $(call layout,check,flow/check_floorplan.tcl) \
 	    > $(BUILD)/check_fault/log 2>&1; then \
 	  echo "check-floorplan-fault: the check passed a faulty layout"; exit 1; \
+	elif ! grep -q '^check_floorplan: FAIL spares' $(BUILD)/check_fault/log; then \
+	  echo "check-floorplan-fault: the check missed the spare cell left out"; exit 1; \
 	else \
 	  grep -E '^check_floorplan: FAIL' $(BUILD)/check_fault/log; echo "check-floorplan-fault: the check failed as it should"; \
 	fi

@@ -185,6 +185,32 @@ foreach net {VDD VSS} {
   verdict grid-$net [expr {[lsearch $layers M9] >= 0 && [lsearch $layers M8] >= 0 && [lsearch $layers M5] >= 0}] "straps on $layers"
 }
 
+# SPARE CELLS
+# The spare set is in, by type, with its flops on the chains counted above and every spare flop on clk.
+source [file join [file dirname [info script]] spare_set.tcl]
+set found {}
+set loose_flops 0
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  regsub {_ASAP7_75t_\w+$} [[$inst getMaster] getName] "" type
+  dict incr found $type
+  if {[string match SDFH* $type]} {
+    set clock [[$inst findITerm CLK] getNet]
+    if {$clock eq "NULL" || ([$clock getName] ne "clk" && ![string match clknet_*_clk [$clock getName]])} {
+      incr loose_flops
+    }
+  }
+}
+set short {}
+dict for {type count} [spare_expected] {
+  set have [expr {[dict exists $found $type] ? [dict get $found $type] : 0}]
+  if {$have != $count} {
+    lappend short "$type $have of $count"
+  }
+}
+verdict spares [expr {![llength $short]}] "[tcl::mathop::+ {*}[dict values $found]] spare cells, differing types: [expr {[llength $short] ? $short : {none}}]"
+verdict spare-clocks [expr {!$loose_flops}] "$loose_flops spare flops off clk"
+
 if {$failures} {
   error "check_floorplan: FAIL, $failures items"
 }

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] setup.tcl]
 set block [ord::get_db_block]
 
 # DELIBERATE FAULTS
-# A copy of the stitched layout with three faults that the floorplan check must find.
+# A copy of the stitched layout with four faults that the floorplan check must find.
 
 # Window macro 0 turned to R0, its pins facing away from the channel
 foreach inst [$block getInsts] {
@@ -40,5 +40,16 @@ for {set k 0} {$k < 100} {} {
 set buffer [[[[$block findBTerm "scan_out\[7\]"] getNet] getFirstOutput] getInst]
 [$buffer findITerm A] disconnect
 [$buffer findITerm A] connect $net
+
+# A spare cell left out
+set spare [$block findInst spare_grid00_AO22x1_0]
+$spare setDoNotTouch 0
+foreach iterm [$spare getITerms] {
+  set net [$iterm getNet]
+  if {$net ne "NULL"} {
+    $net setDoNotTouch 0
+  }
+}
+odb::dbInst_destroy $spare
 
 write_db $env(STAGE_DIR)/forktail.odb
