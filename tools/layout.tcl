@@ -13,6 +13,8 @@ set stage_checks {
   fill         {placement power_grid timed clocked routed route_violations}
   eco_start    {placement power_grid timed clocked routed}
   eco          {placement power_grid timed clocked routed route_violations}
+  route_held   {power_grid routed route_violations}
+  a1           {placement power_grid timed clocked}
   check        {}
   ir           {}
 }

@@ -15,6 +15,7 @@ handoff-view: LAYOUT_ALLOW := $(LAYOUT_ALLOW),LPN-0006
 # STA-3192 says that a net which the ECO's patch joins has lost sign-off's extracted parasitics and is estimated
 # until the stage extracts the routed result itself.
 eco: LAYOUT_ALLOW := $(LAYOUT_ALLOW),STA-3192
+a1_map: LAYOUT_ALLOW := $(LAYOUT_ALLOW),STA-3192
 VIEWER := openroad -no_init -no_splash -exit
 EQUIVALENCE := tools/equivalence.sh
 
