@@ -40,8 +40,14 @@ set_dont_use $env(DONT_USE_LAYOUT)
 
 # DESIGN
 # The floorplan starts from the netlist; every later stage from the database that the stage before it wrote.
+# Routing with held wires reads a DEF instead, and so does the stage that takes its spliced result. A DEF keeps no
+# global connection rules, so they are given again.
 if {[info exists env(INPUT_DB)]} {
   read_db $env(INPUT_DB)
+} elseif {[info exists env(INPUT_DEF)]} {
+  read_def $env(INPUT_DEF)
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 } else {
   read_verilog $env(NETLIST)
   link_design forktail
@@ -78,6 +84,6 @@ proc read_parasitics {file} {
 source $platform/setRC.tcl
 # Clock wires are mostly on M5, with about a third of the resistance that the platform gives them.
 set_wire_rc -clock -layer M5
-if {[info exists env(INPUT_DB)]} {
+if {[info exists env(INPUT_DB)] || [info exists env(INPUT_DEF)]} {
   set_routing_layers -signal M2-M7 -clock M4-M7
 }
