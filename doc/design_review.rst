@@ -166,7 +166,7 @@ The plan was reviewed twice against the requirements before design work, by work
    * - P1
      - The early-termination change mapped onto the spare types with the plan's assignment rule ran out of spares beside the search control (38 flops, 99 AO22, 68 INV and 47 OR2 wanted within 20 um of its clusters against 26, 65, 52 and 39 there), so half the AO22 landed over 20 um away and the bound's second cycle (``bound_low`` to ``center_cost``, +44.7 ps in B0) took about 340 um of wire, some 200 to 370 ps at SS. The plan also quoted over 300 ps of B0 slack on those paths, where B0 has 44.7 to 58.2 ps.
      - high
-     - The search control's clusters are sized to the trial patch's demand there (8, 6 and 6 units, the termination-select cluster dropped), the register port gets five units, and the stage times every end behind the patch at SS with estimated wires before routing and fails on a negative slack. The slacks are quoted from B0's sign-off.
+     - The search control's clusters are sized to the trial patch's demand there with about 30% to spare (10, 8 and 8 units, the termination-select cluster dropped), after a first A1 trial on 20 units spread the bound's chain over four grid units, the register port gets five units, and the stage times every end behind the patch at SS with estimated wires before routing and fails on a negative slack. The slacks are quoted from B0's sign-off.
      - ``make a1`` (spare choice and setup estimate), sign-off of ``forktail_a1``
    * - P2
      - After A1 the set could not serve the small fix elsewhere that it was sized for: beside the target former the nearest eight AO22 moved from 21 to 45 um away and the nearest two flops from 25 to 43 um, and each grid unit holds one XOR2 and one XNOR2.
@@ -186,7 +186,7 @@ The plan was reviewed twice against the requirements before design work, by work
    * - P5
      - The leakage figures averaged the VSS pin's zero entries in: a unit leaks 344 nW in LVT and 50 nW in RVT, not 172 and 25.
      - low
-     - Corrected, with the larger set: about 8.1 uW, 0.5% of A0's leakage.
+     - Corrected, with the larger set: about 10.2 uW, 0.6% of A0's leakage.
      - sign-off ``power`` of ``forktail``
    * - P6
      - The port-register rule assumed that no B0 register sits at the port rows, but 41 of 130 ungated leaves clock a register that captures an input port, among them the ``win_data`` skid registers beside the search control, and 11 of B0's 49 flops had one as nearest leaf.

@@ -543,7 +543,7 @@ The set is built from one unit of 33 cells, about two flops' worth of that patch
      - 4, 1
      - four tie the unit's inputs low, each to at most 16 pins; the TIEHI is itself a spare constant
 
-A unit's area is 3.53 um2. The set has 45 units: 20 on a grid over the core, and 25 in four clusters where B0's change lands (eight units at the compare-select operands, six each at the result capture and the step sequencing, five at the register port's configuration registers). The cluster sizes follow the trial patch's demand near each: its cells whose mean neighbor lies within 20 um of the search control's three clusters need 38 flops, 99 AO22, 68 INV and 47 OR2, which 20 units cover (40, 100, 80 and 60), and those near the register port need 24 AO22, 11 AND2 and 7 flops, which five units cover with the grid unit beside them. That is 1,485 cells (90 flops) and 159 um2, which raises the starting utilization by 0.69 points on the frozen outline, well inside the die-area goal, and the post-layout cell count by about 4%. Spares in the loop clusters are LVT, because a fix there meets the loop's timing, and the rest RVT. From the kit's SS Liberty at 100 C (the VDD pin's leakage) a unit leaks 344 nW in LVT and 50 nW in RVT, so the set leaks about 8.1 uW, 0.5% of the 1.67 mW that sign-off gives for A0's leakage. The set draws no switching current, since every input is tied and the flops hold a constant, apart from the spare flops' clock pins, 90 of about 6,800 sinks, about 1.3% more clock power.
+A unit's area is 3.53 um2. The set has 51 units: 20 on a grid over the core, and 31 in four clusters where B0's change lands (ten units at the compare-select operands, eight each at the result capture and the step sequencing, five at the register port's configuration registers). The cluster sizes follow the trial patch's demand near each. Its cells whose mean neighbor lies within 20 um of the search control's three clusters need 38 flops, 99 AO22, 68 INV and 47 OR2, which 20 units would only just cover (40, 100, 80 and 60). In a first A1 trial on 20 units the greedy choice left the bound's 12-bit chain to four grid units and its estimated slack at −10.5 ps, so those clusters have about 30% more, 26 units. Those near the register port need 24 AO22, 11 AND2 and 7 flops, which five units cover with the grid unit beside them. That is 1,683 cells (102 flops) and 180 um2, which raises the starting utilization by 0.78 points on the frozen outline, well inside the die-area goal, and the post-layout cell count by about 4%. Spares in the loop clusters are LVT, because a fix there meets the loop's timing, and the rest RVT. From the kit's SS Liberty at 100 C (the VDD pin's leakage) a unit leaks 344 nW in LVT and 50 nW in RVT, so the set leaks about 10.2 uW, 0.6% of the 1.67 mW that sign-off gives for A0's leakage. The set draws no switching current, since every input is tied and the flops hold a constant, apart from the spare flops' clock pins, 102 of about 6,800 sinks, about 1.5% more clock power.
 
 Where the spares go
 ~~~~~~~~~~~~~~~~~~~
@@ -593,7 +593,7 @@ The bound's second cycle is the tightest of the other changed paths: ``bound_low
 Hold in A1
 ~~~~~~~~~~
 
-No spare flop changes its clock leaf and no clock cell is touched, so the hold of every A0 path stays as it was, but for coupling: B0's new wires beside held tree nets delayed the skid registers' clock by up to 0.7 ps, and A1 lays about three times B0's wire. The 15 A0 hold ends under 10 ps are read again in A1's sign-off, with 1 ps allowed for this. The new ends are the spare flops' data pins, fed through at least one spare gate from ``clk`` registers of the same tree, and the changed A0 registers, whose data now passes the patch's gates. At FF a flop's clock to output is 31 to 40 ps and a gate 5 to 10 ps, against 8 ps of uncertainty, so a new path from a register on the same or a nearby leaf needs no repair. A path from a far leaf with up to 14 ps of skew could; each HB1xp67 gives 15 to 19 ps at FF, and the set has 90 of them, two in every unit.
+No spare flop changes its clock leaf and no clock cell is touched, so the hold of every A0 path stays as it was, but for coupling: B0's new wires beside held tree nets delayed the skid registers' clock by up to 0.7 ps, and A1 lays about three times B0's wire. The 15 A0 hold ends under 10 ps are read again in A1's sign-off, with 1 ps allowed for this. The new ends are the spare flops' data pins, fed through at least one spare gate from ``clk`` registers of the same tree, and the changed A0 registers, whose data now passes the patch's gates. At FF a flop's clock to output is 31 to 40 ps and a gate 5 to 10 ps, against 8 ps of uncertainty, so a new path from a register on the same or a nearby leaf needs no repair. A path from a far leaf with up to 14 ps of skew could; each HB1xp67 gives 15 to 19 ps at FF, and the set has 102 of them, two in every unit.
 
 B0 on the spare base
 ~~~~~~~~~~~~~~~~~~~~

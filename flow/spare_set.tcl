@@ -26,9 +26,9 @@ set spare_tie_pins 16
 # port as many units as B0's change, mapped onto the spare types, needs there. Loop clusters are LVT, the others RVT.
 set spare_grid {5 4}
 set spare_groups {
-  loop_compare {8 L {u_search_ctrl.best_cost* u_search_ctrl.center_cost*}}
-  loop_result  {6 L {u_search_ctrl.result_cost* u_search_ctrl.center_vx* u_search_ctrl.center_vy*}}
-  loop_step    {6 L {u_search_ctrl.block_groups* u_search_ctrl.phase* u_search_ctrl.candidate_ok* u_search_ctrl.select_neighbor*}}
+  loop_compare {10 L {u_search_ctrl.best_cost* u_search_ctrl.center_cost*}}
+  loop_result  {8 L {u_search_ctrl.result_cost* u_search_ctrl.center_vx* u_search_ctrl.center_vy*}}
+  loop_step    {8 L {u_search_ctrl.block_groups* u_search_ctrl.phase* u_search_ctrl.candidate_ok* u_search_ctrl.select_neighbor*}}
   register     {5 R {u_reg_port.cfg_*}}
 }
 
