@@ -33,7 +33,35 @@ foreach net [$block getNets] {
   dict set old_pins [$net getName] [net_pins $net]
 }
 
-global_route -start_incremental
+# CLOCK NETS
+# Every clock net keeps its wires but the leaves that gain a new flop. HOLD_CLOCK_NETS=0 lets the router free, to
+# show that the check below fails.
+set hold_clocks [expr {![info exists env(HOLD_CLOCK_NETS)] || $env(HOLD_CLOCK_NETS)}]
+set clock_shapes {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    dict set clock_shapes [$net getName] [wire_shapes $net]
+  }
+}
+puts "eco: [dict size $clock_shapes] clock nets, held while routing: $hold_clocks"
+proc route_patch {out name} {
+  global block clock_shapes hold_clocks old_pins
+  set nets {}
+  if {$hold_clocks} {
+    foreach clock_name [dict keys $clock_shapes] {
+      set net [$block findNet $clock_name]
+      if {$net ne "NULL" && [dict get $old_pins $clock_name] eq [net_pins $net]} {
+        lappend nets $net
+      }
+    }
+  }
+  set held [hold_wires $nets]
+  global_route -congestion_report_file $out/congestion_$name.rpt
+  detailed_route -output_drc $out/drc_$name.rpt -verbose 1
+  release_wires $held
+  puts "eco: $name route with [llength $held] clock nets held"
+}
+
 source $env(PATCH_DIR)/patch.tcl
 
 set added {}
@@ -203,11 +231,29 @@ foreach line [lrange [split [string trim [read $channel]] "\n"] 1 end] {
   }
 }
 close $channel
+# A leaf that clocks a register capturing a stream input takes no new flop: the flop's load would delay that leaf,
+# and those registers' hold at FF rests on the ports' zero minimum delay.
+set port_registers {}
+set stream_inputs [get_ports -quiet {src_* win_* patch_* fmv_* res_ready}]
+foreach pin [get_fanout -from [lmap port $stream_inputs { expr {[get_property $port direction] eq "input" ? $port : [continue]} }] \
+    -endpoints_only -flat] {
+  dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+}
+set refused {}
+foreach inst [$block getInsts] {
+  if {[dict exists $port_registers [$inst getName]]} {
+    dict set refused [[[$inst findITerm CLK] getNet] getName] 1
+  }
+}
+puts "eco: [dict size $port_registers] registers capture stream inputs, on [dict size $refused] clock nets that take no new flop"
+set listing [open $out/refused_leaves.txt w]
+puts $listing [join [lsort [dict keys $refused]] "\n"]
+close $listing
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]] || $inst in $new_flops} continue
   set net [[$inst findITerm CLK] getNet]
-  if {[dict exists $leaves [$net getName]]} continue
+  if {[dict exists $leaves [$net getName]] || [dict exists $refused [$net getName]]} continue
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || [clock_root $net] ne "clk"} continue
   dict set leaves [$net getName] [[$driver getInst] getLocation]
@@ -344,7 +390,7 @@ foreach flop $new_flops {
     lassign [lindex $elements $k] kind next
     if {$previous_kind ne "flop" || $kind ne "flop"} continue
     if {[clock_root [[$previous findITerm CLK] getNet]] ne "clk" || [clock_root [[$next findITerm CLK] getNet]] ne "clk"} continue
-    if {[synchronizer_first $previous]} continue
+    if {[synchronizer_first $previous] || [$next isDoNotTouch]} continue
     lassign [$previous getLocation] px py
     lassign [$next getLocation] nx ny
     set cost [expr {abs($px - $x) + abs($py - $y) + abs($nx - $x) + abs($ny - $y) - abs($px - $nx) - abs($py - $ny)}]
@@ -393,8 +439,7 @@ foreach net $touched {
 }
 puts "eco: [llength $touched] nets routed again"
 global_connect
-global_route -end_incremental -congestion_report_file $out/congestion.rpt
-detailed_route -output_drc $out/drc_first.rpt -verbose 1
+route_patch $out first
 
 # REPAIR
 # The routed patch is extracted and timed. Repair may only size and buffer the nets that the patch touched: every
@@ -425,7 +470,6 @@ foreach inst [$block getInsts] {
 }
 puts "eco: repair holds $held_nets nets and every A0 cell"
 set repaired_before [llength [$block getInsts]]
-global_route -start_incremental
 repair_design -slew_margin 10
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $env(HOLD_MARGIN)
@@ -442,12 +486,29 @@ foreach inst [$block getInsts] {
 }
 puts "eco: repair added [expr {[llength [$block getInsts]] - $repaired_before}] cells"
 global_connect
-global_route -end_incremental -congestion_report_file $out/congestion.rpt
-detailed_route -output_drc $out/drc.rpt -verbose 1
-set channel [open $out/drc.rpt]
+route_patch $out repair
+set channel [open $out/drc_repair.rpt]
 set violations [regexp -all -line {^\s*violation type} [read $channel]]
 close $channel
 puts "eco: $violations router violations left"
+
+# CLOCK NET CHECK
+# A clock net whose pins the patch left alone must keep its wires exactly.
+set moved {}
+dict for {clock_name shapes} $clock_shapes {
+  set net [$block findNet $clock_name]
+  if {$net eq "NULL" || [dict get $old_pins $clock_name] ne [net_pins $net]} continue
+  if {[wire_shapes $net] ne $shapes} {
+    lappend moved $clock_name
+  }
+}
+set listing [open $out/clock_nets_moved.txt w]
+puts $listing [join $moved "\n"]
+close $listing
+if {[llength $moved]} {
+  error "eco: FAIL [llength $moved] clock nets that the patch did not touch were routed again: [lrange $moved 0 9]"
+}
+puts "eco: every clock net that the patch did not touch kept its wires"
 
 # FILL
 set fillers [concat {*}[lmap tag $threshold_tags { list FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag }]]

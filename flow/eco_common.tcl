@@ -30,3 +30,75 @@ proc critical_nets {limit} {
 proc net_pins {net} {
   lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
 }
+
+# HELD WIRES
+# The router moves regular wires of other nets to make way, fixed ones too, but never special wires. A held net's
+# wire is therefore shown to the router as special shapes of the same size while it is detached, and attached again
+# unchanged afterwards.
+proc hold_wires {nets} {
+  set held {}
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial]} continue
+    set swire [odb::dbSWire_create $net ROUTED]
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        odb::dbSBox_create $swire $via {*}[$shape getViaXY] NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+    }
+    $wire detach
+    $net setSpecial
+    foreach iterm [$net getITerms] {
+      $iterm setSpecial
+    }
+    lappend held [list $net $wire]
+  }
+  return $held
+}
+
+proc release_wires {held} {
+  foreach pair $held {
+    lassign $pair net wire
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    foreach iterm [$net getITerms] {
+      $iterm clearSpecial
+    }
+    $wire attach $net
+  }
+}
+
+# A net's wire as a sorted list of its shapes, to compare before and after routing.
+proc wire_shapes {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  set list {}
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      lappend list [list [$via getName] {*}[$shape getViaXY]]
+    } else {
+      lappend list [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  lsort $list
+}
