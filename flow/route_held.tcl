@@ -88,8 +88,77 @@ foreach net $held {
 global_route -congestion_report_file $out/congestion.rpt
 detailed_route -output_drc $out/drc.rpt -verbose 1
 
+# A violation left between routed nets often comes from where the router started in a crowded spot: those nets
+# lose their wires and are routed again with another seed, up to three times. Held nets never take part.
+for {set round 1} {$round <= 3} {incr round} {
+  set channel [open $out/drc.rpt]
+  set report [read $channel]
+  close $channel
+  set violations [regexp -all -line {^\s*violation type} $report]
+  if {$violations == 0} break
+  # Each violation frees the routed nets named in it and those of every cell within 3 um of it.
+  set again {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} $report] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      dict set again $name $net
+    }
+  }
+  set reach [expr {3 * [$block getDbUnitsPerMicron]}]
+  foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $report] {
+    set xl [expr {round($x0 * [$block getDbUnitsPerMicron]) - $reach}]
+    set yl [expr {round($y0 * [$block getDbUnitsPerMicron]) - $reach}]
+    set xh [expr {round($x1 * [$block getDbUnitsPerMicron]) + $reach}]
+    set yh [expr {round($y1 * [$block getDbUnitsPerMicron]) + $reach}]
+    foreach inst [$block getInsts] {
+      set cell [$inst getBBox]
+      if {[$cell xMax] < $xl || [$cell xMin] > $xh || [$cell yMax] < $yl || [$cell yMin] > $yh} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          dict set again [$net getName] $net
+        }
+      }
+    }
+  }
+  if {[dict size $again] == 0} break
+  puts "route_held: $violations violations, [dict size $again] nets routed again, round $round"
+  dict for {name net} $again {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -congestion_report_file $out/congestion.rpt
+  detailed_route -output_drc $out/drc.rpt -verbose 1 -or_seed $round
+}
 set channel [open $out/drc.rpt]
-set violations [regexp -all -line {^\s*violation type} [read $channel]]
+set report [read $channel]
+close $channel
+set violations [regexp -all -line {^\s*violation type} $report]
+
+# Spare cells within 0.5 um of a violation that is left and on one of its nets, for a caller that can choose other
+# spares.
+set near [expr {[$block getDbUnitsPerMicron] / 2}]
+set blamed {}
+foreach {match sources x0 y0 x1 y1} [regexp -all -inline \
+    {srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $report] {
+  set nets [lmap {all name} [regexp -all -inline {net:(\S+)} $sources] { set name }]
+  set xl [expr {round($x0 * [$block getDbUnitsPerMicron]) - $near}]
+  set yl [expr {round($y0 * [$block getDbUnitsPerMicron]) - $near}]
+  set xh [expr {round($x1 * [$block getDbUnitsPerMicron]) + $near}]
+  set yh [expr {round($y1 * [$block getDbUnitsPerMicron]) + $near}]
+  foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    set cell [$inst getBBox]
+    if {[$cell xMax] < $xl || [$cell xMin] > $xh || [$cell yMax] < $yl || [$cell yMin] > $yh} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getName] in $nets} {
+        dict set blamed [$inst getName] 1
+      }
+    }
+  }
+}
+set channel [open $out/violation_spares.txt w]
+puts -nonewline $channel [join [lmap name [dict keys $blamed] { string cat $name "\n" }] ""]
 close $channel
 set open_nets [lmap net $unrouted { expr {[$net getWire] eq "NULL" ? [$net getName] : [continue]} }]
 set changed [lmap net $held {
