@@ -347,9 +347,11 @@ A1_SRC := $(A1)/src
 A1_RTL_FILES := $(addprefix $(A1_SRC)/,$(RTL_FILES))
 A1_PATCHES := $(ECO_PATCHES) eco/a1.patch
 A1_CONFIG := signoff/forktail_a1.toml
+# A1 exists at 1.0 GHz only.
+REVISIONS := b0 $(if $(filter 1000,$(GRADE)),a1)
 A1_DONT_USE = $(DONT_USE) $(shell python3 flow/spare_types.py flow/spare_set.tcl $(SYNTH_LIBS))
 
-.PHONY: a1_src a1_synth a1-test a1_patch a1 a1_gds a1_picture a1-equivalence
+.PHONY: a1_src a1_synth a1-test a1_patch a1_map a1_route a1 a1_gds a1_picture a1-equivalence a1-count a1-masks
 
 a1_src:
 	$(call stage,a1/src,$(RTL_FILES) $(wildcard tb/*.sv) design.json $(A1_PATCHES),\
@@ -366,6 +368,72 @@ a1_synth: a1_src
 # A1's lock, design and bench checks, on the patched RTL and bench.
 a1-test: a1_src
 	signoff run $(A1_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/a1_function
+
+# The metal-only stage: the patch against A0's final netlist and its proof, the patch laid onto spares in A0's
+# final database, the changed nets routed with every other net held, and the final database from the spliced DEF.
+# It reads the parasitics of A0's sign-off through B0's copy of them.
+a1_patch: fill a1_synth
+	$(call stage,a1/patch,$(BUILD)/fill/forktail.v $(A1)/synth/forktail.v flow/eco_patch.py,\
+	  python3 flow/eco_patch.py --a0 $(BUILD)/fill/forktail.v --b0 $(A1)/synth/forktail.v --lib-dir $(LIB_DIR) \
+	    --out $(A1)/patch)
+	$(call stage,a1/patch_proof,$(A1)/patch/forktail.v $(A1_RTL_FILES),\
+	  HINTS=$(A1)/synth/stages $(EQUIVALENCE) $(TOP) $(A1)/patch_proof $(A1)/patch/forktail.v "$(A1_RTL_FILES)" "$(SLOW_LIBS)" $(P))
+
+a1_map: a1_patch eco_parasitics
+	$(call stage,a1/map,$(BUILD)/fill/forktail.odb $(A1)/patch/patch.tcl $(FLOW_COMMON) flow/a1.tcl flow/eco_common.tcl \
+	  $(B0)/parasitics/SS.spef $(B0)/parasitics/FF.spef $(A1)/avoid.txt,\
+	  CLOCK_TREE_BUILT=1 STAGE_DIR=$(A1)/map INPUT_DB=$(BUILD)/fill/forktail.odb PATCH_DIR=$(A1)/patch \
+	  SIGNOFF_PARASITICS=$(B0)/parasitics AVOID=$(A1)/avoid.txt $(call layout,a1,flow/a1.tcl))
+
+a1_route: a1_map
+	$(call stage,a1/route,$(A1)/map/forktail.def $(FLOW_COMMON) flow/route_held.tcl flow/def_splice.py,\
+	  sh -c 'CLOCK_TREE_BUILT=1 STAGE_DIR=$(A1)/route INPUT_DEF=$(A1)/map/forktail.def \
+	    $(call layout,route_held,flow/route_held.tcl) \
+	    && python3 flow/def_splice.py $(A1)/map/forktail.def $(A1)/route/routed.def $(A1)/route/forktail.def')
+
+# A violation that the router cannot clear among the patch's nets comes from a spare's pins in a crowded spot.
+# The spares beside it are then passed by and the patch is laid again, up to three times. The list starts empty
+# whenever the base, the patch or the scripts change, so that a clean build reaches the same result.
+A1_AVOID_KEY = $(BUILD)/fill/forktail.odb $(A1)/patch/patch.tcl flow/a1.tcl flow/route_held.tcl
+
+a1: a1_patch
+	@key="$$(cat $(A1_AVOID_KEY) | sha256sum | cut -d' ' -f1)"; \
+	if [ "$$key" != "$$(cat $(A1)/avoid.key 2>/dev/null)" ]; then : > $(A1)/avoid.txt; echo "$$key" > $(A1)/avoid.key; fi
+	@for attempt in 1 2 3 4; do \
+	  if $(MAKE) --no-print-directory a1_route; then break; fi; \
+	  if [ $$attempt = 4 ] || ! test -s $(A1)/route/violation_spares.txt; then echo "a1: FAIL"; exit 1; fi; \
+	  cat $(A1)/route/violation_spares.txt >> $(A1)/avoid.txt; \
+	  echo "a1: route $$attempt left violations at $$(cat $(A1)/route/violation_spares.txt | tr '\n' ' '), passed by next"; \
+	done
+	$(call stage,a1/fill,$(A1)/route/forktail.def $(FLOW_COMMON) flow/fill.tcl,\
+	  CLOCK_TREE_BUILT=1 STAGE_DIR=$(A1)/fill INPUT_DEF=$(A1)/route/forktail.def $(call layout,fill,flow/fill.tcl))
+
+a1_gds: a1
+	$(call stage,a1/gds,$(A1)/fill/forktail.def flow/gds.py,\
+	  DEF=$(A1)/fill/forktail.def GDS=$(A1)/gds/forktail.gds $(KLAYOUT_PYTHON) flow/gds.py)
+
+a1_picture: a1
+	QT_QPA_PLATFORM=offscreen DEF=$(A1)/fill/forktail.def IMAGE=$(A1)/fill/forktail.png \
+	  $(VIEWER) flow/picture.tcl > $(A1)/fill/picture.log 2>&1
+	@echo "a1_picture: $(A1)/fill/forktail.png"
+
+a1-equivalence: a1
+	HINTS=$(A1)/synth/stages $(EQUIVALENCE) $(TOP) $(A1)/equivalence $(A1)/fill/forktail.v "$(A1_RTL_FILES)" "$(SLOW_LIBS)" $(P)
+
+# The masks that A1 cuts anew: the layers whose geometry differs between A0's and A1's GDS, read from the files.
+# A base layer among them fails.
+a1-masks: gds a1_gds
+	@mkdir -p $(A1)/masks
+	$(KLAYOUT_PYTHON) flow/mask_layers.py $(BUILD)/gds/forktail.gds $(A1)/gds/forktail.gds $(A1)/masks/mask_layers.txt \
+	  --threads $(THREADS) > $(A1)/masks/log 2>&1 || { tail -5 $(A1)/masks/log; echo "a1-masks: FAIL"; exit 1; }
+	@tail -3 $(A1)/masks/mask_layers.txt
+	@grep -q '^base layers: none differs' $(A1)/masks/mask_layers.txt || { echo "a1-masks: FAIL, a base layer differs"; exit 1; }
+
+# No cell may change, every net whose pins stayed keeps its wires, and the spares used are counted by type.
+a1-count: a1
+	@mkdir -p $(A1)/eco_count
+	python3 flow/eco_count.py $(BUILD)/fill/forktail.def $(A1)/fill/forktail.def --limit 0 --spares --hold-clocks --hold-all \
+	  --list $(A1)/eco_count/cells.txt
 
 # PICTURE AND CHECKS
 picture: detail_place
@@ -520,12 +588,15 @@ HANDOFF_VIEWS := forktail.gds forktail.lef forktail.v pin_order.txt \
 HANDOFF_SESSION = SDC=$(HANDOFF_DIR)/work/func.sdc SHIFT_SDC=$(HANDOFF_DIR)/work/shift.sdc \
   INPUT_DB=$(HANDOFF_DB_DIR)/forktail.odb HANDOFF_DIR=$(HANDOFF_DIR)
 
-# Both revisions, each from its own final database; from the base grade, the 0.9 ns grade's views follow in
-# build/900/handoff.
-handoff: gds b0_gds
+# Every revision, each from its own final database (A1 at 1.0 GHz only); from the base grade, the 0.9 ns grade's
+# views follow in build/900/handoff.
+handoff: gds b0_gds $(if $(filter a1,$(REVISIONS)),a1_gds)
 	@$(MAKE) --no-print-directory handoff-view REV=a0
 	@$(MAKE) --no-print-directory handoff-view REV=b0 HANDOFF_DB_DIR=$(B0)/fill HANDOFF_GDS=$(B0)/gds/forktail.gds
 ifeq ($(GRADE),1000)
+	@$(MAKE) --no-print-directory handoff-view REV=a1 HANDOFF_DB_DIR=$(A1)/fill HANDOFF_GDS=$(A1)/gds/forktail.gds
+	@$(MAKE) --no-print-directory a1-masks
+	cp $(A1)/masks/mask_layers.txt $(BUILD)/handoff/a1/mask_layers.txt
 	@$(MAKE) --no-print-directory handoff GRADE=900
 endif
 
@@ -619,12 +690,21 @@ B0_CHECKS := CLOCK_DIR=$(B0)/fill NETLIST_CHECKED=$(B0)/fill/forktail.v CHECK_NE
   IR_DIR=$(B0)/fill SCAN_NETLIST=$(B0)/fill/forktail.v SCAN_DIR=$(B0)/scan_shift FOUR_STATE_DIR=$(B0)/four_state \
   FOUR_STATE_SOURCES="$(B0_RTL_FILES) $(B0_SRC)/tb/forktail_model.sv $(B0_SRC)/tb/forktail_tb.sv"
 
+A1_CHECKS := CLOCK_DIR=$(A1)/fill NETLIST_CHECKED=$(A1)/fill/forktail.v CHECK_NETLIST_DIR=$(A1)/check_netlist \
+  IR_DIR=$(A1)/fill SCAN_NETLIST=$(A1)/fill/forktail.v SCAN_DIR=$(A1)/scan_shift FOUR_STATE_DIR=$(A1)/four_state \
+  FOUR_STATE_SOURCES="$(A1_RTL_FILES) $(A1_SRC)/tb/forktail_model.sv $(A1_SRC)/tb/forktail_tb.sv"
+
 signoff: grade_design gds route_picture
 	@signoff run $(A0_CONFIG); echo $$? > $(BUILD)/signoff.status
 	@$(MAKE) --no-print-directory b0_gds b0_picture; echo $$? > $(BUILD)/eco.status
 	@signoff run $(B0_CONFIG); echo $$? > $(BUILD)/signoff_b0.status
+ifeq ($(GRADE),1000)
+	@$(MAKE) --no-print-directory a1_gds a1_picture; echo $$? > $(BUILD)/a1.status
+	@signoff run $(A1_CONFIG); echo $$? > $(BUILD)/signoff_a1.status
+endif
 	@status=0; \
-	for part in signoff eco signoff_b0; do [ "$$(cat $(BUILD)/$$part.status 2>/dev/null)" = 0 ] || status=1; done; \
+	for part in signoff eco signoff_b0 $(if $(filter a1,$(REVISIONS)),a1 signoff_a1); do \
+	  [ "$$(cat $(BUILD)/$$part.status 2>/dev/null)" = 0 ] || status=1; done; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	for check in $(OWN_CHECKS); do \
 	  [ $$check = equivalence-final ] && check=b0-equivalence; \
@@ -632,6 +712,14 @@ signoff: grade_design gds route_picture
 	done; \
 	$(MAKE) --no-print-directory eco-count || status=1; \
 	$(MAKE) --no-print-directory b0-compare || status=1; \
+	if [ "$(filter a1,$(REVISIONS))" = a1 ]; then \
+	  for check in $(OWN_CHECKS); do \
+	    [ $$check = equivalence-final ] && check=a1-equivalence; \
+	    echo "a1: $$check"; $(MAKE) --no-print-directory $$check $(A1_CHECKS) || status=1; \
+	  done; \
+	  $(MAKE) --no-print-directory a1-count || status=1; \
+	  $(MAKE) --no-print-directory a1-masks || status=1; \
+	fi; \
 	if [ $$status = 0 ]; then echo "signoff: PASS"; else echo "signoff: FAIL"; fi; exit $$status
 
 # The 0.9 ns grade's sign-off, from its own build folder.

@@ -118,6 +118,8 @@ def main():
     parser.add_argument("--spares", action="store_true", help="report the spare cells used, by type")
     parser.add_argument("--hold-clocks", action="store_true",
                         help="fail if a clock net's wires changed while its pins did not")
+    parser.add_argument("--hold-all", action="store_true",
+                        help="fail if any net's wires changed while its pins did not")
     arguments = parser.parse_args()
 
     before = read_components(arguments.before)
@@ -199,6 +201,9 @@ def main():
             for name in rerouted:
                 listing.write(f"rerouted {name} {nets_before[name][1]}\n")
 
+    if arguments.hold_all and rerouted:
+        print(f"eco_count: FAIL nets with new wires and unchanged pins: {' '.join(rerouted[:10])}")
+        return 1
     if arguments.hold_clocks and clocks:
         print(f"eco_count: FAIL clock nets with new wires: {' '.join(clocks)}")
         return 1
