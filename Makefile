@@ -136,9 +136,9 @@ test: grade_design
 
 # MUTANT PROOFS
 # A surviving mutant that changes no output is proved equal to the RTL, from reset, with every output of its module
-# compared in every cycle. Each proof makes its mutant copy from the RTL with its own sed script, and is refused if
+# compared in every cycle, or, where the mutated signal is itself a port, every output of the modules that read it. Each proof makes its mutant copy from the RTL with its own sed script, and is refused if
 # that script no longer changes the RTL, since it would then prove the RTL against itself.
-PROOFS := mutant_15:nbr_motion mutant_110:search_ctrl mutant_93:nbr_pred
+PROOFS := mutant_15:nbr_motion mutant_110:search_ctrl mutant_93:nbr_pred mutant_90:nbr_motion
 PROOF_DIR := $(BUILD)/proofs
 
 .PHONY: proofs proofs-fault b0-test

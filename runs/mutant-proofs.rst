@@ -1,7 +1,7 @@
 Mutant survivors
 ================
 
-Sign-off's mutant check left three mutants alive in its fixed draw: 15 among the mutants drawn over all modules, 90 and 110 among those drawn in control logic. The bars were met with them (29 of 30 and 18 of 20 caught), but each survivor needs a test, a proof or a stated reason. None of the three changes an output, so no bench run can catch them. We proved two of them equal to the RTL and list the third.
+Sign-off's mutant check left three mutants alive in its fixed draw: 15 among the mutants drawn over all modules, 90 and 110 among those drawn in control logic. The bars were met with them (29 of 30 and 18 of 20 caught), but each survivor needs a test, a proof or a stated reason. None of the three changes an output, so no bench run can catch them. We proved all three equal to the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -16,8 +16,8 @@ Sign-off's mutant check left three mutants alive in its fixed draw: 15 among the
      - proved, ``make proofs`` (``mutant_15``)
    * - 90
      - ``nbr_motion.sv`` line 329, the load condition of ``left_motion`` stuck at 1
-     - none in any reachable state
-     - listed, no proof
+     - none: the copy is reloaded in every cycle from entries that cannot change while a block uses them
+     - proved, ``make proofs`` (``mutant_90``)
    * - 110
      - ``search_ctrl.sv`` line 531, the load condition of ``result_plain_cost`` inverted
      - none: the register is read only in the cycle after the compare
@@ -44,7 +44,7 @@ The mutant loads ``result_plain_cost`` in every cycle except the compare-select 
 Proofs
 ------
 
-Each proof is an SBY run on a miter of the module and a copy that the proof's sed script makes from the RTL. Both copies start from zeros with reset asserted in the first cycle and take the same free inputs, including reset, and every output is compared in every cycle. The engine is ``abc pdr`` after ABC's signal correspondence (``scorr``), which merges the registers that the two copies share. For ``nbr_motion`` the two motion banks are cut out. Both copies read the same free bank data, and the proof asserts that they enable each bank in the same cycles and, when enabled, give it the same write flag, address and write data. Those are the conditions under which two real banks return the same data.
+Each proof is an SBY run on a miter of the module and a copy that the proof's sed script makes from the RTL. Both copies start from zeros with reset asserted in the first cycle and take the same free inputs, including reset, and every output is compared in every cycle. The engine is ``abc pdr`` after ABC's signal correspondence (``scorr``), which merges the registers that the two copies share. For ``nbr_motion`` the two motion banks are cut out. Both copies read the same free bank data, and the proof asserts that they enable each bank in the same cycles and, when enabled, give it the same write flag, address and write data. Those are the conditions under which two real banks return the same data. ``mutant_90`` is checked a level higher and by induction, as described under Mutant 90 below.
 
 .. list-table::
    :header-rows: 1
@@ -88,7 +88,81 @@ Mutant 90
 - no later header is taken before the block is complete;
 - the block's own finalized-motion beat is accepted only with the block at the queue head and ``results_waiting`` above zero, that is, after the block's result has been sent.
 
-The mutant's copy therefore equals the one taken at the read whenever it is used, and no test can tell them apart. It is not proved. At the ``nbr_motion`` boundary the copies differ at once, because ``left_motion`` is a port. A proof at the top needs an invariant that ties ``results_waiting`` to the blocks in the front end, the next-block slot and the search's result queue across three modules. Sign-off's own attempt at the top was undecided, and we did not write that proof.
+The mutant's copy therefore equals the one taken at the read whenever it is used. It also loads for blocks without a left neighbor and for the rows below a short block, which the builder never reads. We looked for a case that breaks the argument and found none. A beat for an earlier block of the same context either covers none of the rows or holds the lookup in ``LOOKUP_CHECK``. A core reset clears the queue, the front end and the builder in the same cycle, and every block after it reads the entries again before it uses them. No bench run can catch the mutant, so we proved it.
+
+Proof
+~~~~~
+
+At the ``nbr_motion`` boundary the copies differ at once, because ``left_motion`` is a port. ``mutant_90`` compares them one level up instead, in ``tests/proofs/front_end_miter.sv``:
+
+- two copies of ``nbr_motion``, the second made by ``mutant_90.sed``, and two of ``nbr_pred``, each builder fed by its own copy's ``left_motion``;
+- one ``target_former`` and one ``search_ctrl``, which see the reference copy's outputs;
+- the window store, the cost array, the register port and all macros cut. Their outputs (``win_loaded``, ``lane_sum``, the configuration, ``rate_wr_pending`` and the motion banks' read data) are free inputs in every cycle. The target halves' read data is tied to zero, because it reaches only the cost array and the blending datapath, and the clock gate passes the clock.
+
+Every output of the two pairs except ``left_motion`` is compared in every cycle, and the motion banks' pins are compared as in ``mutant_15``. These are all that the pair drives in ``forktail``. While they agree, the rest of a mutant ``forktail`` sees exactly what the reference sees, so its ports agree too. Reset is asserted in the first cycle and free after it, so the proof covers a reset in mid-block, ``rst_n`` alone under traffic and an access in the first cycle after a reset. The registers start from zeros except the left column, which has no reset. Both copies start it from the same free contents.
+
+The output comparison alone is not inductive, because the copies' ``left_motion`` differ whenever no block uses it. The miter states the argument above as assertions, which the induction proves together with the comparison:
+
+- the lookup runs only while the front end is in ``FRONT_LOOKUP``, and from a passed check to the mark no pending entry covers the block;
+- the valid queue entries run from ``queue_head`` to ``queue_tail``, and there are as many as ``results_waiting`` plus the blocks in the search (running, deciding or in the result queue), in the next-block slot and in the front end after its mark;
+- from the mark until the block is done, no pending entry but the newest shares a left entry with the block, so while ``results_waiting`` is above zero the head is an older block;
+- from the read until the block is done, both copies' ``left_motion`` equal the left column at the block's rows, for the rows that the block has;
+- tiles and blending run only while a block with neighbors is formed, ``tile_index`` stays within its side's count and the left side is used only with ``block_left_avail``;
+- the search starts a block only from a full slot, compares at phase ``block_groups`` + 8 only, and never holds a third result;
+- every register of the two copies other than ``left_motion`` agrees. Induction has no signal correspondence, so these are listed too.
+
+The engine is ``smtbmc`` with Z3, as k-induction of depth 1. The fault task (``mutant_90_fault.sed``) inverts ``read_phase`` in the load condition, so that ``left_motion`` is loaded only in the second phase of a four-entry above read and is stale for every other block. Induction cannot show a counterexample from reset, so the fault task is a bounded check with ``abc bmc3`` over 80 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - engine
+     - verdict
+     - time
+   * - outputs and banks compared, no invariants
+     - ``abc scorr; pdr``
+     - no verdict at the 600 s limit (frame 22)
+     - 600 s
+   * - first invariants, each its own output
+     - ``abc scorr; pdr``
+     - FAIL on a wrong invariant (``next_valid`` low in ``FRONT_WAIT_HALF``), corrected
+     - 113 s
+   * - invariants, one output
+     - ``abc scorr; orpos; pdr``
+     - no verdict at frame 8, stopped
+     - 264 s
+   * - invariants
+     - ``smtbmc yices``, depth 1
+     - no verdict in the induction step, stopped
+     - 625 s
+   * - ``make proofs``
+     - ``mutant_90``, ``smtbmc z3``, depth 1
+     - PASS
+     - 122 s, 134 s
+   * - ``make proofs-fault``
+     - ``mutant_90`` fault, ``abc bmc3``
+     - FAIL, left-copy assertion at step 8
+     - 13 s
+   * - scratch run without the invariants
+     - ``mutant_90`` fault, ``abc bmc3``
+     - FAIL, output assertion at step 11 (``patch_mismatch_set``)
+     - 14 s
+
+::
+
+   mutant_90         summary: engine_0 (smtbmc z3) returned pass for induction
+   mutant_90         summary: successful proof by k-induction.
+   mutant_90-fault   summary:   failed assertion front_end_miter._witness_.check_2954 at front_end_miter.sv:324.11-324.60 step 8
+
+The last row shows that the fault reaches an output, one cycle after the first left patch beat is checked against the stale entry. In the project's run the assertion on the two ``left_motion`` copies fails first, in the cycle after the read.
+
+The proof is much slower than the others. Z3 took between 122 s and 223 s in six runs of the same assertions, so ``make proofs`` now takes 2.5 to 4.5 minutes in all.
+
+B0
+~~
+
+The proof's surroundings include ``search_ctrl.sv``, which the ECO patch changes. In B0 a center that stays clears ``block_groups`` for the step already begun, which breaks the assertion that a running block has 16 to 256 groups. We ran a scratch copy of the miter on B0's search control (``rtl/search_ctrl.sv`` with ``eco/rtl.patch`` applied, as ``make b0_src`` writes it). It needed the group-count assertion widened to allow a last step with no groups, and one more assertion: in the cycle after a compare-select that keeps the center, the block runs at phase 1 with its full group count. It passed in 181 s, and its fault task failed at step 8 as in A0. That run is not part of ``make proofs``, which reads ``rtl/`` only.
 
 Figures
 -------
@@ -106,18 +180,19 @@ The bench and its runs are unchanged, so sign-off's figures are too (``signoff r
      - 29 of 30 caught, 15 proved
    * - control logic
      - 18 of 20 caught, 90 and 110 unanswered
-     - 18 of 20 caught, 110 proved, 90 listed
+     - 18 of 20 caught, 90 and 110 proved
 
 Not checked
 -----------
 
 - The proofs are at P = 4, the configuration that is built. P = 2 was not run.
-- They start from zeros, as sign-off's own mutant proofs do, and not from an arbitrary state of the registers without reset.
+- They start from zeros, as sign-off's own mutant proofs do, and not from an arbitrary state of the registers without reset. ``mutant_90`` leaves only the left column free at the start.
+- ``mutant_90`` leaves the outputs of the window store, the cost array and the register port free in every cycle. That allows more than the design does, so the proof holds for the design, but a failure there would first have to be checked against the real modules.
 
 Mutant 93 in B0's draw
 ----------------------
 
-B0's sign-off (``signoff/forktail_b0.toml``) left three survivors: 15 among the mutants drawn over all modules, 90 and 93 among those drawn in control logic. 15 and 90 are the mutants above, since ``nbr_motion.sv`` is the same in both revisions. 93 is ``nbr_pred.sv`` line 71, ``patch_push`` stuck at 1 in the load condition of the patch skid's main register. A0's draw made the same mutation, also numbered 93, and sign-off proved it equivalent there, so 110 was drawn in its place. ``nbr_pred.sv`` is not touched by the ECO patch.
+B0's sign-off (``signoff/forktail_b0.toml``) left three survivors: 15 among the mutants drawn over all modules, 90 and 93 among those drawn in control logic. 15 and 90 are the mutants above, since ``nbr_motion.sv`` is the same in both revisions. The proof of 90 also reads ``search_ctrl.sv``, which the patch changes, and its B0 run is described under Mutant 90. 93 is ``nbr_pred.sv`` line 71, ``patch_push`` stuck at 1 in the load condition of the patch skid's main register. A0's draw made the same mutation, also numbered 93, and sign-off proved it equivalent there, so 110 was drawn in its place. ``nbr_pred.sv`` is not touched by the ECO patch.
 
 The condition loads both ``patch_main_data`` and ``patch_main_last``. The mutant loads them from ``patch_data`` and ``patch_last`` in every cycle in which the main register is empty and nothing is popped, whether or not a beat is accepted. The RTL loads them only when a beat is pushed. The copies therefore differ only while ``patch_main_valid`` is low:
 
@@ -182,11 +257,11 @@ The last row shows that the fault reaches an output. In the project's run the he
      - 29 of 30 caught, 15 proved
    * - control logic
      - 18 of 20 caught, 90 and 93 unanswered
-     - 18 of 20 caught, 93 proved, 90 listed
+     - 18 of 20 caught, 93 proved, 90 proved by a run outside ``make proofs``
 
 Not checked
 ~~~~~~~~~~~
 
-- The proofs run on ``rtl/``. They stand for B0 only while the ECO patch leaves ``nbr_pred.sv`` and ``nbr_motion.sv`` as they are.
+- The proofs run on ``rtl/``. They stand for B0 only while the ECO patch leaves ``nbr_pred.sv`` and ``nbr_motion.sv`` as they are. ``mutant_90`` needs B0's own run, because the patch changes ``search_ctrl.sv``.
 - Sign-off still reports 93 as a survivor of B0's draw, because it does not read these proofs.
 - The proof starts from zeros, as the others do.
