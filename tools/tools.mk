@@ -14,7 +14,7 @@ layout = STAGE=$(1) FLOW_SCRIPT=$(2) laypnr --no-guess --allow $(LAYOUT_ALLOW) -
 handoff-view: LAYOUT_ALLOW := $(LAYOUT_ALLOW),LPN-0006
 # STA-3192 says that a net which the ECO's patch joins has lost sign-off's extracted parasitics and is estimated
 # until the stage extracts the routed result itself.
-eco: LAYOUT_ALLOW := $(LAYOUT_ALLOW),STA-3192
+eco eco-hold-fault: LAYOUT_ALLOW := $(LAYOUT_ALLOW),STA-3192
 a1_map: LAYOUT_ALLOW := $(LAYOUT_ALLOW),STA-3192
 VIEWER := openroad -no_init -no_splash -exit
 EQUIVALENCE := tools/equivalence.sh
