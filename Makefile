@@ -294,7 +294,7 @@ b0-compare-fault: b0_src
 # parasitics that A0's sign-off run extracted, so it runs after that run.
 SIGNOFF_PARASITICS ?= build/signoff/forktail$(CONFIG_SUFFIX)/parasitics
 
-.PHONY: eco_start eco_patch eco_parasitics eco b0_gds b0_picture b0-equivalence equivalence-final
+.PHONY: eco_start eco_patch eco_parasitics eco eco-hold-fault b0_gds b0_picture b0-equivalence equivalence-final
 
 eco_start: fill
 	$(call stage,b0/eco_start,$(BUILD)/fill/forktail.odb $(FLOW_COMMON) flow/eco_start.tcl,\
@@ -334,6 +334,19 @@ eco: eco_patch eco_parasitics
 	  CLOCK_TREE_BUILT=1 STAGE_DIR=$(B0)/fill INPUT_DB=$(B0)/eco_start/forktail.odb PATCH_DIR=$(B0)/patch \
 	  SIGNOFF_PARASITICS=$(B0)/parasitics $(call layout,eco,flow/eco.tcl))
 
+# The clock-net check must fail on a run of the stage that lets the router free and routes the root clock net
+# again, as the router did in release 1.0.
+eco-hold-fault: eco_patch eco_parasitics
+	@mkdir -p $(B0)/hold_fault
+	@if HOLD_CLOCK_NETS=0 FREE_CLOCK_NET=clknet_0_clk CLOCK_TREE_BUILT=1 STAGE_DIR=$(B0)/hold_fault INPUT_DB=$(B0)/eco_start/forktail.odb \
+	    PATCH_DIR=$(B0)/patch SIGNOFF_PARASITICS=$(B0)/parasitics $(call layout,eco,flow/eco.tcl) > $(B0)/hold_fault/log 2>&1; then \
+	  echo "eco-hold-fault: the stage passed with the router free"; exit 1; \
+	elif ! grep -q 'eco: FAIL .* clock nets that the patch did not touch' $(B0)/hold_fault/log; then \
+	  tail -5 $(B0)/hold_fault/log; echo "eco-hold-fault: the stage failed for another reason"; exit 1; \
+	else \
+	  grep -o 'eco: FAIL .*' $(B0)/hold_fault/log | head -1; echo "eco-hold-fault: the stage failed as it should"; \
+	fi
+
 b0_gds: eco
 	$(call stage,b0/gds,$(B0)/fill/forktail.def flow/gds.py,\
 	  DEF=$(B0)/fill/forktail.def GDS=$(B0)/gds/forktail.gds $(KLAYOUT_PYTHON) flow/gds.py)
@@ -351,7 +364,7 @@ A1_CONFIG := signoff/forktail_a1.toml
 REVISIONS := b0 $(if $(filter 1000,$(GRADE)),a1)
 A1_DONT_USE = $(DONT_USE) $(shell python3 flow/spare_types.py flow/spare_set.tcl $(SYNTH_LIBS))
 
-.PHONY: a1_src a1_synth a1-test a1_patch a1_map a1_route a1 a1_gds a1_picture a1-equivalence a1-count a1-masks
+.PHONY: a1_src a1_synth a1-test a1_patch a1_map a1_route a1 a1_gds a1_picture a1-equivalence a1-count a1-masks a1-masks-fault a1-count-fault
 
 a1_src:
 	$(call stage,a1/src,$(RTL_FILES) $(wildcard tb/*.sv) design.json $(A1_PATCHES),\
@@ -417,8 +430,12 @@ a1_picture: a1
 	  $(VIEWER) flow/picture.tcl > $(A1)/fill/picture.log 2>&1
 	@echo "a1_picture: $(A1)/fill/forktail.png"
 
+# The used spare flops keep their spare names in the layout; the proof reads a copy of the netlist in which each is
+# named after the register it holds, so that registers pair by name as in B0.
 a1-equivalence: a1
-	HINTS=$(A1)/synth/stages $(EQUIVALENCE) $(TOP) $(A1)/equivalence $(A1)/fill/forktail.v "$(A1_RTL_FILES)" "$(SLOW_LIBS)" $(P)
+	@mkdir -p $(A1)/equivalence
+	python3 flow/a1_names.py $(A1)/map/spares_used.txt $(A1)/fill/forktail.v $(A1)/equivalence/named.v
+	HINTS=$(A1)/synth/stages $(EQUIVALENCE) $(TOP) $(A1)/equivalence $(A1)/equivalence/named.v "$(A1_RTL_FILES)" "$(SLOW_LIBS)" $(P)
 
 # The masks that A1 cuts anew: the layers whose geometry differs between A0's and A1's GDS, read from the files.
 # A base layer among them fails.
@@ -429,11 +446,30 @@ a1-masks: gds a1_gds
 	@tail -3 $(A1)/masks/mask_layers.txt
 	@grep -q '^base layers: none differs' $(A1)/masks/mask_layers.txt || { echo "a1-masks: FAIL, a base layer differs"; exit 1; }
 
+# The mask check must fail on B0, an all-layer ECO of the same A0.
+a1-masks-fault: gds b0_gds
+	@mkdir -p $(A1)/masks_fault
+	$(KLAYOUT_PYTHON) flow/mask_layers.py $(BUILD)/gds/forktail.gds $(B0)/gds/forktail.gds $(A1)/masks_fault/mask_layers.txt \
+	  --threads $(THREADS) > $(A1)/masks_fault/log 2>&1 || { tail -5 $(A1)/masks_fault/log; echo "a1-masks-fault: FAIL, no comparison"; exit 1; }
+	@if grep -q '^base layers: none differs' $(A1)/masks_fault/mask_layers.txt; then \
+	  echo "a1-masks-fault: the check passed B0's base layers"; exit 1; \
+	else \
+	  grep '^base layers' $(A1)/masks_fault/mask_layers.txt; echo "a1-masks-fault: the check failed as it should"; \
+	fi
+
 # No cell may change, every net whose pins stayed keeps its wires, and the spares used are counted by type.
 a1-count: a1
 	@mkdir -p $(A1)/eco_count
 	python3 flow/eco_count.py $(BUILD)/fill/forktail.def $(A1)/fill/forktail.def --limit 0 --spares --hold-clocks --hold-all \
 	  --list $(A1)/eco_count/cells.txt
+
+# The count must fail on B0, which adds cells and routes other nets again.
+a1-count-fault:
+	@mkdir -p $(A1)/eco_count_fault
+	@python3 flow/eco_count.py $(BUILD)/fill/forktail.def $(B0)/fill/forktail.def --limit 0 --spares --hold-clocks --hold-all \
+	  > $(A1)/eco_count_fault/log 2>&1; status=$$?; grep 'FAIL' $(A1)/eco_count_fault/log; \
+	  if [ $$status = 1 ]; then echo "a1-count-fault: the count failed as it should"; \
+	  else echo "a1-count-fault: the count did not fail on B0"; exit 1; fi
 
 # PICTURE AND CHECKS
 picture: detail_place

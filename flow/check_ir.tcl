@@ -3,6 +3,11 @@ set block [ord::get_db_block]
 set out $env(REPORT)
 read_parasitics $env(SPEF)
 
+# A database that went through a DEF, as A1's did, holds the technology LEF's layers again, where M8 and M9 have
+# no resistance; the floorplan's values are set once more.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
 # MACRO POWER
 # The SRAMs' Liberty power is a generic clock-pin figure, so each draws the figure that the limits state for the
 # grade, in mW.

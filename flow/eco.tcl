@@ -438,6 +438,11 @@ foreach net $touched {
   }
 }
 puts "eco: [llength $touched] nets routed again"
+# The fault run of the clock-net check may also route one untouched clock net again, as the router did with the
+# root net in release 1.0.
+if {[info exists env(FREE_CLOCK_NET)]} {
+  odb::dbWire_destroy [[$block findNet $env(FREE_CLOCK_NET)] getWire]
+}
 global_connect
 route_patch $out first
 
