@@ -191,7 +191,7 @@ The plan was reviewed twice against the requirements before design work, by work
    * - P6
      - The port-register rule assumed that no B0 register sits at the port rows, but 41 of 130 ungated leaves clock a register that captures an input port, among them the ``win_data`` skid registers beside the search control, and 11 of B0's 49 flops had one as nearest leaf.
      - low
-     - The rule stays, with the measured figures: the next allowed leaf is at most 4.4 um further, and the 10 um penalty for each flop already on a leaf spreads them.
+     - The rule stays. The stage finds the registers through the timer's fan-out from the stream ports (772 on 9 leaf nets of the spare base at 1.0 GHz) and lists the leaves it refuses; the 10 um penalty for each flop already on a leaf spreads the new flops.
      - ``make eco`` (leaves refused and chosen listed); sign-off hold of ``forktail_b0``
    * - P7
      - On the first spare base one spare flop had been upsized and the loop clusters' LVT flops swapped to RVT while they were left free from global placement to the tree.

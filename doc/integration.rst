@@ -1,12 +1,12 @@
 Forktail-OMS integration notes
 ==============================
 
-The unit abuts the fetch and mode-decision neighbor along its south edge. All five streams cross that edge, so the pins there follow the neighbor's port list, and the west edge carries clocks, resets, the register port and scan. It is delivered in two revisions built from one outline: A0, the base, and B0, which adds early termination of the search by an ECO on A0's routed database.
+The unit abuts the fetch and mode-decision neighbor along its south edge. All five streams cross that edge, so the pins there follow the neighbor's port list, and the west edge carries clocks, resets, the register port and scan. It is delivered in three revisions built from one outline: A0, the base, which carries spare cells from release 1.2 on; B0, which adds early termination of the search by an all-layer ECO on A0's routed database; and A1, the same function as B0 made by a metal-only ECO of A0 at 1.0 GHz.
 
 Revisions
 ---------
 
-A0 and B0 have the same outline, macros, pins, pin order, clock trees, port timing and stream formats. They differ only in the register file and in how long a search runs, as the interface document gives in full.
+The revisions have the same outline, macros, pins, pin order, clock trees, port timing and stream formats. They differ only in the register file and in how long a search runs, as the interface document gives in full. A1 behaves as B0 but for its ID.
 
 .. list-table::
    :header-rows: 1
@@ -14,18 +14,27 @@ A0 and B0 have the same outline, macros, pins, pin order, clock trees, port timi
    * - item
      - A0
      - B0
+     - A1 (1.0 GHz only)
    * - ID register
      - 0x4654_A004
      - 0x4654_B004
+     - 0x4654_A104
    * - SEARCH_CTRL bits 23:16
      - reserved, read 0
+     - MARGIN, reset 0
      - MARGIN, reset 0
    * - steps of a block
      - exactly STEPS
      - STEPS, or fewer when no neighbor beats the center by more than MARGIN
-   * - cells placed
-     - 39,037
-     - 39,308 (341 changed by the ECO)
+     - as B0
+   * - cells placed at 1.0 GHz (release 1.2)
+     - 40,985, of which 1,683 spare cells
+     - 41,258 (343 changed by the ECO)
+     - 40,985 (none changed; 415 spares used)
+   * - masks that differ from A0's
+     -
+     - every layer from the front end up
+     - M2 to M7 and V1 to V6
 
 With MARGIN at 0, B0 gives the results that A0 gives, in order and never later. Its blocks may start earlier, so a register write lands on whichever block is next when it takes effect, as in A0.
 
@@ -88,7 +97,7 @@ Integration rules
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both revisions from their final routed databases into ``build/handoff/a0/`` and ``build/handoff/b0/``, and those of the 0.9 ns grade into ``build/900/handoff/a0/`` and ``build/900/handoff/b0/``, where the Liberty models and constraints have ``clk`` at 0.9 ns. No flow stage runs again for them. The views are built, not committed.
+``make handoff`` writes the views of every revision from its final routed database into ``build/handoff/a0/``, ``build/handoff/b0/`` and ``build/handoff/a1/``, and those of the 0.9 ns grade into ``build/900/handoff/a0/`` and ``build/900/handoff/b0/``, where the Liberty models and constraints have ``clk`` at 0.9 ns. A1's folder also holds ``mask_layers.txt``, the layers whose geometry differs between A0's and A1's GDS as ``make a1-masks`` reads them from the two files: the masks that A1 cuts anew. No flow stage runs again for them. The views are built, not committed.
 
 .. list-table::
    :header-rows: 1
@@ -280,7 +289,12 @@ The worst input hold in the models is negative in the 0.9 ns grade. A timing mod
 
 The 0.9 ns grade's power is 59.8 mW in the macros, of which 22.3 mW is their stated power scaled by 1/0.9 (1.67, 3.34 and 1.12 mW) and 37.5 mW their Liberty views' clock-pin energy at 1.11 GHz, and 14.3 mW in the logic. An integrator should budget 14.3 mW and the stated 22.3 mW, 36.6 mW in all. Every figure that passes through the macros (their paths, the clock latency, whose tree ends on their clock pins, power and drop) rests on their typical-only views and is an estimate in both grades.
 
+Spare cells
+-----------
+
+A0 carries 1,683 spare cells in 51 units of 33: on a grid of 5 x 4 over the core and in clusters at the search control's registers and the register port (``doc/plan.rst``, section "Spare cells and revision A1"). They are named ``spare_*``. Their inputs are tied low and their outputs open; the 102 spare flops are on the ``clk`` tree and in the scan chains. A metal fix reconnects them with the A1 stage's scripts. After A1, the grid's units are nearly whole, and the spares near the step sequencing and the register port's select cells are used up (``runs/a1.rst``).
+
 Rebuilding
 ----------
 
-``make signoff`` (1.0 ns) or ``make signoff-900`` from a clean checkout rebuilds A0 from the RTL to GDS, runs A0's sign-off, runs the ECO on A0's routed database with the parasitics that sign-off extracted, runs B0's sign-off and then the project's own checks on both. ``make handoff`` then writes the views of both revisions in both grades, or ``make handoff GRADE=900`` of the 0.9 ns grade alone. Both need the tools listed in ``tools/README.rst`` and the ASAP7 platform in ``$FLOW_HOME/platforms/asap7``.
+``make signoff`` (1.0 ns) or ``make signoff-900`` from a clean checkout rebuilds A0 from the RTL to GDS, runs A0's sign-off, runs the ECO on A0's routed database with the parasitics that sign-off extracted, runs B0's sign-off, at 1.0 ns builds and signs off A1 on the same database, and then runs the project's own checks on every revision. ``make handoff`` then writes the views of both revisions in both grades, or ``make handoff GRADE=900`` of the 0.9 ns grade alone. Both need the tools listed in ``tools/README.rst`` and the ASAP7 platform in ``$FLOW_HOME/platforms/asap7``.

@@ -601,4 +601,4 @@ B0 on the spare base
 B0 is built by the ECO stage above on each grade's new A0 database. The patch script passes by the spare flops, which hold a constant and have no counterpart in B0's netlist, and the stage has two changes.
 
 - Clock nets are held. At 1.0 GHz the router re-routed ``clknet_0_clk`` although the patch never touched it. The stage now routes in the scratch session with every clock net held as fixed wiring except the leaf nets that gain a new flop, and compares each clock net's wiring with A0's afterwards, failing on any other change. The stage's count lists the nets routed again outside the patch, clock nets by name.
-- Port registers' hold. A new flop adds a pin and some wire to its leaf, which delays that leaf by 1 to 2 ps. Registers that capture an input port have their hold at FF set by the ports' zero minimum delay, so the stage never hangs a new flop on a leaf that clocks one of them. On A0 at 1.0 GHz 41 of the 130 ungated ``clk`` leaves clock such a register, among them the leaves of the ``win_data`` skid registers beside the search control, and for 11 of B0's 49 flops the nearest leaf is one of them. The next allowed leaf is at most 4.4 um further, and the stage's penalty of 10 um for each flop already on a leaf keeps any one leaf from taking many.
+- Port registers' hold. A new flop adds a pin and some wire to its leaf, which delays that leaf by 1 to 2 ps. Registers that capture an input port have their hold at FF set by the ports' zero minimum delay, so the stage never hangs a new flop on a leaf that clocks one of them. The stage finds them through the timer's fan-out from the stream input ports: on the spare base at 1.0 GHz, 772 registers on 9 leaf nets of the ungated tree, which it refuses. The review, tracing the earlier base its own way, counted 41 of 130 leaves and found the next allowed leaf at most 4.4 um further than the nearest. The stage's penalty of 10 um for each flop already on a leaf keeps any one leaf from taking many.
