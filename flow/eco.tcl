@@ -421,6 +421,50 @@ if {$longest - $shortest > 0.02 * $longest} {
   error "eco: chains of $shortest to $longest flops differ by more than 2%"
 }
 
+# SCAN ENABLE
+# Each new flop's enable joins its chain neighbor's enable net, which the timer leaves unrepaired under case
+# analysis. A net that takes three or more new enable pins drives them through one buffer placed among them, so
+# that its slew stays within the limit that sign-off reads in both modes.
+set enable_pins {}
+foreach flop $new_flops {
+  set pin [$flop findITerm SE]
+  dict lappend enable_pins [[$pin getNet] getName] $pin
+}
+set enable_master [$db findMaster BUFx4_ASAP7_75t_R]
+set enable_buffers 0
+dict for {name pins} $enable_pins {
+  if {[llength $pins] < 3} continue
+  set buffer [odb::dbInst_create $block $enable_master eco_scan_enable_$enable_buffers]
+  set branch [odb::dbNet_create $block eco_scan_enable_net_$enable_buffers]
+  [$buffer findITerm A] connect [$block findNet $name]
+  [$buffer findITerm Y] connect $branch
+  set x 0
+  set y 0
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $branch
+    lassign [[$pin getInst] getLocation] pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  $buffer setLocation [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
+  $buffer setPlacementStatus PLACED
+  incr enable_buffers
+}
+puts "eco: [dict size $enable_pins] enable nets take new flops, $enable_buffers of them through a buffer"
+if {$enable_buffers} {
+  set others [lmap inst [$block getInsts] {
+    expr {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_scan_enable_* [$inst getName]] ? $inst : [continue]}
+  }]
+  foreach inst $others {
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach inst $others {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # ROUTES
 # Every net whose pins changed loses its wires and is routed again; the others keep theirs.
 set touched {}
