@@ -29,7 +29,7 @@ The revisions have the same outline, macros, pins, pin order, clock trees, port 
      - as B0
    * - cells placed at 1.0 GHz (release 1.2)
      - 40,985, of which 1,683 spare cells
-     - 41,258 (343 changed by the ECO)
+     - 41,264 (349 changed by the ECO)
      - 40,985 (none changed; 415 spares used)
    * - masks that differ from A0's
      -
@@ -138,7 +138,7 @@ The models leave out exceptions given with ``-to`` or ``-through``. In func mode
 Clock latency
 ~~~~~~~~~~~~~
 
-The top times the block with ideal clocks, so each SDC gives the insertion delay of the tree as ``set_clock_latency``. The figure is the mean arrival over every rising-edge register of the clock (in A0 6,656 for ``clk`` and 83 for ``reg_clk``), early for ``-min`` and late for ``-max``, with the block's 5% derates. Both modes give the same figures. Measured on A0:
+The top times the block with ideal clocks, so each SDC gives the insertion delay of the tree as ``set_clock_latency``. The figure is the mean arrival over every rising-edge register of the clock (in A0 6,758 for ``clk``, spare flops included, and 83 for ``reg_clk``), early for ``-min`` and late for ``-max``, with the block's 5% derates. Both modes give the same figures. Measured on A0 at 1.0 GHz in the hand-off sessions of release 1.2's layout:
 
 .. list-table::
    :header-rows: 1
@@ -149,30 +149,30 @@ The top times the block with ideal clocks, so each SDC gives the insertion delay
      - late (ps)
    * - ``clk``
      - SS
-     - 197.7
-     - 231.4
+     - 207.9
+     - 242.2
    * - ``clk``
      - TT
-     - 149.8
-     - 174.4
+     - 156.8
+     - 181.8
    * - ``clk``
      - FF
-     - 122.8
-     - 142.0
+     - 127.9
+     - 147.4
    * - ``reg_clk``
      - SS
-     - 217.1
-     - 247.6
+     - 231.5
+     - 263.9
    * - ``reg_clk``
      - TT
-     - 161.4
-     - 183.5
+     - 171.4
+     - 194.7
    * - ``reg_clk``
      - FF
-     - 128.7
-     - 146.1
+     - 136.6
+     - 154.7
 
-These are 2 to 13 ps below the means of ``make clock-report``, which drives the clock ports with a BUFx4. B0's 49 new flops sit on A0's leaves, and its ``clk`` latency is 198.3 and 232.2 ps at SS, 150.3 and 174.9 ps at TT and 123.1 and 142.4 ps at FF, within 1 ps of A0's. Its ``reg_clk`` tree is A0's.
+These are 2 to 13 ps below the means of ``make clock-report``, which drives the clock ports with a BUFx4. B0's 49 new flops sit on A0's leaves, and its ``clk`` latency is 209.1 and 243.5 ps at SS, 157.7 and 182.7 ps at TT and 128.5 and 148.1 ps at FF, within 1.3 ps of A0's. A1's tree is A0's, cell for cell and wire for wire, and its latency is 209.4 and 243.9 ps at SS, 157.9 and 183.0 ps at TT and 128.7 and 148.3 ps at FF: the new wires beside the tree add up to 1.5 ps through coupling. The ``reg_clk`` tree is A0's in every revision.
 
 The worst port paths of func mode in the same sessions:
 
@@ -185,49 +185,53 @@ The worst port paths of func mode in the same sessions:
      - output setup (ps)
      - output hold (ps)
    * - SS
-     - 74.2
-     - 20.8
-     - 232.8
-     - 106.0
+     - 78.2
+     - 10.4
+     - 236.1
+     - 108.7
    * - TT
-     - 215.2
-     - 7.2
-     - 332.1
-     - 66.5
+     - 219.0
+     - 1.3
+     - 329.9
+     - 66.8
    * - FF
-     - 290.7
-     - 2.1
-     - 386.3
-     - 44.1
+     - 287.2
+     - −2.1
+     - 385.7
+     - 47.1
 
-The worst input hold is at ``reg_wdata[20]``, timed with no driver on the port.
+The worst input hold is at ``reg_wdata[17]``, timed with no driver on the port. It is negative at FF in the model; sign-off, which drives the port with a BUFx4 as the limits state, gives +4.6 ps there, and the BUFx4's own delay at FF is about 18 ps. A top that drives the register port's write data with a faster driver or a shorter wire must check its hold at its own FF corner. B0's and A1's figures lie within 0.4 ps of these.
 
 The SRAMs have a typical Liberty view only, which serves every corner with a 10% derate. Their clock pins load the tree that every latency and clock arc above passes through, so these figures are estimates.
 
 Power and drop
 --------------
 
-Sign-off's power and static drop, on the workload run of the testbench at 1 GHz, with each rail fed at points on its M9 straps 50 um apart:
+Sign-off's power and static drop, on the workload run of the testbench at 1 GHz, with each rail fed at points on its M9 straps 50 um apart, on release 1.2's layouts:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - A0 (run ``signoff-a0-closure``)
-     - B0 (run ``signoff-b0``)
+     - A0 (run ``signoff-a0-spares``)
+     - B0 (run ``signoff-b0-spares``)
+     - A1 (run ``signoff-a1``)
    * - power
-     - 66.3 mW, 54.0 mW of it in the macros
-     - 66.9 mW, 53.9 mW of it in the macros
+     - 66.5 mW, 54.0 mW of it in the macros
+     - 67.1 mW, 54.0 mW of it in the macros
+     - 67.1 mW, 54.0 mW of it in the macros
    * - static drop on VDD
+     - 0.86% (5.4 mV)
      - 0.86% (5.4 mV)
      - 0.86% (5.4 mV)
    * - static drop on VSS
      - 1.21% (7.7 mV)
      - 1.21% (7.7 mV)
+     - 1.21% (7.7 mV)
 
-The macros' figure is the sum of two parts, because sign-off's power check adds the stated 1.5 mW per 128x64, 3 mW per 256x128 and 1 mW per 256x34 macro (``[power] macro_mw`` in the limits) to the power of each macro's Liberty view. Of A0's 54.0 mW, 34.0 mW comes from the Liberty views, which charge 1.345 pJ on every clock edge whether the macro is accessed or not and give 0.13 mW of leakage, alike for all three sizes, and 20.0 mW is the stated figures (sign-off's power table ``build/signoff/forktail/power/instances.tsv``, whose figures equal run ``signoff-a0-closure``; B0's split differs by under 0.01 mW). The static drop analysis takes each instance's power from that table, so every macro draws 3.8 to 5.8 mW, 54.0 mW in all, and the 1.21% above is pessimistic against the specification's 20 mW. An integrator should budget the logic at 12.4 mW (A0) or 13.0 mW (B0) and the macros at their stated 20 mW, 32.4 or 33.0 mW in all. The totals of 66.3 and 66.9 mW count the Liberty views' clock-pin energy on top of the stated figures.
+The macros' figure is the sum of two parts, because sign-off's power check adds the stated 1.5 mW per 128x64, 3 mW per 256x128 and 1 mW per 256x34 macro (``[power] macro_mw`` in the limits) to the power of each macro's Liberty view. Of A0's 54.0 mW, 34.0 mW comes from the Liberty views, which charge 1.345 pJ on every clock edge whether the macro is accessed or not and give 0.13 mW of leakage, alike for all three sizes, and 20.0 mW is the stated figures (sign-off's power table ``build/signoff/forktail/power/instances.tsv``). The static drop analysis takes each instance's power from that table, so every macro draws 3.8 to 5.8 mW, 54.0 mW in all, and the 1.21% above is pessimistic against the specification's 20 mW. An integrator should budget the logic at 12.6 mW (A0), 13.2 mW (B0) or 13.1 mW (A1) and the macros at their stated 20 mW, 32.6, 33.2 or 33.1 mW in all. The spare cells draw 0.11 mW of A0's logic, their flops' clock pins, and leak 8.3 uW.
 
-Our own drop check (``make check-ir``), with the timer's default activity in place of the workload's and each macro at its stated figure alone, gives 2.80% on VDD and 2.20% on VSS for both revisions, against 3% per rail. The macros' timing and Liberty power come from a typical view and the rest of their power is a stated figure, so power and drop are estimates. A top that shares the 3% between levels must take the block's drop from these figures.
+Our own drop check (``make check-ir``), with the timer's default activity in place of the workload's and each macro at its stated figure alone, gives 2.47% on VDD and 2.12% to 2.13% on VSS for the three revisions, against 3% per rail. The macros' timing and Liberty power come from a typical view and the rest of their power is a stated figure, so power and drop are estimates. A top that shares the 3% between levels must take the block's drop from these figures.
 
 Speed grades
 ------------
@@ -245,10 +249,10 @@ The block is delivered in two speed grades of the same RTL, outline, macros, pin
      - 0.9 ns
    * - thresholds
      - LVT and RVT
-     - LVT, RVT and 6.7% SLVT (2,700 cells, on late paths of the cost array, prediction builder, target former and search control)
-   * - cells placed
-     - 39,037, 39,308
-     - 40,166, 40,451
+     - LVT, RVT and 7.1% SLVT (2,953 cells in A0, on late paths of the cost array, prediction builder, target former and search control)
+   * - cells placed (A0, B0), spares included
+     - 40,985, 41,264
+     - 41,372, 41,663
    * - M5 power straps
      - 5.4 um pitch
      - 2.7 um pitch
@@ -256,38 +260,38 @@ The block is delivered in two speed grades of the same RTL, outline, macros, pin
      - 5 ps
      - 15 ps
    * - ``clk`` latency at SS, early and late (A0)
-     - 197.7, 231.4 ps
-     - 207.5, 240.5 ps
+     - 207.9, 242.2 ps
+     - 189.4, 221.4 ps
    * - ``clk`` latency at FF, early and late (A0)
-     - 122.8, 142.0 ps
-     - 128.0, 147.1 ps
+     - 127.9, 147.4 ps
+     - 118.2, 137.0 ps
    * - worst input setup at SS in the model (A0)
-     - +74.2 ps (``win_valid``)
-     - +48.8 ps (``src_valid``)
+     - +78.2 ps (``win_valid``)
+     - +42.5 ps (``src_valid``)
    * - worst output setup at SS in the model (A0)
-     - +232.8 ps (``patch_ready``)
-     - +141.8 ps (``res_data[51]``)
+     - +236.1 ps (``patch_ready``)
+     - +154.3 ps (``win_ready``)
    * - worst input hold at FF in the model (A0)
-     - +2.1 ps (``reg_wdata[20]``)
-     - −9.5 ps (``patch_data[50]``)
+     - −2.1 ps (``reg_wdata[17]``)
+     - −2.8 ps (``patch_data[63]``)
    * - hold at FF in sign-off
-     - +6.8 ps
-     - +6.5 ps (A0), the B0 figure in ``runs/grade-900-b0.rst``
+     - +4.6 ps (A0, B0 and A1)
+     - +8.0 ps (A0), +9.6 ps (B0)
    * - power on the workload (A0)
-     - 66.3 mW, logic 12.4 mW
-     - 74.2 mW, logic 14.3 mW
-   * - static drop, sign-off (A0)
-     - VDD 0.86%, VSS 1.21%
-     - VDD 0.95%, VSS 1.34%
+     - 66.5 mW
+     - 74.2 mW
+   * - static drop, sign-off (A0), worst rail
+     - 1.21%
+     - 1.34%
    * - static drop, own check
-     - VDD 2.80%, VSS 2.23%
-     - VDD 1.57%, VSS 2.07%
+     - VDD 2.47%, VSS 2.12%
+     - VDD 1.62%, VSS 2.07%
 
-The latencies and port slacks come from the hand-off sessions (``build/900/handoff/a0/work/``). B0's ``clk`` latency lies within 0.5 ps of A0's in both grades.
+The latencies and port slacks come from the hand-off sessions of release 1.2's layouts (``build/handoff/a0/work/``, ``build/900/handoff/a0/work/``). B0's ``clk`` latency lies within 1.3 ps of A0's in both grades.
 
-The worst input hold in the models is negative in the 0.9 ns grade. A timing model carries no port driver, since the top brings its own, and sign-off, which drives every port with a BUFx4 as the limits state, gives +8.9 ps at the same input. The BUFx4's delay at FF is about 18 ps. A top that drives ``patch_data`` with a faster driver or a shorter wire must check that input's hold at its own FF corner.
+The worst input hold in the models is negative in both grades. A timing model carries no port driver, since the top brings its own, and sign-off, which drives every port with a BUFx4 as the limits state, gives positive hold at the same inputs (above). The BUFx4's delay at FF is about 18 ps. A top that drives ``reg_wdata`` or ``patch_data`` with a faster driver or a shorter wire must check those inputs' hold at its own FF corner.
 
-The 0.9 ns grade's power is 59.8 mW in the macros, of which 22.3 mW is their stated power scaled by 1/0.9 (1.67, 3.34 and 1.12 mW) and 37.5 mW their Liberty views' clock-pin energy at 1.11 GHz, and 14.3 mW in the logic. An integrator should budget 14.3 mW and the stated 22.3 mW, 36.6 mW in all. Every figure that passes through the macros (their paths, the clock latency, whose tree ends on their clock pins, power and drop) rests on their typical-only views and is an estimate in both grades.
+The 0.9 ns grade's power is 59.8 mW in the macros, of which 22.3 mW is their stated power scaled by 1/0.9 (1.67, 3.34 and 1.12 mW) and 37.5 mW their Liberty views' clock-pin energy at 1.11 GHz, and 14.4 mW in A0's logic. An integrator should budget 14.4 mW and the stated 22.3 mW, 36.7 mW in all. Every figure that passes through the macros (their paths, the clock latency, whose tree ends on their clock pins, power and drop) rests on their typical-only views and is an estimate in both grades.
 
 Spare cells
 -----------

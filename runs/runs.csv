@@ -31,3 +31,16 @@ eco-b0-900,750873d,eco,4,40451,5989.7,22993.9,,0.000,0.000,0.000,,0,ECO on the g
 signoff-b0-900,d43f5a4,signoff,4,40451,5989.7,22993.9,54.5,0.024,0.000,0.007,0,0,whole sign-off of B0 at 0.9 ns: SIGNOFF PASS; loop +79.8 ps (16 pins at least +75.6); 74.9 mW; drop 1.34%
 release-1.1-first,c295e3a,signoff,4,39506,5926.4,22993.9,,0.035,0.000,0.005,0,0,clean make signoff PASS; make signoff-900 failed only record: the grade inherited 1.0's threshold list, M5 pitch and hold margin from make's environment
 release-1.1,c1ed2c3,signoff,4,40451,5989.7,22993.9,54.5,0.024,0.000,0.007,0,0,make signoff and make signoff-900 from one clean clone: all four configurations SIGNOFF PASS and every own check; 1.0 DEFs identical to release 1.0; tagged v1.1; figures of B0 at 0.9 ns
+signoff-a0-spares-first,348527c,signoff,4,40222,6002.9,22993.9,54.1,0.033,0.000,0.002,0,0,first spare base (38 units): every check passed but record; check-netlist then found a spare flop upsized by repair
+a1-trial-20-units,00f72a2,eco,4,40998,6052.5,22993.9,,,,,,6,A1 patch on the 45-unit set: the bound's chain over four grid units (estimate -10.5 ps); route left 6 violations at one AO22's pins; set grown to 51 units
+signoff-a0-spares,2e8eb66,signoff,4,40985,6071.9,22993.9,54.4,0.044,0.000,0.005,0,0,A0 with 1683 spare cells at 1.0 GHz: SIGNOFF PASS (recorded); loop +75.3 ps; drop 1.21% (own 2.47/2.12%); 66.5 mW; leakage 1.68 mW
+eco-b0-spares-first,cc21699,eco,4,41258,6111.3,22993.9,,,,,,0,B0 on the spare base: 343 changed (308 added; 35 removed); 202 clock nets held; 45 A0 nets rerouted, none a clock net
+signoff-b0-spares-first,cc21699,signoff,4,41258,6111.3,22993.9,54.6,0.036,0.000,0.005,0,0,B0 on the spare base at 1.0 GHz before the enable buffers: SIGNOFF PASS; loop +43.7 ps (flow report)
+a1,cc21699,eco,4,40985,6071.9,22993.9,54.4,,,,,0,A1 metal-only: 387 patch cells on spares; 28 spare buffers; 689 nets routed with 42959 held; 0 cells changed; masks M2-M7 and V1-V6
+signoff-a1,cc21699,signoff,4,40985,6071.9,22993.9,54.4,0.045,0.000,0.005,0,0,A1 at 1.0 GHz: SIGNOFF PASS (recorded) with base_layers frozen; loop +64.3 ps; 67.1 mW
+signoff-a0-900-spares,2e8eb66,signoff,4,41372,6098.2,22993.9,54.6,0.039,0.000,0.008,0,0,A0 with spares at 0.9 ns: SIGNOFF PASS (recorded); loop +84.5 ps; SLVT 7.1%; 74.2 mW; drop 1.34% (own 1.62/2.07%)
+signoff-b0-900-spares-first,cc21699,signoff,4,41654,6139.1,22993.9,,0.028,0.000,0.010,0,0,B0 at 0.9 ns on the spare base: FAIL electrical only; 15 scan enable pins of new flops at 445 ps against 320
+eco-b0-spares,6f8450d,eco,4,41264,6112.0,22993.9,,,,,,0,B0 on the spare base at 1.0 GHz: 349 changed (314 added; 35 removed); 6 of 18 enable nets buffered; 202 clock nets held; 48 A0 nets rerouted; none a clock net
+signoff-b0-spares,6f8450d,signoff,4,41264,6112.0,22993.9,54.6,0.026,0.000,0.005,0,0,B0 on the spare base at 1.0 GHz: SIGNOFF PASS (recorded); loop +53.7 ps; bound path +25.5 ps; 67.1 mW
+eco-b0-900-spares,6f8450d,eco,4,41663,6140.0,22993.9,,,,,,0,B0 on the spare base at 0.9 ns: 359 changed (325 added; 34 removed); 8 of 23 enable nets buffered; 256 clock nets held; 70 A0 nets rerouted; none a clock net
+signoff-b0-900-spares,6f8450d,signoff,4,41663,6140.0,22993.9,54.7,0.034,0.000,0.010,0,0,B0 on the spare base at 0.9 ns: SIGNOFF PASS (recorded); loop +72.3 ps; 74.9 mW; drop 1.34%

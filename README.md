@@ -1,59 +1,62 @@
 # Forktail-OMS
 
-Forktail-OMS is the overlapped-block motion search and decision unit of an AV1 encoder core. For each 8x8 to 32x32 luma block it reads the above and left neighbors' finalized motion, builds their predictions over the overlap, forms the OBMC-weighted target and mask, walks an integer-pel small diamond on that target and reports the best vector, its cost and whether overlapped or plain prediction is cheaper. It is one flat ASAP7 block with 12 SRAM macros, delivered in two revisions: A0, the base, and B0, which ends a block's search early once no neighbor beats the center by more than a programmable margin and is built by an ECO on A0's routed database. Each revision comes in two speed grades of the same RTL, outline and pins: 1.0 GHz (release 1.0) and 0.9 ns (1.11 GHz).
+Forktail-OMS is the overlapped-block motion search and decision unit of an AV1 encoder core. For each 8x8 to 32x32 luma block it reads the above and left neighbors' finalized motion, builds their predictions over the overlap, forms the OBMC-weighted target and mask, walks an integer-pel small diamond on that target and reports the best vector, its cost and whether overlapped or plain prediction is cheaper. It is one flat ASAP7 block with 12 SRAM macros, delivered in three revisions: A0, the base, which carries 1,683 spare cells; B0, which ends a block's search early once no neighbor beats the center by more than a programmable margin and is built by an all-layer ECO on A0's routed database; and A1, the same change made on A0's spare cells by new metal alone. A0 and B0 come in two speed grades of the same RTL, outline and pins, 1.0 GHz and 0.9 ns (1.11 GHz); A1 exists at 1.0 GHz.
 
 ![Routed layout](runs/routed.png)
 
-The picture is A0's routed layout at 1.0 GHz: window macros in two columns of four in the middle, motion macros to the west, target macros to the east, streams on the south edge and clocks, register port and scan on the west edge. B0's (`runs/routed_b0.png`) differs only by the ECO's 341 cells beside the search control and the register file. The 0.9 ns grade's layouts are `runs/routed_900.png` and `runs/routed_b0_900.png`.
+The picture is A0's routed layout at 1.0 GHz with its spares: window macros in two columns of four in the middle, motion macros to the west, target macros to the east, streams on the south edge and clocks, register port and scan on the west edge. B0's (`runs/routed_b0.png`) differs by the ECO's 349 cells beside the search control and the register file, and A1's (`runs/routed_a1.png`) only in its wires on M2 to M7. The 0.9 ns grade's layouts are `runs/routed_900.png` and `runs/routed_b0_900.png`.
 
 ## Targets and results
 
-### 1.0 GHz (release 1.0)
+### 1.0 GHz
 
-Both revisions pass the whole sign-off run (`SIGNOFF PASS`) and the project's own checks from one `make signoff` on a clean clone of commit 91978c6, tagged `v1.0` (run `release-1.0`, 18.8 minutes). The figures below come from runs `signoff-a0-closure` (commit e417052) and `signoff-b0` (commit 646c5ca), which the release run matched figure for figure; all are recorded in `runs/`.
+Release 1.2 is recorded in `runs/release-1.2.rst`. The figures below come from the sign-off runs of the spare base (A0's layout of commit 2e8eb66, A1's stage of commit cc21699, B0's of commit 6f8450d), `signoff-a0-spares`, `signoff-b0-spares` and `signoff-a1`, each recorded in `runs/signoff.csv`, and the own checks named beside them.
 
-| target | specification | A0 | B0 | run |
-|---|---|---|---|---|
-| core clock, setup at SS with OCV | 1.0 ns | +31.9 ps | +31.9 ps | signoff-a0-closure, signoff-b0 |
-| compare-select loop, one cycle | ≥ 40 ps kept for B0 (plan) | +81.1 ps | +63.5 ps | signoff-a0-closure, signoff-b0 |
-| hold at FF, both modes | ≥ 0 | +6.8 ps | +6.8 ps | signoff-a0-closure, signoff-b0 |
-| register port clock, scan shift | 100 MHz | met | met | signoff-a0-closure, signoff-b0 |
-| uncertainty, port budgets, driver and load | 30/8 ps; 450, 400 ps, 4 ns; BUFx4, 5 fF | held by the sdc check | held | signoff-a0-closure, signoff-b0 |
-| throughput, 16x16, eight steps | block_cycles ≤ 8 x (256/P + 9) = 584 | 576 | 574 | signoff-a0-closure, signoff-b0 (bench workload) |
-| pixels per cycle | 2 to 4 | 4 | 4 | trial-synthesis (8c1c3a4) |
-| cells, ceiling | ≤ 70,000 after synthesis | 35,057 | 34,385 | signoff-a0-closure, signoff-b0 |
-| outline | 1.6:1, 52% starting utilization; die 23,550 to 23,800 um2 | 191.8 x 119.9 um core, 51.8% at start, die 23,671.9 um2 | same outline | signoff-a0-closure, signoff-b0 |
-| signal and supply layers | M1 to M7, M8 and M9 for power | held | held | signoff-a0-closure, signoff-b0 |
-| static drop per rail at SS | ≤ 3% | VDD 0.86%, VSS 1.21% (own check with default activity: 2.80%, 2.20%) | same | signoff-a0-closure, signoff-b0 |
-| SLVT share | ≤ 35% of cells | 0% | 0% | release-1.0 (`make check-netlist` on each) |
-| scan | eight chains within 2% | 840 to 843 flops, all flushed | 847 each, all flushed | release-1.0 (`make scan-shift` on each) |
-| clock-path slew at SS | ≤ 60 ps (constraints) | 49 ps | 49.6 ps | release-1.0 (`make clock-report` on each) |
-| ECO disturbance | ≤ 400 cells added, removed, moved or resized | | 341 (306 added, 35 removed) | eco-b0 (646c5ca), release-1.0 (`make eco-count`) |
-| ECO equivalence | B0 routed netlist equal to the B0 RTL | | proved | release-1.0 (`make b0-equivalence`), signoff-b0 (`equiv`, `rtl`) |
-| DRC, LVS, routing | clean | clean (DRC on sampled windows) | clean | signoff-a0-closure, signoff-b0 |
+| target | specification | A0 | B0 | A1 | run |
+|---|---|---|---|---|---|
+| core clock, setup at SS with OCV | 1.0 ns | +44.0 ps | +25.5 ps | +45.0 ps | signoff-a0-spares, signoff-b0-spares, signoff-a1 |
+| compare-select loop, one cycle | ≥ 40 ps kept for the ECOs (plan) | +75.3 ps | +53.7 ps | +64.3 ps | same runs (`flow/timing_classes.py` on the setup report) |
+| hold at FF, both modes | ≥ 0 | +4.6 ps | +4.6 ps | +4.6 ps | same runs |
+| register port clock, scan shift | 100 MHz | met | met | met | same runs |
+| uncertainty, port budgets, driver and load | 30/8 ps; 450, 400 ps, 4 ns; BUFx4, 5 fF | held by the sdc check | held | held | same runs |
+| throughput, 16x16, eight steps | block_cycles ≤ 8 x (256/P + 9) = 584 | 576 | 574 | 574 | same runs (bench workload) |
+| pixels per cycle | 2 to 4 | 4 | 4 | 4 | trial-synthesis (8c1c3a4) |
+| cells, ceiling | ≤ 70,000 after synthesis | 35,057 | 34,385 | 46,612 (spare types only) | same runs |
+| outline | 1.6:1, 52% starting utilization; die 23,550 to 23,800 um2 | 191.8 x 119.9 um core, die 23,671.9 um2 | same | same | same runs |
+| static drop per rail at SS | ≤ 3% | worst rail 1.21% (own check 2.47%, 2.12%) | 1.21% (2.47%, 2.13%) | 1.21% (2.47%, 2.12%) | same runs, `make check-ir` on each |
+| power on the workload | (estimate) | 66.5 mW | 67.1 mW | 67.1 mW | same runs |
+| SLVT share | ≤ 35% of cells | 0% | 0% | 0% | `make check-netlist` on each |
+| scan | eight chains within 2% | 852 to 856, all flushed | 859 to 860 | 852 to 856, 49 spare flops in use | `make scan-shift` on each |
+| clock-path slew at SS | ≤ 60 ps (constraints) | 49.0 ps | 49.0 ps | 49.0 ps | `make clock-report` on each |
+| spare cells | set of the plan, by type | 1,683, every type | every type | 415 of 1,479 used, ties aside | `make check-netlist`, `make a1-count` |
+| ECO disturbance | ≤ 400 cells added, removed, moved or resized; clock tree frozen | | 349 (314 added, 35 removed); no clock net re-routed outside the new flops' leaves | 0 cells; no net re-routed but the 687 whose pins changed | eco-b0-spares (`make eco-count`), `make a1-count` |
+| masks changed | A1: metal only | | every layer | M2 to M7, V1 to V6; no base layer | `make a1-masks` |
+| ECO equivalence | equal to the revision's RTL | | proved | proved | `make b0-equivalence`, `make a1-equivalence`, sign-off `equiv` |
+| DRC, LVS, routing | clean | clean (DRC on sampled windows) | clean | clean | same runs |
 
 ### 0.9 ns grade
 
-The grade is built with `make signoff-900` in `build/900` and signed off by `signoff/forktail_900.toml` and `signoff/forktail_b0_900.toml`, on the locked limits of the grade, which differ from 1.0's only in the period and the macros' stated power. The figures come from runs `signoff-a0-900` and `signoff-b0-900` (layout of commit d43f5a4, `runs/grade-900-a0.rst`, `runs/grade-900-b0.rst`); the release run `release-1.1` (commit c1ed2c3, tag `v1.1`) rebuilt both from a clean clone and matched them.
+The grade is built with `make signoff-900` in `build/900` and signed off by `signoff/forktail_900.toml` and `signoff/forktail_b0_900.toml`, on the locked limits of the grade, which differ from 1.0's only in the period and the macros' stated power. The figures come from runs `signoff-a0-900-spares` and `signoff-b0-900-spares` (layout of commit 2e8eb66, `runs/spares-a0.rst`, `runs/b0-spares.rst`).
 
 | target | specification | A0 | B0 | run |
 |---|---|---|---|---|
-| core clock, setup at SS with OCV | 0.9 ns | +26.8 ps | +23.9 ps | signoff-a0-900, signoff-b0-900 |
-| compare-select loop, one cycle | no exception | +92.3 ps | +79.8 ps (16 pins at ≥ +75.6 ps) | signoff-a0-900, signoff-b0-900 |
-| hold at FF, both modes | ≥ 0 | +6.5 ps | +7.0 ps | signoff-a0-900, signoff-b0-900 |
-| register port clock, scan shift | 100 MHz | met | met | signoff-a0-900, signoff-b0-900 |
-| uncertainty, port budgets, driver and load | as 1.0, budgets in ps | held by the sdc check | held | signoff-a0-900, signoff-b0-900 |
-| throughput at 0.9 ns | block_cycles ≤ 584 | 576 | 574 | signoff-a0-900, signoff-b0-900 (bench workload at 0.9 ns) |
-| cells, ceiling | ≤ 70,000 after synthesis | 35,205 | 35,445 | signoff-a0-900, signoff-b0-900 |
-| outline, layers | as 1.0 | held | held | signoff-a0-900, signoff-b0-900 |
-| static drop per rail at SS | ≤ 3%, macros at 1.67, 3.34, 1.12 mW | VDD 0.95%, VSS 1.34% (own check: 1.57%, 2.07%) | same | signoff-a0-900, signoff-b0-900 |
-| power on the workload at 0.9 ns | (estimate) | 74.2 mW | 74.9 mW | signoff-a0-900, signoff-b0-900 |
-| SLVT share | ≤ 35% of cells | 6.7% | 6.7% | `make check-netlist GRADE=900` on each |
-| scan | eight chains within 2% | 840 to 844, all flushed | 847 each, all flushed | `make scan-shift GRADE=900` on each |
-| clock-path slew at SS | ≤ 60 ps | 42.7 ps | 43.1 ps | `make clock-report GRADE=900` on each |
-| ECO disturbance | ≤ 400 cells | | 353 (319 added, 34 removed) | eco-b0-900 (`make eco-count GRADE=900`) |
-| ECO equivalence | B0 equal to its RTL | | proved, patched and routed | eco-b0-900 (`b0/patch_proof`, `make b0-equivalence GRADE=900`) |
-| DRC, LVS, routing | clean | clean (DRC on sampled windows) | clean | signoff-a0-900, signoff-b0-900 |
+| core clock, setup at SS with OCV | 0.9 ns | +39.0 ps | +33.5 ps | signoff-a0-900-spares, signoff-b0-900-spares |
+| compare-select loop, one cycle | no exception | +84.5 ps | +72.3 ps | same runs (`flow/timing_classes.py` on the setup report) |
+| hold at FF, both modes | ≥ 0 | +8.0 ps | +9.6 ps | same runs |
+| register port clock, scan shift | 100 MHz | met | met | same runs |
+| uncertainty, port budgets, driver and load | as 1.0, budgets in ps | held by the sdc check | held | same runs |
+| throughput at 0.9 ns | block_cycles ≤ 584 | 576 | 574 | same runs (bench workload at 0.9 ns) |
+| cells, ceiling | ≤ 70,000 after synthesis | 35,205 | 35,445 | same runs |
+| outline, layers | as 1.0 | held | held | same runs |
+| static drop per rail at SS | ≤ 3%, macros at 1.67, 3.34, 1.12 mW | worst rail 1.34% (own check 1.62%, 2.07%) | worst rail 1.34% (1.62%, 2.07%) | same runs, `make check-ir GRADE=900` |
+| power on the workload at 0.9 ns | (estimate) | 74.2 mW | 74.9 mW | same runs |
+| SLVT share | ≤ 35% of cells | 7.1% | 7.1% | `make check-netlist GRADE=900` on each |
+| scan | eight chains within 2% | 852 to 857, all flushed | 859 to 860, all flushed | `make scan-shift GRADE=900` on each |
+| clock-path slew at SS | ≤ 60 ps | 49.9 ps | 50.7 ps | `make clock-report GRADE=900` on each |
+| spare cells | set of the plan | 1,683, every type | every type | `make check-netlist GRADE=900` |
+| ECO disturbance | ≤ 400 cells, clock tree frozen | | 359 (325 added, 34 removed); no clock net re-routed outside the new flops' leaves | eco-b0-900-spares (`make eco-count GRADE=900`) |
+| ECO equivalence | B0 equal to its RTL | | proved | `make b0-equivalence GRADE=900`, sign-off `equiv` |
+| DRC, LVS, routing | clean | clean (DRC on sampled windows) | clean | same runs |
 
 The grade's time came from synthesis and layout repair aimed at 0.9 ns, with SLVT only where repair needed it; its drop from M5 power straps at half the pitch; its hold margin from repair to 15 ps at FF (`doc/plan.rst`, section "Speed grade 900"). Figures that depend on the SRAM macros rest on their typical-only views with a 10% derate and are estimates in both grades: the loop, the macro paths, power and drop. The design is one flat level, so there is no hierarchy for flat timing to join: sign-off times the flat layout directly.
 
@@ -63,44 +66,57 @@ The test command is
 
     make test
 
-which runs `signoff run signoff/forktail.toml --only lock,design,bench,coverage,mutants`: the lock on the specification's limits, the design description, the twelve runs of the self-checking testbench (`tb/`) against the reference model, coverage and the mutant check. `make b0-test` does the same for B0's lock, design and bench on the patched RTL and bench, and `make proofs` proves three mutants that the bench cannot see equal to the RTL. `.ci/run` runs these, then the flow through scan stitching, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or a loose supply pin, the floorplan and scan check and its faulty-layout counterpart, the pixel-count elaboration check, equivalence of the stitched netlist to the RTL and `signoff run --early` on the placed layout, and then the 0.9 ns grade's flow through scan stitching with its floorplan and scan check, equivalence and early sign-off. The testbench is the same for both grades; the grade's design description (`build/900/design.json`, made by `make grade_design GRADE=900`) runs every bench test at 0.9 ns.
+which runs `signoff run signoff/forktail.toml --only lock,design,bench,coverage,mutants`: the lock on the specification's limits, the design description, the twelve runs of the self-checking testbench (`tb/`) against the reference model, coverage and the mutant check. `make b0-test` and `make a1-test` do the same for B0's and A1's lock, design and bench on their patched RTL and bench, and `make proofs` proves the four mutants that the bench cannot see equal to the RTL. `.ci/run` runs these, then the flow through scan stitching with the spare set, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or a loose supply pin, the floorplan and scan check (with the spare count) and its faulty-layout counterpart, the pixel-count elaboration check, equivalence of the stitched netlist to the RTL and `signoff run --early` on the placed layout, and then the 0.9 ns grade's flow through scan stitching with its floorplan and scan check, equivalence and early sign-off. The testbench is the same for both grades; the grade's design description (`build/900/design.json`, made by `make grade_design GRADE=900`) runs every bench test at 0.9 ns.
 
 ## Building
 
-`make gds` runs synthesis, floorplan, scan flop replacement, global placement, scan stitching, detailed placement, the clock trees, routing, fill and the GDS merge, keeping a database after each stage in `build/`. `make eco` builds B0 on A0's routed database (see `runs/eco-b0.rst`), and `make b0_gds` merges its GDS. `make signoff` rebuilds both from a clean checkout, runs the whole sign-off of each (`signoff/forktail.toml`, `signoff/forktail_b0.toml`) and the project's own checks on each: `clock-report` (skew, insertion and slew at every clock-tree pin, each mode and corner), `check-netlist` (SLVT share, utilization, chains), `check-ir` (static drop), `scan-shift` (a pattern through every chain of the final netlist), `four-state` (no control output unknown after reset), the equivalence of each final netlist, `eco-count` and `b0-compare` (B0 with MARGIN at 0 against A0). Each own check has a `-fault` target that must see it fail. `make handoff` writes the hand-off views of both revisions in both grades (see `doc/integration.rst`).
+`make gds` runs synthesis, floorplan, scan flop replacement, global placement with the spare cells, scan stitching, detailed placement, the clock trees, routing, fill and the GDS merge, keeping a database after each stage in `build/`. `make eco` builds B0 on A0's routed database (`runs/eco-b0.rst`, `runs/b0-spares.rst`), and `make b0_gds` merges its GDS. `make a1` builds A1 on the same database from spare cells and new wires only (`runs/a1.rst`), and `make a1_gds` merges its GDS. `make signoff` rebuilds all three from a clean checkout, runs the whole sign-off of each (`signoff/forktail.toml`, `signoff/forktail_b0.toml`, `signoff/forktail_a1.toml`) and the project's own checks on each: `clock-report` (skew, insertion and slew at every clock-tree pin, each mode and corner), `check-netlist` (SLVT share, utilization, chains, spare cells by type), `check-ir` (static drop), `scan-shift` (a pattern through every chain of the final netlist), `four-state` (no control output unknown after reset), the equivalence of each final netlist, `eco-count` and `b0-compare` (B0 with MARGIN at 0 against A0), and for A1 `a1-count` (cells changed, nets re-routed, spares used by type) and `a1-masks` (the mask layers that differ from A0's GDS). Each own check has a `-fault` target, or a fault run (`eco-hold-fault`), that must see it fail. `make handoff` writes the hand-off views of every revision in both grades (see `doc/integration.rst`).
 
-`GRADE=900` on any target builds the 0.9 ns grade in `build/900` with its own settings (clock period, SLVT open to repair, M5 strap pitch, hold margin), and `make signoff-900` is its whole sign-off, ECO and own checks. The 1.0 builds are unchanged by it: a rebuild of 1.0's A0 from the grade's scripts gave a DEF identical to the release's.
+`GRADE=900` on any target builds the 0.9 ns grade in `build/900` with its own settings (clock period, SLVT open to repair, M5 strap pitch, hold margin), and `make signoff-900` is its whole sign-off, ECO and own checks. The grade has no A1.
+
+Releases 1.0 and 1.1 had no spare cells, and the current scripts always place them, so those releases are rebuilt from their own commits: `git checkout 91978c6` (tag `v1.0`) or `git checkout c1ed2c3` (tag `v1.1`) in a clean clone beside the same locked limits, then `make signoff` (and `make signoff-900` for 1.1). Both ran that way in their release runs (`runs/release-1.0.rst`, `runs/release-1.1.rst`).
 
 ## Tools
 
-The project needs the sign-off command `signoff`, which is the project's sign-off: only SIGNOFF PASS signs the design off. Synthesis, layout, simulation and equivalence run on the tools named in `tools/README.rst`, with their versions. Verilator (through `signoff`), OpenROAD (pictures), KLayout (GDS merge) and SymbiYosys with Yosys (mutant proofs) are also used. The flow reads the ASAP7 platform from `$FLOW_HOME/platforms/asap7`.
+The project needs the sign-off command `signoff`, which is the project's sign-off: only SIGNOFF PASS signs the design off. Synthesis, layout, simulation and equivalence run on the tools named in `tools/README.rst`, with their versions and the steps each runs. Verilator (through `signoff`), OpenROAD (pictures), KLayout (GDS merge and A1's mask comparison) and SymbiYosys with Yosys and Z3 (mutant proofs) are also used. The flow reads the ASAP7 platform from `$FLOW_HOME/platforms/asap7`.
 
 ## Documents
 
-- `doc/plan.rst`: the specification, with the pipeline, search loop, memories, contexts, clocks and resets, floorplan, RTL freeze, revision B0 and the 0.9 ns grade.
-- `doc/interface.rst`: ports, stream formats, registers, the two revisions and where requests meet.
-- `doc/integration.rst`: hand-off notes: pin order, integration rules, views, clock latency, power and drop, the two grades, rebuilding.
+- `doc/plan.rst`: the specification, with the pipeline, search loop, memories, contexts, clocks and resets, floorplan, RTL freeze, revision B0, the 0.9 ns grade and the spare cells with revision A1.
+- `doc/interface.rst`: ports, stream formats, registers, the three revisions and where requests meet.
+- `doc/integration.rst`: hand-off notes: pin order, integration rules, views, clock latency, power and drop, the two grades, spare cells, rebuilding.
 - `doc/design_review.rst`: the review findings and the tests that cover them.
-- `eco/`: B0's RTL and bench patches.
+- `eco/`: B0's RTL and bench patches, and A1's on top of them.
 - `runs/`: the run table (`runs.csv`), sign-off figures (`signoff.csv`) and a record of each run that decided something.
 
 ## Status
 
-Release 1.0 is commit 91978c6 (tag `v1.0`): both revisions at 1.0 GHz signed off from one clean `make signoff` (`runs/release-1.0.rst`). It still builds and passes from the current scripts.
+Release 1.2 is `make signoff` (A0, B0 and A1 at 1.0 GHz) and `make signoff-900` (A0 and B0 at 0.9 ns) from one clean clone beside the locked limits, with an empty HOME, and `make handoff`; `runs/release-1.2.rst` records that run and names its commit.
 
-Release 1.1 is commit c1ed2c3 (tag `v1.1`): `make signoff` and `make signoff-900` from one clean clone gave SIGNOFF PASS for all four configurations and passed every own check, and `make handoff` wrote the views of both revisions in both grades (`runs/release-1.1.rst`). The 1.0 layouts it rebuilt are byte for byte those of release 1.0.
+By revision and grade:
 
-By grade: 1.0 GHz, A0 and B0 closed and signed off; 0.9 ns, A0 and B0 closed and signed off, with 353 of the 400 ECO cells used. No item of either grade is open, so there is no `tb/pending`. What stays weak is listed below.
+| revision | 1.0 GHz | 0.9 ns |
+|---|---|---|
+| A0, base with 1,683 spare cells | closed, signed off (`signoff-a0-spares`) | closed, signed off (`signoff-a0-900-spares`) |
+| B0, all-layer ECO on the spare base | closed, signed off (`signoff-b0-spares`), clock nets held | closed, signed off (`signoff-b0-900-spares`), clock nets held |
+| A1, metal-only ECO on spares | closed, signed off (`signoff-a1`), base layers frozen | not built: the grade has no A1, by plan |
 
-Closed: specification, reference model, RTL at P = 4, testbench, coverage and mutants, constraints for both modes, the flow to GDS, the whole sign-off of A0, the closure of A0 (locked outline, worst paths and hold margin from sign-off, mutant proofs), revision B0 by ECO with its own sign-off, equivalence and disturbance count, the hand-off views of both, and the 0.9 ns grade of both revisions with its plan, its review (G1 to G6 in `doc/design_review.rst`) and its hand-off views. The RTL that first passed the testbench is tagged `frozen-spec-rtl` (37788f8). A0's RTL is frozen at tag `rtl-freeze` (RTL of commit 8c1c3a4); both grades use it.
+No target is open, so there is no `tb/pending`. Releases 1.0 (commit 91978c6, tag `v1.0`) and 1.1 (commit c1ed2c3, tag `v1.1`), without spares, are rebuilt from their own commits (see Building).
+
+Closed: specification, reference model, RTL at P = 4, testbench, coverage and mutants (every survivor of sign-off's draws proved equal to the RTL: A0's 15, 90 and 110 and B0's 93 in `make proofs`, B0's 90 by a run outside it), constraints for both modes, the flow to GDS with the spare set, the whole sign-off of A0, revisions B0 and A1 by ECO with their own sign-off, equivalence and disturbance counts, the 0.9 ns grade of A0 and B0, the reviews of each plan (R, S, B, C, G and P rows in `doc/design_review.rst`) and the hand-off views of every revision. The RTL that first passed the testbench is tagged `frozen-spec-rtl` (37788f8). A0's RTL is frozen at tag `rtl-freeze` (RTL of commit 8c1c3a4); every revision and grade uses it, B0 and A1 through their patches in `eco/`.
 
 Open, and weaknesses that we know of:
 
-- Mutant 90 changes no output but is not proved; it stays a weakness of the testbench (`runs/mutant-proofs.rst`). Mutant 93, which B0's sign-off draws leave undecided at their proof's time limit, is proved by `make proofs`; sign-off does not read that proof and still lists it as a survivor of B0's draw.
-- Sign-off's `rtl` check rests about 900 compare points (893 of A0 at 1.0 GHz, 903 at 0.9 ns), the cost array's products, on random cycles. Our own equivalence runs prove each final netlist at its outputs and macro pins, not register by register.
+- B0's loop at 1.0 GHz on the spare base keeps +53.7 ps against 63.5 ps before the spares, and its bound path is now B0's worst setup at +25.5 ps (+44.7 ps before). The cause was not isolated (`runs/b0-spares.rst`).
+- A1's clock arrives 1.6 ps later than A0's in the flow's extraction, through the coupling of A1's new wires to the held tree, more than the 1 ps that the plan allowed; sign-off's hold is A0's +4.6 ps.
+- A1's stage passes by spares at a routing violation that it cannot clear and lays the patch again; that retry has not been seen to clear a violation (`runs/a1.rst`). Its own equivalence run reads a copy of the netlist with the used spare flops named after their registers; sign-off's `equiv` proves the layout as it is.
+- After A1, the spares at the step sequencing and the register port's select cells are used up; a later fix there reaches the compare-select cluster or the grid.
+- With the router free, B0's stage moved no clock net on the spare base, so its clock-net check is seen to fail only on a run that also takes the root net's wires away (`make eco-hold-fault`).
+- B0's ECO still re-routes A0 signal nets outside the patch (48 at 1.0 GHz and 70 at 0.9 ns); clock nets are held, and sign-off times every net.
+- Mutant 90 of B0's draw is proved by a run outside `make proofs`, since B0's search control differs; sign-off does not read the proofs and still lists the survivors.
+- Sign-off's `rtl` check rests about 900 compare points, the cost array's products, on random cycles. Our own equivalence runs prove each final netlist at its outputs and macro pins, not register by register.
 - DRC runs on sampled windows of the die.
-- Hold at FF has 6.8 ps in hand at 1.0 GHz (the register port's write data) and 6.5 ps at 0.9 ns (a window macro's write data). In the 0.9 ns grade's timing models, which carry no port driver, `patch_data[50]` has −9.5 ps of hold at FF; sign-off, with the BUFx4 driver of the limits, gives +8.9 ps, and the top must keep that margin with its own driver (`doc/integration.rst`).
-- The ECO stage hangs new flops on the nearest leaves without weighing the hold of port registers already there, which cost 1.0's B0 up to 2 ps at the `win_data` skid registers. The router also rewires A0 nets outside the patch (53 at 1.0 GHz, one of them the clock root net, and 97 at 0.9 ns); the stage counts them and sign-off times them, but does not hold them.
+- Hold at FF has 4.6 ps in hand at 1.0 GHz (the register port's write data) and 8.0 ps at 0.9 ns. The timing models carry no port driver: there `reg_wdata[17]` has −2.1 ps of hold at FF at 1.0 GHz and the 0.9 ns grade's worst input (`patch_data[63]`) −2.8 ps, while sign-off, with the BUFx4 driver of the limits, gives the figures above. The top must keep that margin with its own driver (`doc/integration.rst`).
 - The shares of the 0.9 ns grade's time that the plan gives to SLVT and to the synthesis target come from one build each and are good to about 10 ps.
 - A register write that the core performs just before `rst_n` reaches it is lost although acknowledged; the specification tells software to write the registers again after a core reset.
-- A0's bench judges the first result after a core reset before its register read-back has shown whether such a write was lost. It passes only because an A0 block always runs all its steps; B0's bench holds that result until the read-back, and A0's frozen bench was left as it is.
+- A0's bench judges the first result after a core reset before its register read-back has shown whether such a write was lost. It passes only because an A0 block always runs all its steps; B0's and A1's bench holds that result until the read-back, and A0's frozen bench was left as it is.
