@@ -1,7 +1,7 @@
 Forktail-OMS design review
 ==========================
 
-The plan was reviewed twice against the requirements before design work, by working concrete cases through it. The first review (R1 to R10) covered ordinary operation, limits and mode changes, and budgets. The second (S1 to S5) read the plan's ordering, reset and interface rules again. The B0 change and its ECO stage were reviewed the same way before the patch was written (B1 to B5), the closure of A0 added the faults that its records found (C1 onward), the plan of the 0.9 ns grade was reviewed by working its loop, SLVT share, hold, drop, ECO count and port paths through (G1 to G6), and the plan of the spare cells and revision A1 by mapping the early-termination change onto the spare set and working its loop, chains, hold, drop and a fix elsewhere through (P1 to P10). Each finding below holds for the plan as it then stood. The fix is now in the specification, and the last column names the testbench run (``+test=NAME``) or flow run that covers it.
+The plan was reviewed twice against the requirements before design work, by working concrete cases through it. The first review (R1 to R10) covered ordinary operation, limits and mode changes, and budgets. The second (S1 to S5) read the plan's ordering, reset and interface rules again. The B0 change and its ECO stage were reviewed the same way before the patch was written (B1 to B5), the closure of A0 added the faults that its records found (C1 onward), the plan of the 0.9 ns grade was reviewed by working its loop, SLVT share, hold, drop, ECO count and port paths through (G1 to G6), and the plan of the spare cells and revision A1 by mapping the early-termination change onto the spare set and working its loop, chains, hold, drop and a fix elsewhere through (P1 to P10), to which the runs of that work added the faults they found (E1 to E3). Each finding below holds for the plan as it then stood. The fix is now in the specification, and the last column names the testbench run (``+test=NAME``) or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -213,6 +213,22 @@ The plan was reviewed twice against the requirements before design work, by work
      - low
      - The plan states both. The spare base passed ``structure`` with no new entry; A1's run answers the swept gates.
      - ``make eco_patch``; sign-off ``structure`` of ``forktail`` and ``forktail_a1``
+
+   * - E1
+     - A1's first patch session tapped a net behind ``start`` with 47 new loads on an A0 ``INVx1``; the slew rose to 585 ps and the setup estimate gave −254.9 ps at ``center_vy[5]``, an A0 register behind it.
+     - high
+     - Every A0 net that takes four or more new loads drives them through the spare BUFx2 nearest those loads.
+     - ``make a1`` (setup estimate before routing); sign-off of ``forktail_a1``
+   * - E2
+     - B0 at 0.9 ns on the spare base failed sign-off's ``electrical``: 15 new flops' scan enable pins at 445 ps against 320, since the stage's repair does not see the enable nets under case analysis.
+     - medium
+     - An enable net that takes three or more new flops drives them through one buffer among them.
+     - sign-off ``electrical`` of ``forktail_b0`` and ``forktail_b0_900``
+   * - E3
+     - A1's held routing left 6 violations at the B1 and B2 pins of one spare AO22 in a spot crowded by held wires, which three more routes with other seeds did not clear.
+     - medium
+     - The spares on a violation that stays are passed by and the patch is laid again. On the final spare set no violation was left, so the retry has not been seen to clear one.
+     - ``make a1`` (route and retry); ``runs/a1.rst``
 
 Checked and held
 ----------------

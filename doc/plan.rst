@@ -571,8 +571,8 @@ A1's RTL is B0's with the revision byte at 0xA1, as a patch in ``eco/`` applied 
 1. Synthesis runs on A1's RTL with A0's script, the logic library limited to the spare types and flops mapped as in A0. This netlist is A1's ``files.synth``.
 2. The B0 patch script matches it against A0's netlist as for B0 and writes the patch: new flops, new gates of spare types, and A0 gates left without a load.
 3. Each new flop takes the nearest free spare flop, and each new gate the nearest free spare of its type, whatever its threshold, in the order of the patch from the registers outward, nearest meaning closest to the mean place of the cells the gate already connects to. The stage fails if a type runs out.
-4. A0 gates that the patch leaves without a load stay in place and keep every connection, so a dead cone's inner nets stay driven and only its last output loses its load. An A0 input pin that the patch took off its net and did not connect again goes back to its old net. A0 nets that had under 150 ps of setup slack and that the patch taps get a free spare BUFx2 in front of the new loads, the one nearest the net's driver, as B0's stage does with a new buffer.
-5. Only nets whose pins change lose their wires. They are routed in a scratch session in which every other net is held as fixed wiring, and their new wiring is spliced into the patched database, so no other net, clock nets included, changes.
+4. A0 gates that the patch leaves without a load stay in place and keep every connection, so a dead cone's inner nets stay driven and only its last output loses its load. An A0 input pin that the patch took off its net and did not connect again goes back to its old net. A0 nets that had under 150 ps of setup slack and that the patch taps get a free spare BUFx2 in front of the new loads, the one nearest the net's driver, as B0's stage does with a new buffer. An A0 net that takes four or more new loads gets the spare BUFx2 nearest those loads in front of them, since A0's repair sized its driver for its own loads alone (in a first trial, 47 new loads on an ``INVx1`` behind ``start`` gave 585 ps of slew).
+5. Only nets whose pins change lose their wires. They are routed in a scratch session in which every other net is held as fixed wiring, and their new wiring is spliced into the patched database, so no other net, clock nets included, changes. A violation that three more routes of the nearby patch nets cannot clear comes from a spare's pins in a crowded spot: the spares on it are passed by and the patch is laid again, up to three times.
 6. The routed result is extracted and timed. A hold miss at FF gets free spare HB1xp67 or BUFx2 cells in front of its end, and a slew miss a spare BUFx2, nearest first, and the nets they touch are routed again the same way. Nothing else repairs.
 7. Fill, taps and every cell stay where they were. The GDS, netlist and parasitics follow as for A0.
 
@@ -598,7 +598,8 @@ No spare flop changes its clock leaf and no clock cell is touched, so the hold o
 B0 on the spare base
 ~~~~~~~~~~~~~~~~~~~~
 
-B0 is built by the ECO stage above on each grade's new A0 database. The patch script passes by the spare flops, which hold a constant and have no counterpart in B0's netlist, and the stage has two changes.
+B0 is built by the ECO stage above on each grade's new A0 database. The patch script passes by the spare flops, which hold a constant and have no counterpart in B0's netlist, and the stage has three changes.
 
 - Clock nets are held. At 1.0 GHz the router re-routed ``clknet_0_clk`` although the patch never touched it. The stage now routes in the scratch session with every clock net held as fixed wiring except the leaf nets that gain a new flop, and compares each clock net's wiring with A0's afterwards, failing on any other change. The stage's count lists the nets routed again outside the patch, clock nets by name.
+- Scan enables. A new flop's enable joins the enable net of its neighbor in the chain, which the stage's repair does not see, since ``scan_en`` is held by case analysis. An enable net that takes three or more new flops drives them through one buffer placed among them.
 - Port registers' hold. A new flop adds a pin and some wire to its leaf, which delays that leaf by 1 to 2 ps. Registers that capture an input port have their hold at FF set by the ports' zero minimum delay, so the stage never hangs a new flop on a leaf that clocks one of them. The stage finds them through the timer's fan-out from the stream input ports: on the spare base at 1.0 GHz, 772 registers on 9 leaf nets of the ungated tree, which it refuses. The review, tracing the earlier base its own way, counted 41 of 130 leaves and found the next allowed leaf at most 4.4 um further than the nearest. The stage's penalty of 10 um for each flop already on a leaf keeps any one leaf from taking many.
