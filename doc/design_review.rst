@@ -227,7 +227,7 @@ The plan was reviewed twice against the requirements before design work, by work
    * - E3
      - A1's held routing left 6 violations at the B1 and B2 pins of one spare AO22 in a spot crowded by held wires, which three more routes with other seeds did not clear.
      - medium
-     - The spares on a violation that stays are passed by and the patch is laid again. On the final spare set no violation was left, so the retry has not been seen to clear one.
+     - The spares on a violation that stays are passed by and the patch is laid again. On the final spare set the first route left 12 violations; with the 13 spares on them passed by, the second had none.
      - ``make a1`` (route and retry); ``runs/a1.rst``
 
 Checked and held

@@ -6,16 +6,19 @@ A1 is B0's early termination with the revision byte at 0xA1, built by ``make a1`
 Stage
 -----
 
-From the stage's logs (run ``a1``):
+From the stage's logs (run ``a1``). The first route left 12 violations among spare pins, so the stage passed by the 13 spares on them and laid the patch again:
 
 ::
 
+   route_held: 12 router violations left
+   a1: route 1 left violations at spare_grid21_AO22x1_1 ... spare_loop_compare_AO22x1_47 , passed by next
    a1: loop slack before the patch 69.7 ps
+   a1: 13 spares passed by
    a1: the patch asks for 387 cells
    a1: 387 patch cells placed on spares
    a1: 16 critical nets and 12 nets with four or more new loads tapped behind a spare buffer
    a1: 0 spare delay cells put in front of 1082 flops behind the patch for hold
-   a1: 689 nets to route again
+   a1: 687 nets to route again
    route_held: 42959 nets held, 650 nets without wires
    route_held: 0 router violations left
    route_held: 0 held nets changed
@@ -26,7 +29,7 @@ Three faults came up on the way, each on an earlier spare set or script:
 
 - On the first set, with 20 units at the search control, the greedy choice spread the bound's second cycle over four grid units, and the setup estimate before routing gave −10.5 ps at a spare flop in ``grid20``. The search control's clusters grew to 26 units (commit 2e8eb66), and the same chain now stays in ``loop_step`` and ``loop_compare``.
 - The first patch session tapped a net that ``start`` drives through an A0 ``INVx1`` with 47 new loads. Its slew rose to 585 ps and the estimate gave −254.9 ps at ``center_vy[5]``, an A0 register behind that net. Every A0 net that takes four or more new loads is now isolated behind a spare buffer placed among those loads, as a critical net is behind one at its driver: 12 and 16 nets in the final run.
-- On the first set the held routing left 6 violations at ``spare_loop_compare_AO22x1_35``, whose B1 and B2 pins carried different nets for the first time, in a spot crowded by held wires. Three more routes of the nets within 3 um, with other seeds, left the same 6. The stage now passes by the spares on such a violation and lays the patch again. That retry ran once, on the first set, where the new choice then failed the setup estimate. On the final set the first route left no violation, so a retry has not been seen to clear one.
+- On the first set the held routing left 6 violations at ``spare_loop_compare_AO22x1_35``, whose B1 and B2 pins carried different nets for the first time, in a spot crowded by held wires. Three more routes of the nets within 3 um, with other seeds, left the same 6. The stage now passes by the spares on such a violation and lays the patch again. On the final set the first route left 12 violations at AO22 pins in the compare-select cluster and in ``grid21``; with those 13 spares passed by, the second route left none. The clean release run took the same two routes and reached the same layout byte for byte.
 
 Count
 -----
@@ -172,5 +175,4 @@ Not checked
 -----------
 
 - A1 at 0.9 ns was not built; the grade has no A1.
-- The spare retry after a routing violation has not been seen to clear one (above).
 - Antennas: the kit's LEF has no antenna rules, as for every revision.

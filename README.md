@@ -109,7 +109,7 @@ Open, and weaknesses that we know of:
 
 - B0's loop at 1.0 GHz on the spare base keeps +53.7 ps against 63.5 ps before the spares, and its bound path is now B0's worst setup at +25.5 ps (+44.7 ps before). The cause was not isolated (`runs/b0-spares.rst`).
 - A1's clock arrives 1.6 ps later than A0's in the flow's extraction, through the coupling of A1's new wires to the held tree, more than the 1 ps that the plan allowed; sign-off's hold is A0's +4.6 ps.
-- A1's stage passes by spares at a routing violation that it cannot clear and lays the patch again; that retry has not been seen to clear a violation (`runs/a1.rst`). Its own equivalence run reads a copy of the netlist with the used spare flops named after their registers; sign-off's `equiv` proves the layout as it is.
+- A1's held routing cannot clear every violation at crowded spare pins: its first route left 12, and the stage needed a second choice of spares, which passes by the 13 on them (`runs/a1.rst`). Its own equivalence run reads a copy of the netlist with the used spare flops named after their registers; sign-off's `equiv` proves the layout as it is.
 - After A1, the spares at the step sequencing and the register port's select cells are used up; a later fix there reaches the compare-select cluster or the grid.
 - With the router free, B0's stage moved no clock net on the spare base, so its clock-net check is seen to fail only on a run that also takes the root net's wires away (`make eco-hold-fault`).
 - B0's ECO still re-routes A0 signal nets outside the patch (48 at 1.0 GHz and 70 at 0.9 ns); clock nets are held, and sign-off times every net.
