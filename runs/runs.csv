@@ -44,3 +44,4 @@ eco-b0-spares,6f8450d,eco,4,41264,6112.0,22993.9,,,,,,0,B0 on the spare base at 
 signoff-b0-spares,6f8450d,signoff,4,41264,6112.0,22993.9,54.6,0.026,0.000,0.005,0,0,B0 on the spare base at 1.0 GHz: SIGNOFF PASS (recorded); loop +53.7 ps; bound path +25.5 ps; 67.1 mW
 eco-b0-900-spares,6f8450d,eco,4,41663,6140.0,22993.9,,,,,,0,B0 on the spare base at 0.9 ns: 359 changed (325 added; 34 removed); 8 of 23 enable nets buffered; 256 clock nets held; 70 A0 nets rerouted; none a clock net
 signoff-b0-900-spares,6f8450d,signoff,4,41663,6140.0,22993.9,54.7,0.034,0.000,0.010,0,0,B0 on the spare base at 0.9 ns: SIGNOFF PASS (recorded); loop +72.3 ps; 74.9 mW; drop 1.34%
+release-1.2,77bb01f,signoff,4,40985,6071.9,22993.9,54.4,0.044,0.000,0.005,0,0,make signoff and make signoff-900 from one clean clone: all five configurations SIGNOFF PASS and every own check; DEFs identical to the runs quoted; figures of A0 at 1.0 GHz

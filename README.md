@@ -10,7 +10,7 @@ The picture is A0's routed layout at 1.0 GHz with its spares: window macros in t
 
 ### 1.0 GHz
 
-Release 1.2 is recorded in `runs/release-1.2.rst`. The figures below come from the sign-off runs of the spare base (A0's layout of commit 2e8eb66, A1's stage of commit cc21699, B0's of commit 6f8450d), `signoff-a0-spares`, `signoff-b0-spares` and `signoff-a1`, each recorded in `runs/signoff.csv`, and the own checks named beside them.
+Release 1.2 (commit 77bb01f, `runs/release-1.2.rst`) rebuilt these layouts byte for byte from a clean clone and passed their record checks. The figures come from the sign-off runs of the spare base (A0's layout of commit 2e8eb66, A1's stage of commit cc21699, B0's of commit 6f8450d), `signoff-a0-spares`, `signoff-b0-spares` and `signoff-a1`, each recorded in `runs/signoff.csv`, and the own checks named beside them.
 
 | target | specification | A0 | B0 | A1 | run |
 |---|---|---|---|---|---|
@@ -91,7 +91,7 @@ The project needs the sign-off command `signoff`, which is the project's sign-of
 
 ## Status
 
-Release 1.2 is `make signoff` (A0, B0 and A1 at 1.0 GHz) and `make signoff-900` (A0 and B0 at 0.9 ns) from one clean clone beside the locked limits, with an empty HOME, and `make handoff`; `runs/release-1.2.rst` records that run and names its commit.
+Release 1.2 is commit 77bb01f: `make signoff` (A0, B0 and A1 at 1.0 GHz, 39 minutes) and `make signoff-900` (A0 and B0 at 0.9 ns, 19 minutes) from one clean clone beside the locked limits, with an empty HOME, gave SIGNOFF PASS for all five configurations and passed every own check, and `make handoff` wrote the views of every revision (run `release-1.2`, `runs/release-1.2.rst`). Its layouts are byte for byte those of the runs quoted above. The commits after it change documents only.
 
 By revision and grade:
 
