@@ -603,3 +603,220 @@ B0 is built by the ECO stage above on each grade's new A0 database. The patch sc
 - Clock nets are held. At 1.0 GHz the router re-routed ``clknet_0_clk`` although the patch never touched it. The stage now routes in the scratch session with every clock net held as fixed wiring except the leaf nets that gain a new flop, and compares each clock net's wiring with A0's afterwards, failing on any other change. The stage's count lists the nets routed again outside the patch, clock nets by name.
 - Scan enables. A new flop's enable joins the enable net of its neighbor in the chain, which the stage's repair does not see, since ``scan_en`` is held by case analysis. An enable net that takes three or more new flops drives them through one buffer placed among them.
 - Port registers' hold. A new flop adds a pin and some wire to its leaf, which delays that leaf by 1 to 2 ps. Registers that capture an input port have their hold at FF set by the ports' zero minimum delay, so the stage never hangs a new flop on a leaf that clocks one of them. The stage finds them through the timer's fan-out from the stream input ports: on the spare base at 1.0 GHz, 772 registers on 9 leaf nets of the ungated tree, which it refuses. The review, tracing the earlier base its own way, counted 41 of 130 leaves and found the next allowed leaf at most 4.4 um further than the nearest. The stage's penalty of 10 um for each flop already on a leaf keeps any one leaf from taking many.
+
+Power recovery
+--------------
+
+After release 1.2 a low-power derivative is built beside the released revisions. It keeps A0's function cycle for cycle, the outline, pins, floorplan, spare set and every 1.0 GHz limit, and must bring sign-off's power on the workload from 66.5 mW to 55 mW or less. Its configurations are ``forktail_lp`` (A0) and ``forktail_b0_lp`` (B0 by the same ECO stage), on the locked limits of the same name. There is no 0.9 ns build and no A1 of the derivative.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The figures below are sign-off's power table and activity for release 1.2's A0 at 1.0 GHz (run ``signoff-a0-spares``, layout of commit 2e8eb66, which a clean build of this commit gives again), split by instance name and cell kind.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - mW
+     - of which
+   * - window store
+     - 23.8
+     - eight window macros 21.5 on their clock pins; read capture 0.54, input buffer 0.28, fill data 0.09
+   * - neighbor motion fetch
+     - 6.7
+     - two line-motion macros 5.4; left-column store 0.49, line and left motion registers 0.25
+   * - target former
+     - 6.2
+     - two target macros 5.4
+   * - top level
+     - 5.9
+     - the clock tree 2.8, repair and hold buffers
+   * - cost array
+     - 1.6
+     -
+   * - search control
+     - 1.0
+     -
+   * - neighbor prediction builder
+     - 1.0
+     - tile buffer 0.57, filter 0.16
+   * - register port
+     - 0.2
+     - rate table 0.12
+   * - spare cells
+     - 0.1
+     - the 102 spare flops' clock pins
+   * - stated macro figures
+     - 20.0
+     - fixed, added by sign-off
+   * - total
+     - 66.5
+     -
+
+By kind: the macros' clock pins 32.3 mW, their other pins 0.1 mW and leakage 1.5 mW, flops 6.7 mW (6.3 of it internal, mostly on the clock pins), the clock tree 2.8 mW, other logic 3.1 mW and the two clock gates 2 uW. Leakage is 1.7 mW in all, nine tenths of it in the macros.
+
+- The macros' Liberty views charge 1.345 pJ on each clock edge, rising and falling, whether the macro is accessed or not. That is 2.69 pJ a cycle, or 2.69 mW per macro at 1 GHz, and 32.3 mW for the twelve. No macro clock is gated in A0.
+- A macro's chip enable is high in 0.3% of the workload's cycles for a line-motion macro, 57.5% for a target macro and 76.6% for a window macro. In a search cycle three of the four window banks are read, all four around a compare-select, and a fill beat writes the fourth.
+- A flop draws about 0.96 uW at 1 GHz on its clock pin whether its data changes or not (a spare flop, whose data never changes, draws that much). Behind a gate that is open a quarter of the time the fill data flops draw 0.72 uW, so sign-off credits a gated clock through the workload's activity on the final netlist.
+- The stated macro figures (1.5, 3 and 1 mW per macro, 20 mW in all) are fixed.
+
+Savings
+~~~~~~~
+
+A gated macro's clock pin toggles only in cycles whose gate is open, so a macro gated exactly by its chip enable keeps 2.69 mW times its duty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - saving (mW)
+     - derivation
+   * - line-motion macros, one gate each
+     - 5.36
+     - 2 x 2.69 x (1 - 0.003)
+   * - target macros, one gate each
+     - 2.29
+     - 2 x 2.69 x (1 - 0.575)
+   * - window macros, one gate each
+     - 5.04
+     - 8 x 2.69 x (1 - 0.766)
+   * - register banks that load rarely (table below)
+     - 1.67
+     - flops x 0.96 uW x (1 - duty), less the gates' own 3 uW each
+   * - clock tree below the bank gates
+     - 0.5
+     - leaf buffers behind a closed gate stop too; the tree draws 2.8 mW over about 6,900 sinks, 0.4 uW a sink, and about 1,900 sinks go behind bank gates
+   * - the macro gates' own power
+     - -0.04
+     - 12 ICG cells clocked every cycle, 3 uW each
+   * - total
+     - 14.8
+     - 66.5 - 14.8 = 51.7 mW, 3.3 mW under the goal
+
+Layout recovery (below) comes on top and is kept as the margin's reserve. Without the window macros' gates the total would be 9.8 mW and the derivative would miss the goal, so the window gates are the one measure that the goal cannot do without.
+
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+Each of the twelve macros gets its own gate inside its wrapper, with the macro's chip enable ORed with the synchronized reset as the gate's enable and ``scan_en`` as its test enable. One gate per macro rather than per bank pair keeps each gate beside its macro's clock pin: the two macros of a window bank face each other across the 40 um channel, and a shared gate would need a gated net across it.
+
+The enables and the cycle in which they are known:
+
+- Window macros: ``rd_bank_en`` of the bank or its ``fill_we``. Both are registers. ``rd_bank_en`` is set a cycle ahead by the step sequencing, with all four banks enabled in the compare-select cycle and the cycle before it, because the next step's rows are not known until the pick. ``fill_we`` follows a grant that ``fill_allow`` made a cycle earlier, and no fill is allowed around a compare-select. The gate's enable is therefore known from the start of the cycle in which the macro's clock edge is gated.
+- Target macros: the read enable and half (``tgt_rd_en``, ``tgt_rd_half``, registers of the search control) or the front end's write enable for the half it fills, formed from the front end's state registers.
+- Line-motion macros: ``line_enable``, formed from the neighbor motion fetch's registers.
+
+The loop's budget
+~~~~~~~~~~~~~~~~~
+
+The loop runs from the ranked cost and center registers through the compare, the pick and the AND-OR address mux to the window macros' address pins, and A0 closes it with 75.3 ps at SS. Two things could cost it.
+
+- An enable taken from the pick. A gate that followed the read enables exactly in the compare-select cycle would put the per-bank decode of the pick, about two gate levels (20 ps), the gate's enable setup and the gate's own clock delay (about 30 ps at SS, since the enable must be set up at the gate's clock pin, upstream of the macro's) into the loop's one cycle: about 60 ps of the 75.3, leaving A0 about 15 ps and B0 (53.7 ps on the spare base) none. The design never does this, because ``rd_bank_en`` is a register that already enables all four banks around a compare-select. The coarser choice costs 2 x 2.69 mW x 1/72 of the cycles, under 0.1 mW, since only the unread bank's two macros are clocked needlessly once a step.
+- A coarser enable still, such as a step in progress or a fill granted, would keep the window macros clocked in about 98.6% of the workload's cycles (576 of 584 per block) and save 0.3 mW instead of 5.04 mW. The derivative would then reach about 56.5 mW and miss the goal, so we keep the exact registered enable.
+- The clock arriving through a gate. The macro's clock pin now lies behind an ICG, about 30 ps at SS, and the tree builder balances the gated pins with the other sinks as it did the bare pins (the window macros at 243.1 ps against 243.6 ps at the search-control registers in release 1.0's report). A macro clock that arrives d later gives the loop's address setup d more and takes d from the read data's launch to the capture registers, which sits at the macro's 218 ps clock to output plus a short wire, and d from hold at FF on every macro input. The plan holds the gated macro pins within 10 ps of the search-control registers' mean at SS, and ``make clock-report`` gives each macro type's insertion and skew.
+
+Register banks
+~~~~~~~~~~~~~~
+
+A bank gets a gate when it shares one load condition and the gate saves at least 25 uW on the workload, that is when flops x (1 - duty) is 30 or more after the gate's own 3 uW. The load condition stays in the registers' code, so a clock edge that comes while another part of the bank's condition is false still holds the value. Valid flags, state and every register with a reset value other than the rate table's stay on the free clock.
+
+The load duties come from the workload on the released RTL, counted at each bank's load condition. A bank's flops draw 0.88 to 1.06 uW each on the free clock in sign-off's table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank
+     - flops
+     - load duty
+     - saving (uW)
+     - gate
+   * - prediction tiles (``tile_pixels``)
+     - 648
+     - 5.9%
+     - 536
+     - yes
+   * - left-column motion store (``left_store``)
+     - 544
+     - 0.17%
+     - 489
+     - yes
+   * - filter sums (``filter_sums``)
+     - 176
+     - 4.3%
+     - 157
+     - yes
+   * - window input buffer, second entry (``tail_beat``)
+     - 138
+     - 0.8%
+     - 140
+     - yes
+   * - line motion registers (``above_motion``)
+     - 136
+     - 0.14%
+     - 124
+     - yes
+   * - rate table (``rate_table``)
+     - 128
+     - 0% (register writes only)
+     - 123
+     - yes
+   * - left motion registers (``left_motion``)
+     - 136
+     - 0.13%
+     - 121
+     - yes
+   * - window read capture, per bank (``capture``)
+     - 128
+     - 66%
+     - 46
+     - no
+   * - window input buffer, first entry (``head_beat``)
+     - 138
+     - 44%
+     - 79
+     - no
+   * - prediction output, patch and source skid registers
+     - 64 to 74
+     - 0.5 to 6.6%
+     - 55 to 64
+     - no
+
+A gate is worth its place in the tree when it saves 100 uW or more, 0.2% of the goal: below that, each gate adds a branch to the tree for less than the rounding of sign-off's figure. The smallest bank worth one is the rate table, 128 flops. That gives seven bank gates, 1.67 mW after the gates' own power, and with the twelve macro gates 19 new gates, 21 in all with A0's two. The banks left out would add about 0.6 mW over eleven more gates and are the reserve if the layout falls short.
+
+Clock tree and scan
+~~~~~~~~~~~~~~~~~~~
+
+- Gates sit beside what they clock: each macro gate at its macro's clock pin, each bank gate at the mean place of its bank. The tree builder takes the gate as a sink of the ``clk`` tree and builds a subtree behind each bank gate.
+- Insertion. The gated macro pins are balanced against the search-control registers, which launch the loop, as the bare pins were. The bank gates' subtrees add the gate's delay, and the bank registers are off the loop.
+- Hold at FF on the macro inputs. The macros ask for 50 ps of hold at every corner. A gated pin within 10 ps of the registers' mean keeps the hold repair that A0 has; a later one needs more buffers, which the tree stage's hold repair adds.
+- Scan. Each gate's test enable is ``scan_en``, so in shift mode every gated clock runs and the chains shift through the gated banks as through the others. The macros are clocked in shift as in A0, where their clocks are free, and their contents are not observed. In capture (``scan_en`` low) the gates follow their functional enables, so a capture cycle clocks a bank or macro only where the scanned-in state enables it, which the test program must allow for, as for A0's two gates. Our scan simulation checks shift through every chain.
+- The spare set is kept as in A0: its flops stay on ``clk`` leaves of the free tree.
+
+Layout recovery
+~~~~~~~~~~~~~~~
+
+Once the RTL measures are in and the derivative's layout meets timing, we read sign-off's power table again and recover only where a report shows the gain: cells on paths with setup slack to spare swapped from LVT to RVT, oversized repair buffers downsized, and clock-tree buffers sized down where the tree's slew limit allows. Each is judged on sign-off's power and slack, and none is applied to the compare-select loop, which keeps at least 40 ps for the ECOs.
+
+Idle power
+~~~~~~~~~~
+
+Sign-off's figure is the workload's. We also give the idle power, with the clock running, both resets released and no block in flight, as the project's own figure for the base and the derivative: ``make idle-power`` simulates the final netlist idle for 2,000 cycles after reset, reads the last 1,000 cycles' activity with the final parasitics at SS and reports the power by unit and kind, with and without the macros' stated figures. In the base the idle power is mostly the twelve macros' clock pins and the free flops; in the derivative every macro gate is closed and the bank gates with it.
+
+How the released revisions stay
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's RTL is the released RTL with the patch ``eco/lp.patch``, applied by make to a copy in the derivative's build folder, as B0's patch is. Released RTL, scripts and settings are untouched, so A0, B0 and A1 at 1.0 GHz and A0 and B0 at 0.9 ns rebuild with their layouts byte for byte those of release 1.2. B0 on the derivative applies B0's patches after ``eco/lp.patch``.
+
+B0 on the derivative
+~~~~~~~~~~~~~~~~~~~~
+
+B0 is built on the derivative's routed A0 by the same ECO stage and patch, within 400 cells, with clock nets held but the leaves that gain a flop. A new flop must join a leaf of the free ``clk`` tree, never one behind a bank gate, whose enable would stop it in cycles in which it loads. The stage takes only leaves that trace back to the ``clk`` port through tree buffers alone, so a leaf behind any gate is never a candidate. B0's new registers load on the search control's own conditions, which no bank gate follows. The loop keeps its margin as on the base, since the patch's operand register and the termination OR are the same and the gated macro pins are balanced as before.
+
+Verification of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The locked bench runs unchanged on the derivative's RTL, and its outputs are compared cycle for cycle with the frozen-spec RTL on the workload and the random runs, as for every earlier RTL change. Coverage and the mutant check run on it in its sign-off.
+- A gate check bound into the bench asserts, in every run, that each gate passes the clock edge of every cycle in which its macro's chip enable is high or its bank loads, by the released RTL's own load conditions. Its fault run closes one gate in such a cycle and must fail.
+- Equivalence proves the derivative's final netlist against the derivative's RTL, with the gates compared as cells, and B0 on the derivative against B0's RTL on the derivative.
+- ``make check-netlist`` counts the clock gates (21), and ``make clock-report`` gives the insertion and skew of the gated macro pins by macro type.
