@@ -1,3 +1,43 @@
+diff -ruN a/rtl/clock_gate.sv b/rtl/clock_gate.sv
+--- a/rtl/clock_gate.sv
++++ b/rtl/clock_gate.sv
+@@ -1,16 +1,29 @@
+ // Integrated clock gate from the standard cell library.
+-module clock_gate (
++module clock_gate #(
++  parameter bit MACRO = 1'b0    // drives one SRAM clock pin, with no tree behind it
++) (
+   input  logic clk,
+   input  logic enable,
+   input  logic test_enable,
+   output logic gated_clk
+ );
+ 
+-  ICGx1_ASAP7_75t_R u_icg (
+-    .CLK  (clk),
+-    .ENA  (enable),
+-    .SE   (test_enable),
+-    .GCLK (gated_clk)
+-  );
++  // A gate in front of an SRAM drives its clock pin directly, so it takes the strongest cell to keep that edge
++  // sharp; a gate in front of registers gets a tree of its own.
++  if (MACRO) begin : g_cell
++    ICGx8DC_ASAP7_75t_R u_icg (
++      .CLK  (clk),
++      .ENA  (enable),
++      .SE   (test_enable),
++      .GCLK (gated_clk)
++    );
++  end else begin : g_cell
++    ICGx1_ASAP7_75t_R u_icg (
++      .CLK  (clk),
++      .ENA  (enable),
++      .SE   (test_enable),
++      .GCLK (gated_clk)
++    );
++  end
+ 
+ endmodule
 diff -ruN a/rtl/forktail.sv b/rtl/forktail.sv
 --- a/rtl/forktail.sv
 +++ b/rtl/forktail.sv
@@ -43,7 +83,7 @@ diff -ruN a/rtl/motion_ram.sv b/rtl/motion_ram.sv
  
 +  logic macro_clk;
 +
-+  clock_gate u_gate (
++  clock_gate #(.MACRO(1'b1)) u_gate (
 +    .clk         (clk),
 +    .enable      (enable || reset),
 +    .test_enable (scan_en),
@@ -237,7 +277,7 @@ diff -ruN a/rtl/target_ram.sv b/rtl/target_ram.sv
  
 +  logic macro_clk;
 +
-+  clock_gate u_gate (
++  clock_gate #(.MACRO(1'b1)) u_gate (
 +    .clk         (clk),
 +    .enable      (enable || reset),
 +    .test_enable (scan_en),
@@ -268,7 +308,7 @@ diff -ruN a/rtl/window_ram.sv b/rtl/window_ram.sv
  
 +  logic macro_clk;
 +
-+  clock_gate u_gate (
++  clock_gate #(.MACRO(1'b1)) u_gate (
 +    .clk         (clk),
 +    .enable      (ce || reset),
 +    .test_enable (scan_en),
@@ -284,32 +324,7 @@ diff -ruN a/rtl/window_ram.sv b/rtl/window_ram.sv
 diff -ruN a/rtl/window_store.sv b/rtl/window_store.sv
 --- a/rtl/window_store.sv
 +++ b/rtl/window_store.sv
-@@ -67,7 +67,23 @@
-     end else if (push && !head_valid) begin
-       head_beat <= incoming;
-     end
--    if (push && (pop ? tail_valid : head_valid)) begin
-+  end
-+
-+  // second entry, on a gated clock
-+  logic tail_load;
-+  logic tail_clk;
-+
-+  assign tail_load = push && (pop ? tail_valid : head_valid);
-+
-+  clock_gate u_tail_gate (
-+    .clk         (clk),
-+    .enable      (tail_load || reset),
-+    .test_enable (scan_en),
-+    .gated_clk   (tail_clk)
-+  );
-+
-+  always_ff @(posedge tail_clk) begin
-+    if (tail_load) begin
-       tail_beat <= incoming;
-     end
-   end
-@@ -176,12 +192,14 @@
+@@ -176,12 +176,14 @@
      assign address = fill_we[BANK] ? fill_address : {rd_row[4*BANK +: 4], ODD ? rd_col_odd : rd_col_even};
  
      window_ram u_ram (
