@@ -1,7 +1,7 @@
 Forktail-OMS design review
 ==========================
 
-The plan was reviewed twice against the requirements before design work, by working concrete cases through it. The first review (R1 to R10) covered ordinary operation, limits and mode changes, and budgets. The second (S1 to S5) read the plan's ordering, reset and interface rules again. The B0 change and its ECO stage were reviewed the same way before the patch was written (B1 to B5), the closure of A0 added the faults that its records found (C1 onward), the plan of the 0.9 ns grade was reviewed by working its loop, SLVT share, hold, drop, ECO count and port paths through (G1 to G6), and the plan of the spare cells and revision A1 by mapping the early-termination change onto the spare set and working its loop, chains, hold, drop and a fix elsewhere through (P1 to P10), to which the runs of that work added the faults they found (E1 to E3). Each finding below holds for the plan as it then stood. The fix is now in the specification, and the last column names the testbench run (``+test=NAME``) or flow run that covers it.
+The plan was reviewed twice against the requirements before design work, by working concrete cases through it. The first review (R1 to R10) covered ordinary operation, limits and mode changes, and budgets. The second (S1 to S5) read the plan's ordering, reset and interface rules again. The B0 change and its ECO stage were reviewed the same way before the patch was written (B1 to B5), the closure of A0 added the faults that its records found (C1 onward), the plan of the 0.9 ns grade was reviewed by working its loop, SLVT share, hold, drop, ECO count and port paths through (G1 to G6), and the plan of the spare cells and revision A1 by mapping the early-termination change onto the spare set and working its loop, chains, hold, drop and a fix elsewhere through (P1 to P10), to which the runs of that work added the faults they found (E1 to E3). The plan of the low-power derivative was reviewed by working fill grants, bank moves, the target swap, read data after a closed gate, the first block after reset, scan, a rate-table write during a block and B0's ECO on the derivative through it, and by recomputing its savings and the loop's budget (L1 to L4). Each finding below holds for the plan as it then stood. The fix is now in the specification, and the last column names the testbench run (``+test=NAME``) or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -229,6 +229,26 @@ The plan was reviewed twice against the requirements before design work, by work
      - medium
      - The spares on a violation that stays are passed by and the patch is laid again. On the final spare set the first route left 12 violations; with the 13 spares on them passed by, the second had none.
      - ``make a1`` (route and retry); ``runs/a1.rst``
+   * - L1
+     - Each macro gate, an ``ICGx1``, drives one 25 fF clock pin, a net that the tree builder leaves without a tree. At SS that gave 289 ps of slew against the 60 ps limit and 192 ps of delay, and with the gate's clock pin balanced as a sink every macro pin would have come a gate's delay after the registers, costing about 82 ps of hold at FF on some 950 macro inputs.
+     - high
+     - Macro gates are ``ICGx8DC`` (40 ps of slew, 44 ps of delay at SS), and after the tree is built each macro gate's clock pin moves up the tree where that brings the macro pin within 10 ps of the search-control registers.
+     - ``make clock-report DERIVATIVE=lp`` (gated macro pins by type); sign-off ``electrical``, ``clocks`` and ``slack`` of ``forktail_lp``
+   * - L2
+     - The window buffer's second entry (``tail_beat``) loads on ``win_valid``, so its gate would end a port path at the gate's enable, whose setup is about 60 ps at SS against a flop's 18 ps and whose clock comes before the flops'. Those flops capture ``win_data``, whose hold at FF was +10.4 ps in A0.
+     - medium
+     - The second entry stays on the free clock; six bank gates remain.
+     - ``eco/lp.patch``; ``make lp-gates`` (18 gates)
+   * - L3
+     - The plan took the fill data flops (0.72 uW against 0.96 uW) as evidence of the bank savings, but their gate is open in about 44% of cycles, so by the plan's own arithmetic they should draw a third as much; the bank and tree savings were not supported by the figure cited.
+     - low
+     - The plan counts the bank savings as estimates and checks them against sign-off's power table of the derivative's first layout before any layout recovery.
+     - sign-off ``power`` of ``forktail_lp``, split by ``make power-table``
+   * - L4
+     - ``rd_bank_en`` enables all four banks in the compare-select cycle and the cycle after it, not the cycle before, so the needless clocking of the unread bank costs about 0.15 mW, not under 0.1 mW.
+     - low
+     - The plan gives the cycles and the figure. The saving counts the measured duty, so it is unchanged.
+     - ``doc/plan.rst``, section "The loop's budget"
 
 Checked and held
 ----------------

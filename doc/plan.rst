@@ -658,7 +658,7 @@ By kind: the macros' clock pins 32.3 mW, their other pins 0.1 mW and leakage 1.5
 
 - The macros' Liberty views charge 1.345 pJ on each clock edge, rising and falling, whether the macro is accessed or not. That is 2.69 pJ a cycle, or 2.69 mW per macro at 1 GHz, and 32.3 mW for the twelve. No macro clock is gated in A0.
 - A macro's chip enable is high in 0.3% of the workload's cycles for a line-motion macro, 57.5% for a target macro and 76.6% for a window macro. In a search cycle three of the four window banks are read, all four around a compare-select, and a fill beat writes the fourth.
-- A flop draws about 0.96 uW at 1 GHz on its clock pin whether its data changes or not (a spare flop, whose data never changes, draws that much). Behind a gate that is open a quarter of the time the fill data flops draw 0.72 uW, so sign-off credits a gated clock through the workload's activity on the final netlist.
+- A flop draws about 0.96 uW at 1 GHz on its clock pin whether its data changes or not (a spare flop, whose data never changes, draws that much). The fill data flops behind A0's fill gate draw 0.72 uW, so sign-off credits a gated clock through the workload's activity on the final netlist. Their gate is open in about 44% of the cycles and their data changes with every fill beat, so that figure does not show how much of a flop's power is on its clock pin. The bank savings below assume the whole 0.96 uW for cycles in which the gate is closed, and the derivative's first layout checks that against sign-off's table before any layout recovery is counted.
 - The stated macro figures (1.5, 3 and 1 mW per macro, 20 mW in all) are fixed.
 
 Savings
@@ -682,24 +682,26 @@ A gated macro's clock pin toggles only in cycles whose gate is open, so a macro 
      - 5.04
      - 8 x 2.69 x (1 - 0.766)
    * - register banks that load rarely (table below)
-     - 1.67
+     - 1.53
      - flops x 0.96 uW x (1 - duty), less the gates' own 3 uW each
    * - clock tree below the bank gates
      - 0.5
-     - leaf buffers behind a closed gate stop too; the tree draws 2.8 mW over about 6,900 sinks, 0.4 uW a sink, and about 1,900 sinks go behind bank gates
+     - leaf buffers behind a closed gate stop too; the tree draws 2.8 mW over about 6,900 sinks, 0.4 uW a sink, and about 1,770 sinks go behind bank gates
    * - the macro gates' own power
-     - -0.04
-     - 12 ICG cells clocked every cycle, 3 uW each
+     - -0.1
+     - 12 ICGx8DC cells clocked every cycle, about 8 uW each
    * - total
-     - 14.8
-     - 66.5 - 14.8 = 51.7 mW, 3.3 mW under the goal
+     - 14.6
+     - 66.5 - 14.6 = 51.9 mW, 3.1 mW under the goal
 
-Layout recovery (below) comes on top and is kept as the margin's reserve. Without the window macros' gates the total would be 9.8 mW and the derivative would miss the goal, so the window gates are the one measure that the goal cannot do without.
+Layout recovery (below) comes on top and is kept as the margin's reserve. Without the window macros' gates the total would be 9.6 mW and the derivative would miss the goal, so the window gates are the one measure that the goal cannot do without.
 
 Macro clock gates
 ~~~~~~~~~~~~~~~~~
 
 Each of the twelve macros gets its own gate inside its wrapper, with the macro's chip enable ORed with the synchronized reset as the gate's enable and ``scan_en`` as its test enable. One gate per macro rather than per bank pair keeps each gate beside its macro's clock pin: the two macros of a window bank face each other across the 40 um channel, and a shared gate would need a gated net across it.
+
+A macro gate drives one clock pin of 25 fF and the tree builder gives a net with one sink no tree, so the gate itself must keep the edge sharp. The kit's ``ICGx1`` there gives 289 ps of slew and 192 ps of delay at SS, against the 60 ps clock slew limit, while ``ICGx8DC`` gives 40 ps and 44 ps. The macro gates are therefore ``ICGx8DC`` (a parameter of ``clock_gate``), and the bank gates, which get a tree of their own behind them, stay ``ICGx1``.
 
 The enables and the cycle in which they are known:
 
@@ -712,9 +714,9 @@ The loop's budget
 
 The loop runs from the ranked cost and center registers through the compare, the pick and the AND-OR address mux to the window macros' address pins, and A0 closes it with 75.3 ps at SS. Two things could cost it.
 
-- An enable taken from the pick. A gate that followed the read enables exactly in the compare-select cycle would put the per-bank decode of the pick, about two gate levels (20 ps), the gate's enable setup and the gate's own clock delay (about 30 ps at SS, since the enable must be set up at the gate's clock pin, upstream of the macro's) into the loop's one cycle: about 60 ps of the 75.3, leaving A0 about 15 ps and B0 (53.7 ps on the spare base) none. The design never does this, because ``rd_bank_en`` is a register that already enables all four banks around a compare-select. The coarser choice costs 2 x 2.69 mW x 1/72 of the cycles, under 0.1 mW, since only the unread bank's two macros are clocked needlessly once a step.
+- An enable taken from the pick. A gate that followed the read enables exactly in the compare-select cycle would put the per-bank decode of the pick, about two gate levels (20 ps), the gate's enable setup (about 60 ps at SS for the kit's gates) and the gate's own clock delay (44 ps for ``ICGx8DC`` at SS, since the enable must be set up at the gate's clock pin, upstream of the macro's) into the loop's one cycle: over 120 ps against the 75.3 ps that A0 keeps, so the loop would fail. The design never does this, because ``rd_bank_en`` is a register that already enables all four banks in the compare-select cycle and the cycle after it. The coarser choice costs 2 x 2 x 2.69 mW x 1/72, about 0.15 mW, since the unread bank's two macros are clocked needlessly in those two cycles of each step.
 - A coarser enable still, such as a step in progress or a fill granted, would keep the window macros clocked in about 98.6% of the workload's cycles (576 of 584 per block) and save 0.3 mW instead of 5.04 mW. The derivative would then reach about 56.5 mW and miss the goal, so we keep the exact registered enable.
-- The clock arriving through a gate. The macro's clock pin now lies behind an ICG, about 30 ps at SS, and the tree builder balances the gated pins with the other sinks as it did the bare pins (the window macros at 243.1 ps against 243.6 ps at the search-control registers in release 1.0's report). A macro clock that arrives d later gives the loop's address setup d more and takes d from the read data's launch to the capture registers, which sits at the macro's 218 ps clock to output plus a short wire, and d from hold at FF on every macro input. The plan holds the gated macro pins within 10 ps of the search-control registers' mean at SS, and ``make clock-report`` gives each macro type's insertion and skew.
+- The clock arriving through a gate. The macro's clock pin now lies behind an ``ICGx8DC``, 44 ps at SS and about 20 ps at FF. The tree builder sees the gate's clock pin as the sink and balances it with the registers, so left alone every macro pin would arrive a gate's delay after the search-control registers, where A0 had them level (243.1 ps against 243.6 ps in release 1.0's report). A macro clock that arrives d later gives the loop's address setup d more and takes d from the read data's launch to the capture registers, which has several hundred ps in hand (the macro's 218 ps clock to output and a short wire into a register beside it), and d from hold at FF on every macro input, about 950 pins that already need 50 ps each. So after the tree is built each macro gate's clock pin is moved up the tree, to the tree net one buffer above its leaf, whose arrival lies about a buffer's delay (30 to 40 ps at SS) earlier, and the move is kept only where it brings the macro pin nearer the registers' mean. The plan holds the gated macro pins within 10 ps of the search-control registers' mean at SS, and ``make clock-report`` gives each macro type's insertion and skew.
 
 Register banks
 ~~~~~~~~~~~~~~
@@ -750,7 +752,7 @@ The load duties come from the workload on the released RTL, counted at each bank
      - 138
      - 0.8%
      - 140
-     - yes
+     - no (below)
    * - line motion registers (``above_motion``)
      - 136
      - 0.14%
@@ -782,13 +784,13 @@ The load duties come from the workload on the released RTL, counted at each bank
      - 55 to 64
      - no
 
-A gate is worth its place in the tree when it saves 100 uW or more, 0.2% of the goal: below that, each gate adds a branch to the tree for less than the rounding of sign-off's figure. The smallest bank worth one is the rate table, 128 flops. That gives seven bank gates, 1.67 mW after the gates' own power, and with the twelve macro gates 19 new gates, 21 in all with A0's two. The banks left out would add about 0.6 mW over eleven more gates and are the reserve if the layout falls short.
+A gate is worth its place in the tree when it saves 100 uW or more, 0.2% of the goal: below that, each gate adds a branch to the tree for less than the rounding of sign-off's figure. The smallest bank worth one is the rate table, 128 flops. The window buffer's second entry passes that bar but stays on the free clock: its load comes from the ``win_valid`` port, so a gate would end a port path at the gate's enable, whose setup at SS is about 60 ps against a flop's 18 ps and whose clock comes before the flops', and its 138 flops capture ``win_data``, whose hold at FF (+10.4 ps in A0) moves with any change of their clock. That leaves six bank gates, 1.53 mW after the gates' own power, and with the twelve macro gates 18 new gates, 20 in all with A0's two. The banks left out would add about 0.7 mW over twelve more gates and are the reserve if the layout falls short.
 
 Clock tree and scan
 ~~~~~~~~~~~~~~~~~~~
 
-- Gates sit beside what they clock: each macro gate at its macro's clock pin, each bank gate at the mean place of its bank. The tree builder takes the gate as a sink of the ``clk`` tree and builds a subtree behind each bank gate.
-- Insertion. The gated macro pins are balanced against the search-control registers, which launch the loop, as the bare pins were. The bank gates' subtrees add the gate's delay, and the bank registers are off the loop.
+- Gates sit beside what they clock: each macro gate at its macro's clock pin, each bank gate at the mean place of its bank. The tree builder takes the gate as a sink of the ``clk`` tree and builds a subtree behind each bank gate. A macro gate's net has one sink and no tree.
+- Insertion. The gated macro pins are brought within 10 ps of the search-control registers, which launch the loop, by moving each macro gate up the tree as above. The bank gates' subtrees add the gate's delay to their registers, which are off the loop.
 - Hold at FF on the macro inputs. The macros ask for 50 ps of hold at every corner. A gated pin within 10 ps of the registers' mean keeps the hold repair that A0 has; a later one needs more buffers, which the tree stage's hold repair adds.
 - Scan. Each gate's test enable is ``scan_en``, so in shift mode every gated clock runs and the chains shift through the gated banks as through the others. The macros are clocked in shift as in A0, where their clocks are free, and their contents are not observed. In capture (``scan_en`` low) the gates follow their functional enables, so a capture cycle clocks a bank or macro only where the scanned-in state enables it, which the test program must allow for, as for A0's two gates. Our scan simulation checks shift through every chain.
 - The spare set is kept as in A0: its flops stay on ``clk`` leaves of the free tree.
@@ -819,4 +821,4 @@ Verification of the derivative
 - The locked bench runs unchanged on the derivative's RTL, and its outputs are compared cycle for cycle with the frozen-spec RTL on the workload and the random runs, as for every earlier RTL change. Coverage and the mutant check run on it in its sign-off.
 - A gate check bound into the bench asserts, in every run, that each gate passes the clock edge of every cycle in which its macro's chip enable is high or its bank loads, by the released RTL's own load conditions. Its fault run closes one gate in such a cycle and must fail.
 - Equivalence proves the derivative's final netlist against the derivative's RTL, with the gates compared as cells, and B0 on the derivative against B0's RTL on the derivative.
-- ``make check-netlist`` counts the clock gates (21), and ``make clock-report`` gives the insertion and skew of the gated macro pins by macro type.
+- ``make check-netlist`` counts the clock gates (20), and ``make clock-report`` gives the insertion and skew of the gated macro pins by macro type.
