@@ -246,6 +246,17 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: [dict size $port_registers] registers capture stream inputs, on [dict size $refused] clock nets that take no new flop"
+
+# The loop's cost registers launch it, so a flop more on their leaves would delay the loop's start.
+set loop_leaves 0
+foreach cell [get_cells {u_search_ctrl.best_cost* u_search_ctrl.center_cost*}] {
+  set net [[[$block findInst [get_full_name $cell]] findITerm CLK] getNet]
+  if {![dict exists $refused [$net getName]]} {
+    dict set refused [$net getName] 1
+    incr loop_leaves
+  }
+}
+puts "eco: $loop_leaves more clock nets clock the loop's cost registers and take no new flop"
 set listing [open $out/refused_leaves.txt w]
 puts $listing [join [lsort [dict keys $refused]] "\n"]
 close $listing
@@ -287,8 +298,12 @@ foreach flop $new_flops {
 close $clock_list
 
 # SCAN CHAINS
-# Each chain is followed from its scan input along SI pins. A new flop goes to the shortest chain, between two
-# clk flops of it nearest to its place, never after a lockup latch or a synchronizer's first stage.
+# Each chain is followed from its scan input along SI pins. A new flop goes to a chain at most two flops longer
+# than the shortest, between two clk flops of it nearest to its place, never after a lockup latch, a
+# synchronizer's first stage or a register whose output net is critical.
+# The cost is the length of both new links, not the growth of the chain. A link that already crossed the die
+# would cost nothing to split, and its far half would then load the new flop's output, a functional net.
+# A critical register's output takes no link either, since its net would be routed again.
 proc output_of {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -380,28 +395,34 @@ proc synchronizer_first {inst} {
 set chain_list [open $out/scan_insertions.txt w]
 foreach flop $new_flops {
   set lengths [lmap elements $chains { chain_flops $elements }]
-  set chain [lsearch -exact $lengths [tcl::mathfunc::min {*}$lengths]]
-  set elements [lindex $chains $chain]
+  set shortest [tcl::mathfunc::min {*}$lengths]
   lassign [$flop getLocation] x y
   set best -1
   set best_cost inf
-  for {set k 1} {$k < [llength $elements]} {incr k} {
-    lassign [lindex $elements [expr {$k - 1}]] previous_kind previous
-    lassign [lindex $elements $k] kind next
-    if {$previous_kind ne "flop" || $kind ne "flop"} continue
-    if {[clock_root [[$previous findITerm CLK] getNet]] ne "clk" || [clock_root [[$next findITerm CLK] getNet]] ne "clk"} continue
-    if {[synchronizer_first $previous] || [$next isDoNotTouch]} continue
-    lassign [$previous getLocation] px py
-    lassign [$next getLocation] nx ny
-    set cost [expr {abs($px - $x) + abs($py - $y) + abs($nx - $x) + abs($ny - $y) - abs($px - $nx) - abs($py - $ny)}]
-    if {$cost < $best_cost} {
-      set best $k
-      set best_cost $cost
+  for {set candidate 0} {$candidate < [llength $chains]} {incr candidate} {
+    if {[lindex $lengths $candidate] > $shortest + 2} continue
+    set candidate_elements [lindex $chains $candidate]
+    for {set k 1} {$k < [llength $candidate_elements]} {incr k} {
+      lassign [lindex $candidate_elements [expr {$k - 1}]] previous_kind previous
+      lassign [lindex $candidate_elements $k] kind next
+      if {$previous_kind ne "flop" || $kind ne "flop"} continue
+      if {[clock_root [[$previous findITerm CLK] getNet]] ne "clk" || [clock_root [[$next findITerm CLK] getNet]] ne "clk"} continue
+      if {[synchronizer_first $previous] || [$next isDoNotTouch]} continue
+      if {[dict exists $critical_nets [[output_of $previous] getName]]} continue
+      lassign [$previous getLocation] px py
+      lassign [$next getLocation] nx ny
+      set cost [expr {abs($px - $x) + abs($py - $y) + abs($nx - $x) + abs($ny - $y)}]
+      if {$cost < $best_cost} {
+        set best $k
+        set best_cost $cost
+        set chain $candidate
+      }
     }
   }
   if {$best < 0} {
-    error "eco: chain $chain has no place between two clk flops for [$flop getName]"
+    error "eco: no chain has a place between two clk flops for [$flop getName]"
   }
+  set elements [lindex $chains $chain]
   set next [lindex $elements $best 1]
   set scan_in [$next findITerm SI]
   set feed [$scan_in getNet]
