@@ -1,13 +1,15 @@
 #!/bin/sh
-# usage: tools/compare_revisions.sh B0_ROOT FOLDER CELL_MODELS
-# Runs the workload and the random runs on the A0 RTL and on the B0 RTL of B0_ROOT under the B0 bench, with MARGIN
-# at 0 and the other settings held, and fails unless both take the same results in the same order, no B0 result in a
-# later cycle than A0's. The A0 bench can't serve, because it draws each block's motion refinement when the previous
-# result comes, so a revision that finishes earlier would get other blocks.
+# usage: tools/compare_revisions.sh B0_ROOT FOLDER CELL_MODELS [A0_ROOT]
+# Runs the workload and the random runs on the A0 RTL of A0_ROOT (the working tree by default) and on the B0 RTL
+# of B0_ROOT under the B0 bench, with MARGIN at 0 and the other settings held, and fails unless both take the same
+# results in the same order, no B0 result in a later cycle than A0's. The A0 bench can't serve, because it draws
+# each block's motion refinement when the previous result comes, so a revision that finishes earlier would get
+# other blocks.
 set -eu
 b0=$1
 folder=$2
 cells=$3
+a0=${4:-.}
 runs="test=workload test=random+seed=1 test=random+seed=2 test=random+seed=3"
 
 rm -rf "$folder"
@@ -34,7 +36,7 @@ status=0
 for run in $runs; do
   args=$(echo "$run" | sed 's/^/+/; s/+/ +/g')
   held="+margin_zero +fixed_settings +keep_going +trace +period_ns=1"
-  poppy sim --top forktail_tb $(files . files) $(bench_files "$b0") macros/*.sv -v "$cells" $args $held +revision_a0 \
+  poppy sim --top forktail_tb $(files "$a0" files) $(bench_files "$b0") macros/*.sv -v "$cells" $args $held +revision_a0 \
     > "$folder/a0.$run.log" 2>&1 || true
   poppy sim --top forktail_tb $(files "$b0" files) $(bench_files "$b0") macros/*.sv -v "$cells" $args $held \
     > "$folder/b0.$run.log" 2>&1 || true

@@ -1,11 +1,13 @@
 #!/bin/sh
-# usage: tools/compare_rtl.sh REFERENCE FOLDER CELL_MODELS
+# usage: tools/compare_rtl.sh REFERENCE FOLDER CELL_MODELS [CURRENT]
 # Runs the workload and the random runs on the RTL of REFERENCE (a tag or commit) and on the working tree's RTL,
-# with the bench's output trace, and fails on the first cycle in which any output differs.
+# or on the RTL under CURRENT (a folder that holds rtl/, such as a patched copy), with the bench's output trace, and
+# fails on the first cycle in which any output differs.
 set -eu
 reference=$1
 folder=$2
 cells=$3
+current=${4:-.}
 runs="test=workload test=random+seed=1 test=random+seed=2 test=random+seed=3"
 
 rm -rf "$folder"
@@ -22,8 +24,9 @@ for run in $runs; do
   args=$(echo "$run" | sed 's/^/+/; s/+/ +/g')
   for side in reference current; do
     root=$folder/reference
-    [ "$side" = current ] && root=.
-    poppy sim --top forktail_tb $(files "$root") "$root"/macros/*.sv tb/forktail_model.sv tb/forktail_tb.sv -v "$cells" \
+    macros=$folder/reference/macros
+    [ "$side" = current ] && root=$current && macros=macros
+    poppy sim --top forktail_tb $(files "$root") "$macros"/*.sv tb/forktail_model.sv tb/forktail_tb.sv -v "$cells" \
       $args +trace +period_ns=1 > "$folder/$side.$run.log" 2>&1 || true
     grep '^TRACE' "$folder/$side.$run.log" > "$folder/$side.$run.trace" || true
     tail -1 "$folder/$side.$run.log" | grep -q 'BENCH PASS' || { echo "compare: $run does not pass on the $side RTL"; status=1; }

@@ -64,6 +64,21 @@ four-state:
 	  echo "four-state: $$run passes"; \
 	done
 
+# GATE CHECK
+# $(call gate_check,RTL FILES,BENCH FILES,PLUSARGS) runs one bench run with tests/lp_gates.sv bound into the design.
+gate_check = poppy sim --top forktail_tb $(1) macros/*.sv $(2) tests/lp_gates.sv -v $(CELL_MODELS) $(3) +period_ns=1
+
+# IDLE SIMULATION
+# The final netlist idle after both resets, two-state from a random start, since registers without a reset (the
+# search control's group addresses, the cost array) hold a value in silicon and keep toggling where a four-state
+# run would leave them unknown and still. The scan tracer writes the threshold shells.
+# $(call idle_sim,NETLIST,FOLDER,SEED)
+idle_sim = python3 tests/scan_chains.py $(1) $(2) $(CELL_MODEL_DIR) > $(2)/chains.log 2>&1 \
+  && poppy sim --top idle_tb -nospecify --threads $(THREADS) --two-state=random:$(3) --two-state-module $(TOP) \
+     tests/idle_tb.sv $(1) macros/*.sv $(2)/thresholds.v \
+     $(addprefix -v ,$(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*.v) $(CELL_MODEL_DIR)/empty.v) \
+     +vcd=$(2)/idle.vcd +period_ns=$(CLK_PERIOD_NS) > $(2)/sim.log 2>&1
+
 # SCAN SHIFT
 # Each chain of the final netlist, or of SCAN_NETLIST, shifts a pattern of its own from X, timing off. The tracer
 # reads each chain's length and polarity from the netlist, and writes shells that give the LVT and SLVT cells
