@@ -1304,6 +1304,25 @@ class Patcher:
             value = changed_values.get(net, self.a0_values.get(net, 0))
             return value == endpoint_value(b0, self.b0_values, key)
 
+        # A gate in front of a data pin goes on reading the A0 next state, so a later rewire must leave that state
+        # as the gate needs it, on both draws.
+        gates = {}
+
+        def gate_output(kind, operands, present, mask):
+            if kind == "and":
+                return present & operands
+            if kind == "or":
+                return present | operands
+            chosen, data = operands
+            return (chosen & data) | ((chosen ^ mask) & present)
+
+        def gate_agrees(key, effect, effect_check):
+            net, kind, operands, operands_check = gates[key]
+            value = gate_output(kind, operands, effect.get(net, a0_value(net)), self.mask)
+            check = gate_output(kind, operands_check, effect_check.get(net, a0_check(net)), self.check_mask)
+            return (value == endpoint_value(b0, self.b0_values, key)
+                    and check == endpoint_value(b0, self.b0_check, key))
+
         fixed = []
         for key in changed:
             if key[0] != "register":
@@ -1416,6 +1435,11 @@ class Patcher:
                 self.patch.disconnections.append((instance, bit))
                 self.patch.connections.append((instance, bit, output))
                 fixed.append(key)
+                chosen_values = [values.get(select, 0) ^ (mask if select_invert else 0)
+                                 for values, mask in ((self.b0_values, self.mask), (self.b0_check, self.check_mask))]
+                data_values = [values.get(data, 0) ^ (mask if data_invert else 0)
+                               for values, mask in ((self.b0_values, self.mask), (self.b0_check, self.check_mask))]
+                gates[key] = (a0_net, "select", (chosen_values[0], data_values[0]), (chosen_values[1], data_values[1]))
                 self.log(f"gate: {key[1]} fixed by a select of {data} on {select}, "
                          f"{len(self.patch.new_instances) - before} cells added")
                 continue
@@ -1435,6 +1459,8 @@ class Patcher:
                 self.patch.disconnections.append((instance, bit))
                 self.patch.connections.append((instance, bit, output))
                 fixed.append(key)
+                gates[key] = (a0_net, function, self.b0_values.get(candidate, 0) ^ (self.mask if invert else 0),
+                              self.b0_check.get(candidate, 0) ^ (self.check_mask if invert else 0))
                 self.log(f"gate: {key[1]} fixed by {function.upper()} with {candidate}{' inverted' if invert else ''}, "
                          f"{len(self.patch.new_instances) - before} cells added")
                 continue
@@ -1451,6 +1477,7 @@ class Patcher:
             reached = [other for net in effect for other in by_net.get(net, ())]
             broken = [other for other in reached if not agrees(other, effect)
                       and agrees(other, {}) and other not in changed]
+            broken += [other for other in gates if not gate_agrees(other, effect, effect_check)]
             if broken or not agrees(key, effect):
                 self.log(f"rewire: {key[1]} at {cell}/{pin} rejected, it would change {len(broken)} other endpoints")
                 continue
