@@ -33,6 +33,22 @@ HOLD_MARGIN := 15
 else
 $(error GRADE must be 1000 or 900)
 endif
+
+# LOW-POWER DERIVATIVE
+# DERIVATIVE=lp builds the low-power derivative in build/lp: the released RTL with eco/lp.patch applied to a copy,
+# on the same outline, pins, floorplan and spare set, at 1.0 GHz, with configurations and locked limits of its own.
+DERIVATIVE ?=
+ifeq ($(DERIVATIVE),lp)
+ifneq ($(GRADE),1000)
+$(error the low-power derivative is built at GRADE=1000 only)
+endif
+BUILD := build/lp
+CONFIG_SUFFIX := _lp
+# The floorplan keeps the released outline, which the derivative's smaller netlist would not derive.
+export KEEP_OUTLINE := 1
+else ifneq ($(DERIVATIVE),)
+$(error DERIVATIVE must be empty or lp)
+endif
 export CLK_PERIOD := $(GRADE)
 CLK_PERIOD_NS := $(shell python3 -c 'print($(GRADE) / 1000)')
 A0_CONFIG := signoff/forktail$(CONFIG_SUFFIX).toml
@@ -50,10 +66,20 @@ LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 
 # SOURCES
+# RTL_SOURCES are the released files as the design description names them; the derivative reads its own copies.
 ifneq ($(wildcard design.json),)
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 else
-RTL_FILES := $(wildcard rtl/*.sv)
+RTL_SOURCES := $(wildcard rtl/*.sv)
+endif
+ifeq ($(DERIVATIVE),lp)
+LP_SRC := $(BUILD)/src
+RTL_FILES := $(addprefix $(LP_SRC)/,$(RTL_SOURCES))
+FOUR_STATE_SOURCES := $(RTL_FILES) $(LP_SRC)/tb/forktail_model.sv $(LP_SRC)/tb/forktail_tb.sv
+# The equivalence runs take the hints of the derivative's own synthesis, not the released build's.
+export HINTS := $(BUILD)/synth/stages
+else
+RTL_FILES := $(RTL_SOURCES)
 endif
 PIN_ORDER := doc/integration.rst
 FUNC_SDC := constraints/func.sdc
@@ -240,7 +266,7 @@ gds: fill
 # A0's script and settings.
 B0 := $(BUILD)/b0
 B0_SRC := $(B0)/src
-B0_RTL_FILES := $(addprefix $(B0_SRC)/,$(RTL_FILES))
+B0_RTL_FILES := $(addprefix $(B0_SRC)/,$(RTL_SOURCES))
 ECO_PATCHES := eco/rtl.patch $(wildcard eco/bench.patch)
 
 .PHONY: b0_src b0_synth b0-compare b0-compare-fault
@@ -252,12 +278,33 @@ RELOCATE := import json, sys; root = sys.argv[1]; path = root + "/design.json"; 
   design["model"] = root + "/" + design["model"]; \
   json.dump(design, open(path, "w"), indent=2)
 
+# LOW-POWER DERIVATIVE SOURCES
+# The derivative's copy is the released RTL and bench with eco/lp.patch, and its B0's copy takes B0's patches after
+# it. Each patch must apply without fuzz.
+LP_PATCH := eco/lp.patch
+# $(call lp_copy,FOLDER,PATCHES)
+lp_copy = sh -c 'rm -rf $(1)/rtl $(1)/tb && mkdir -p $(1) && cp -r rtl tb design.json $(1)/ \
+    && for patch in $(2); do patch -d $(1) -p1 --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; done \
+    && python3 -c '"'"'$(RELOCATE)'"'"' $(1)'
+
+.PHONY: lp_src
+
+lp_src:
+	$(call stage,src,$(RTL_SOURCES) $(wildcard tb/*.sv) design.json $(LP_PATCH),\
+	  $(call lp_copy,$(LP_SRC),$(LP_PATCH)))
+
+ifeq ($(DERIVATIVE),lp)
+b0_src:
+	$(call stage,b0/src,$(RTL_SOURCES) $(wildcard tb/*.sv) design.json $(LP_PATCH) $(ECO_PATCHES),\
+	  $(call lp_copy,$(B0_SRC),$(LP_PATCH) $(ECO_PATCHES)))
+else
 b0_src:
 	$(call stage,b0/src,$(RTL_FILES) $(wildcard tb/*.sv) design.json $(ECO_PATCHES),\
 	  sh -c 'rm -rf $(B0_SRC)/rtl $(B0_SRC)/tb && mkdir -p $(B0_SRC) && cp -r rtl tb design.json $(B0_SRC)/ \
 	    && for patch in $(ECO_PATCHES); do patch -d $(B0_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done \
 	    && python3 -c '"'"'$(RELOCATE)'"'"' $(B0_SRC) \
 	    && if [ $(GRADE) != 1000 ]; then python3 -c '"'"'$(GRADE_DESIGN)'"'"' $(B0_SRC)/design.json $(GRADE); fi')
+endif
 
 b0_synth: b0_src
 	$(call stage,b0/synth,$(B0_RTL_FILES) $(SYNTH_SCRIPT) $(FUNC_SDC) constraints/common.sdc,\
@@ -265,9 +312,10 @@ b0_synth: b0_src
 	  DONT_USE="$(DONT_USE)" $(SYNTH) $(SYNTH_SCRIPT))
 	@grep -E '^(cells|registers|area|worst slack)' $(B0)/synth/log
 
-# B0 with MARGIN at 0 against A0, each with its own RTL and bench, on the workload and the random runs.
+# B0 with MARGIN at 0 against A0, each with its own RTL and bench, on the workload and the random runs. The
+# derivative's A0 is its own copy.
 b0-compare: b0_src
-	tools/compare_revisions.sh $(B0_SRC) $(B0)/compare $(CELL_MODELS)
+	tools/compare_revisions.sh $(B0_SRC) $(B0)/compare $(CELL_MODELS) $(LP_SRC)
 
 # The comparison must fail against a B0 copy whose overlapped results carry a cost one off.
 B0_FAULT := $(B0)/compare_fault
@@ -280,7 +328,7 @@ b0-compare-fault: b0_src
 	  $(B0_FAULT)/src/rtl/search_ctrl.sv
 	@if cmp -s $(B0_SRC)/rtl/search_ctrl.sv $(B0_FAULT)/src/rtl/search_ctrl.sv; then \
 	  echo "b0-compare-fault: the fault was not applied"; exit 1; fi
-	@if tools/compare_revisions.sh $(B0_FAULT)/src $(B0_FAULT)/run $(CELL_MODELS) > $(B0_FAULT)/log 2>&1; then \
+	@if tools/compare_revisions.sh $(B0_FAULT)/src $(B0_FAULT)/run $(CELL_MODELS) $(LP_SRC) > $(B0_FAULT)/log 2>&1; then \
 	  echo "b0-compare-fault: the comparison passed a wrong B0"; exit 1; \
 	elif ! grep -q '^compare: .* differs at result' $(B0_FAULT)/log; then \
 	  tail -5 $(B0_FAULT)/log; echo "b0-compare-fault: the comparison failed for another reason"; exit 1; \
@@ -357,17 +405,17 @@ b0_gds: eco
 # so that every gate of its patch has a spare to take.
 A1 := $(BUILD)/a1
 A1_SRC := $(A1)/src
-A1_RTL_FILES := $(addprefix $(A1_SRC)/,$(RTL_FILES))
+A1_RTL_FILES := $(addprefix $(A1_SRC)/,$(RTL_SOURCES))
 A1_PATCHES := $(ECO_PATCHES) eco/a1.patch
 A1_CONFIG := signoff/forktail_a1.toml
-# A1 exists at 1.0 GHz only.
-REVISIONS := b0 $(if $(filter 1000,$(GRADE)),a1)
+# A1 exists at 1.0 GHz only, and not for the derivative.
+REVISIONS := b0 $(if $(filter 1000,$(GRADE)),$(if $(DERIVATIVE),,a1))
 A1_DONT_USE = $(DONT_USE) $(shell python3 flow/spare_types.py flow/spare_set.tcl $(SYNTH_LIBS))
 
 .PHONY: a1_src a1_synth a1-test a1_patch a1_map a1_route a1 a1_gds a1_picture a1-equivalence a1-count a1-masks a1-masks-fault a1-count-fault
 
 a1_src:
-	$(call stage,a1/src,$(RTL_FILES) $(wildcard tb/*.sv) design.json $(A1_PATCHES),\
+	$(call stage,a1/src,$(RTL_SOURCES) $(wildcard tb/*.sv) design.json $(A1_PATCHES),\
 	  sh -c 'rm -rf $(A1_SRC)/rtl $(A1_SRC)/tb && mkdir -p $(A1_SRC) && cp -r rtl tb design.json $(A1_SRC)/ \
 	    && for patch in $(A1_PATCHES); do patch -d $(A1_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done \
 	    && python3 -c '"'"'$(RELOCATE)'"'"' $(A1_SRC)')
@@ -509,6 +557,7 @@ check-floorplan-fault: scan_stitch
 # CLOCK REPORT
 # Skew, insertion delay and clock slew at every pin of both trees, in each mode at each corner, on extracted wires.
 # It fails where a pin is over the constraints' clock slew limit. CLOCK_DIR holds the layout and parasitics it reads.
+# Where gates drive the macros' clock pins, a second table gives each macro type's insertion behind its gates.
 CLOCK_DIR ?= $(BUILD)/fill
 
 clock-report: fill
@@ -516,6 +565,7 @@ clock-report: fill
 	@echo "verdict mode corner clock pins sinks earliest_ps mean_ps latest_ps skew_ps worst_slew_ps over worst_pin" \
 	  > $(CLOCK_DIR)/clock_report/report.txt
 	@echo "mode corner window_macros_ps search_control_ps" > $(CLOCK_DIR)/clock_report/balance.txt
+	@rm -f $(CLOCK_DIR)/clock_report/macro_balance.txt
 	@failed=0; \
 	for mode in func shift; do for corner in ss tt ff; do \
 	  env -u SHIFT_SDC MODE=$$mode CORNERS=$$corner SDC=constraints/$$mode.sdc CLOCK_TREE_BUILT=1 INPUT_DB=$(CLOCK_DIR)/forktail.odb \
@@ -524,9 +574,11 @@ clock-report: fill
 	  || { failed=1; grep -h '^clock_report:' $(CLOCK_DIR)/clock_report/$$mode.$$corner.log | head -5; }; \
 	done; done; \
 	column -t $(CLOCK_DIR)/clock_report/report.txt; column -t $(CLOCK_DIR)/clock_report/balance.txt; \
+	if [ -f $(CLOCK_DIR)/clock_report/macro_balance.txt ]; then column -t $(CLOCK_DIR)/clock_report/macro_balance.txt; fi; \
 	if [ $$failed = 1 ]; then echo "clock-report: FAIL"; exit 1; fi; echo "clock-report: PASS"
 
-# The report must fail on a layout whose most loaded clk leaf buffer is swapped for a BUFx2.
+# The report must fail on a layout whose most loaded clk leaf buffer is swapped for a BUFx2. Where gates clock the
+# macros, a window macro's clock pin must also fail on its gate's place and its late arrival.
 clock-report-fault: fill
 	@mkdir -p $(BUILD)/clock_fault
 	CLOCK_TREE_BUILT=1 STAGE_DIR=$(BUILD)/clock_fault INPUT_DB=$(BUILD)/fill/forktail.odb \
@@ -536,6 +588,13 @@ clock-report-fault: fill
 	  echo "clock-report-fault: the report passed a faulty tree"; exit 1; \
 	else \
 	  grep -E '^(FAIL|clock_report:)' $(BUILD)/clock_fault/log | head -8; echo "clock-report-fault: the report failed as it should"; \
+	fi
+	@if [ -f $(BUILD)/clock_fault/clock_report/macro_balance.txt ]; then \
+	  grep -h '^clock_report: FAIL' $(BUILD)/clock_fault/clock_report/func.ss.log; \
+	  grep -q '^clock_report: FAIL .* um from' $(BUILD)/clock_fault/clock_report/func.ss.log \
+	    && grep -q '^clock_report: FAIL .* from the search control' $(BUILD)/clock_fault/clock_report/func.ss.log \
+	    || { echo "clock-report-fault: the gated macro clock pin passed"; exit 1; }; \
+	  echo "clock-report-fault: the gated macro clock pin failed as it should"; \
 	fi
 
 # LOOP REPORT
@@ -550,17 +609,27 @@ loop-report:
 	  grep '^loop_report' $(LOOP_DIR)/loop/log || tail -5 $(LOOP_DIR)/loop/log; exit $$status
 
 # NETLIST CHECK
-# The final netlist against the SLVT share, the utilization and the scan chain balance.
+# The final netlist against the SLVT share, the utilization, the scan chain balance and the RTL's clock gates.
 NETLIST_CHECKED ?= $(BUILD)/fill/forktail.v
 CHECK_NETLIST_DIR ?= $(BUILD)/check_netlist
-NETLIST_CHECK_VIEWS := VT="LVT RVT SLVT" CORNERS=tt
+
+# The released RTL gates the window fill and the target former's datapath. The derivative adds a gate for each of
+# the twelve macros and for six banks that load rarely: the prediction tiles, the filter sums, the left column
+# store, the line and left motion registers and the rate table.
+ifeq ($(DERIVATIVE),lp)
+CLOCK_GATES := 20
+else
+CLOCK_GATES := 2
+endif
+NETLIST_CHECK_VIEWS := VT="LVT RVT SLVT" CORNERS=tt CLOCK_GATES=$(CLOCK_GATES)
 
 check-netlist: fill
 	@mkdir -p $(CHECK_NETLIST_DIR)
 	@NETLIST=$(NETLIST_CHECKED) $(NETLIST_CHECK_VIEWS) $(call layout,check,flow/check_netlist.tcl) > $(CHECK_NETLIST_DIR)/log 2>&1; status=$$?; \
 	  grep '^check_netlist' $(CHECK_NETLIST_DIR)/log; exit $$status
 
-# The check must fail on the final netlist with every RVT cell turned SLVT, and on one with a spare left out.
+# The check must fail on the final netlist with every RVT cell turned SLVT, on one with a spare left out and on one
+# whose first clock gate is replaced by a buffer.
 check-netlist-fault: fill
 	@mkdir -p $(BUILD)/check_netlist_fault
 	sed -E 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(BUILD)/fill/forktail.v > $(BUILD)/check_netlist_fault/forktail.v
@@ -580,6 +649,22 @@ check-netlist-fault: fill
 	  tail -3 $(BUILD)/check_netlist_fault/spare.log; echo "check-netlist-fault: the check failed for another reason"; exit 1; \
 	else \
 	  grep -E '^check_netlist: FAIL' $(BUILD)/check_netlist_fault/spare.log; echo "check-netlist-fault: the spare count failed as it should"; \
+	fi
+	awk '!done && /^ *ICG/ { block = 1; name = $$2; text = "" } \
+	  block { text = text $$0; if (/\);$$/) { block = 0; done = 1; \
+	    match(text, /\.CLK\([^)]*\)/); clock = substr(text, RSTART + 5, RLENGTH - 6); \
+	    match(text, /\.GCLK\([^)]*\)/); gated = substr(text, RSTART + 6, RLENGTH - 7); \
+	    print " BUFx4_ASAP7_75t_R " name " (.A(" clock "), .Y(" gated "));" } next } \
+	  { print }' $(BUILD)/fill/forktail.v > $(BUILD)/check_netlist_fault/gate.v
+	@if cmp -s $(BUILD)/fill/forktail.v $(BUILD)/check_netlist_fault/gate.v; then \
+	  echo "check-netlist-fault: no clock gate was replaced"; exit 1; fi
+	@if NETLIST=$(BUILD)/check_netlist_fault/gate.v $(NETLIST_CHECK_VIEWS) $(call layout,check,flow/check_netlist.tcl) \
+	    > $(BUILD)/check_netlist_fault/gate.log 2>&1; then \
+	  echo "check-netlist-fault: the check passed a netlist with a clock gate replaced by a buffer"; exit 1; \
+	elif ! grep -q '^check_netlist: FAIL clock-gates' $(BUILD)/check_netlist_fault/gate.log; then \
+	  tail -3 $(BUILD)/check_netlist_fault/gate.log; echo "check-netlist-fault: the check failed for another reason"; exit 1; \
+	else \
+	  grep -E '^check_netlist: FAIL' $(BUILD)/check_netlist_fault/gate.log; echo "check-netlist-fault: the clock gate count failed as it should"; \
 	fi
 
 # POWER GRID CHECK
@@ -629,7 +714,7 @@ HANDOFF_SESSION = SDC=$(HANDOFF_DIR)/work/func.sdc SHIFT_SDC=$(HANDOFF_DIR)/work
 handoff: gds b0_gds $(if $(filter a1,$(REVISIONS)),a1_gds)
 	@$(MAKE) --no-print-directory handoff-view REV=a0
 	@$(MAKE) --no-print-directory handoff-view REV=b0 HANDOFF_DB_DIR=$(B0)/fill HANDOFF_GDS=$(B0)/gds/forktail.gds
-ifeq ($(GRADE),1000)
+ifneq ($(filter a1,$(REVISIONS)),)
 	@$(MAKE) --no-print-directory handoff-view REV=a1 HANDOFF_DB_DIR=$(A1)/fill HANDOFF_GDS=$(A1)/gds/forktail.gds
 	@$(MAKE) --no-print-directory a1-masks
 	cp $(A1)/masks/mask_layers.txt $(BUILD)/handoff/a1/mask_layers.txt
@@ -716,10 +801,115 @@ eco-count-fault:
 	    echo "eco-count-fault: the count failed for another reason"; exit 1; \
 	  else echo "eco-count-fault: the count failed as it should"; fi
 
+# POWER TABLE
+# Sign-off's power on the workload by unit and kind, from the instance table and figures of a sign-off run.
+POWER_RUN ?= build/signoff/forktail$(CONFIG_SUFFIX)
+POWER_LIMITS ?= signoff/forktail$(CONFIG_SUFFIX).limits.toml
+POWER_TABLE ?= $(BUILD)/power/$(notdir $(POWER_RUN)).txt
+
+.PHONY: power-table power-table-fault idle-power idle-power-fault
+
+power-table:
+	@mkdir -p $(dir $(POWER_TABLE))
+	@python3 flow/power_table.py $(POWER_RUN) $(POWER_TABLE) --limits $(POWER_LIMITS)
+
+# The table must fail on a copy of the run whose instance table has lost its switching column, and on one in which
+# a window macro's internal power is doubled, so that the kinds no longer add up to power_mw.
+POWER_FAULT ?= $(BUILD)/power/fault
+
+power-table-fault:
+	@for file in $(POWER_RUN)/power/instances.tsv $(POWER_RUN)/report.json $(POWER_RUN)/layout/final.v; do \
+	  test -s $$file || { echo "power-table-fault: $$file is missing or empty"; exit 1; }; \
+	done
+	@rm -rf $(POWER_FAULT) && mkdir -p $(POWER_FAULT)/column/power $(POWER_FAULT)/macro/power
+	@for case in column macro; do \
+	  ln -s $(abspath $(POWER_RUN))/report.json $(POWER_FAULT)/$$case/report.json; \
+	  ln -s $(abspath $(POWER_RUN))/layout $(POWER_FAULT)/$$case/layout; \
+	done
+	cut -f 4 --complement $(POWER_RUN)/power/instances.tsv > $(POWER_FAULT)/column/power/instances.tsv
+	awk -F '\t' -v OFS='\t' '$$1 == "u_window_store.g_bank[0].u_ram.u_macro" { $$3 *= 2; $$6 += $$3 / 2 } 1' \
+	  $(POWER_RUN)/power/instances.tsv > $(POWER_FAULT)/macro/power/instances.tsv
+	@if cmp -s $(POWER_RUN)/power/instances.tsv $(POWER_FAULT)/macro/power/instances.tsv; then \
+	  echo "power-table-fault: the macro's row was not changed"; exit 1; fi
+	@for case in column macro; do \
+	  if python3 flow/power_table.py $(POWER_FAULT)/$$case $(POWER_FAULT)/$$case/table.txt --limits $(POWER_LIMITS) \
+	      > $(POWER_FAULT)/$$case/log 2>&1; then \
+	    echo "power-table-fault: the table passed the $$case fault"; exit 1; \
+	  elif ! grep -q '^power_table: FAIL' $(POWER_FAULT)/$$case/log; then \
+	    tail -3 $(POWER_FAULT)/$$case/log; echo "power-table-fault: the table failed for another reason"; exit 1; \
+	  else \
+	    grep '^power_table: FAIL' $(POWER_FAULT)/$$case/log; echo "power-table-fault: the $$case fault failed as it should"; \
+	  fi; \
+	done
+
+# IDLE POWER
+# The clock running, both resets released, no stream valid and no register access: the final netlist simulated idle,
+# the last 1,000 of 2,000 cycles read with the final parasitics at SS, split as the power table is. The figure is
+# given with and without the macros' stated power.
+IDLE_DIR ?= $(BUILD)/fill
+IDLE_NETLIST ?= $(IDLE_DIR)/forktail.v
+IDLE_DB ?= $(IDLE_DIR)/forktail.odb
+IDLE_SPEF ?= $(IDLE_DIR)/forktail.spef
+IDLE_OUT ?= $(IDLE_DIR)/idle_power
+IDLE_LIMITS ?= signoff/forktail$(CONFIG_SUFFIX).limits.toml
+IDLE_SEED ?= 1
+
+# $(call idle_power,NETLIST,FOLDER)
+idle_power = ( \
+  for file in $(1) $(IDLE_DB) $(IDLE_SPEF); do \
+    test -s $$file || { echo "idle_power: FAIL, $$file is missing or empty"; exit 1; }; \
+  done; \
+  rm -rf $(2) && mkdir -p $(2) || exit 1; \
+  start=$$(date +%s); \
+  if ! { $(call idle_sim,$(1),$(2),$(IDLE_SEED)); }; then \
+    grep -h -m5 -E '^idle_tb|rror' $(2)/chains.log $(2)/sim.log 2>/dev/null; \
+    echo "idle_power: FAIL, the idle simulation did not pass, log in $(2)/sim.log"; exit 1; \
+  fi; \
+  grep '^idle_tb' $(2)/sim.log; \
+  env -u SHIFT_SDC CORNERS=ss CLOCK_TREE_BUILT=1 INPUT_DB=$(IDLE_DB) SPEF=$(IDLE_SPEF) VCD=$(2)/idle.vcd \
+    VCD_SCOPE=idle_tb/dut REPORT=$(2) $(call layout,check,flow/idle_power.tcl) > $(2)/power.log 2>&1; \
+  status=$$?; grep '^idle_power' $(2)/power.log || tail -5 $(2)/power.log; \
+  if [ $$status != 0 ]; then echo "idle_power: FAIL, log in $(2)/power.log"; exit 1; fi; \
+  python3 flow/power_table.py --instances $(2)/instances.tsv --netlist $(1) --total-mw $$(cat $(2)/total_mw) \
+    --limits $(IDLE_LIMITS) --title "Idle power of $(1) at SS, seed $(IDLE_SEED) (mW)" $(2)/table.txt || exit 1; \
+  echo "idle-power: done in $$(( $$(date +%s) - start )) s")
+
+idle-power:
+	@$(call idle_power,$(IDLE_NETLIST),$(IDLE_OUT))
+
+# The idle power must fail on a dump with the core clock's changes taken out, and on a netlist whose clock port is
+# unconnected from the tree, rather than report a low figure.
+IDLE_FAULT ?= $(IDLE_OUT)_fault
+
+idle-power-fault:
+	@test -s $(IDLE_OUT)/idle.vcd || { echo "idle-power-fault: $(IDLE_OUT)/idle.vcd is missing; run make idle-power first"; exit 1; }
+	@rm -rf $(IDLE_FAULT) && mkdir -p $(IDLE_FAULT)/dump $(IDLE_FAULT)/netlist
+	awk '/\$$var/ && $$5 == "clk" { id = $$4 } /\$$enddefinitions/ { body = 1 } !(body && ($$0 == "0" id || $$0 == "1" id))' \
+	  $(IDLE_OUT)/idle.vcd > $(IDLE_FAULT)/dump/idle.vcd
+	@if cmp -s $(IDLE_OUT)/idle.vcd $(IDLE_FAULT)/dump/idle.vcd; then echo "idle-power-fault: the clock was not taken out"; exit 1; fi
+	@if env -u SHIFT_SDC CORNERS=ss CLOCK_TREE_BUILT=1 INPUT_DB=$(IDLE_DB) SPEF=$(IDLE_SPEF) VCD=$(IDLE_FAULT)/dump/idle.vcd \
+	    VCD_SCOPE=idle_tb/dut REPORT=$(IDLE_FAULT)/dump $(call layout,check,flow/idle_power.tcl) > $(IDLE_FAULT)/dump/log 2>&1; then \
+	  echo "idle-power-fault: the idle power passed a dump without the clock"; exit 1; \
+	elif ! grep -q '^idle_power: FAIL, clk ' $(IDLE_FAULT)/dump/log; then \
+	  tail -5 $(IDLE_FAULT)/dump/log; echo "idle-power-fault: the dump fault failed for another reason"; exit 1; \
+	else \
+	  grep -o 'idle_power: FAIL.*' $(IDLE_FAULT)/dump/log | head -1; echo "idle-power-fault: the dump fault failed as it should"; \
+	fi
+	sed 's/\.A(clk)/.A()/' $(IDLE_NETLIST) > $(IDLE_FAULT)/netlist/forktail.v
+	@if cmp -s $(IDLE_NETLIST) $(IDLE_FAULT)/netlist/forktail.v; then echo "idle-power-fault: the clock port was not cut"; exit 1; fi
+	@if $(call idle_power,$(IDLE_FAULT)/netlist/forktail.v,$(IDLE_FAULT)/netlist/run) > $(IDLE_FAULT)/netlist/log 2>&1; then \
+	  echo "idle-power-fault: the idle power passed a netlist without its clock"; exit 1; \
+	elif ! grep -q '^idle_power: FAIL' $(IDLE_FAULT)/netlist/log; then \
+	  tail -5 $(IDLE_FAULT)/netlist/log; echo "idle-power-fault: the netlist fault failed for another reason"; exit 1; \
+	else \
+	  grep -E '^idle_(tb|power): .*FAIL' $(IDLE_FAULT)/netlist/log | head -3; echo "idle-power-fault: the netlist fault failed as it should"; \
+	fi
+
 # SIGN-OFF
 # From a clean checkout: A0 to GDS and its sign-off, then the ECO on A0's routed database (it reads the parasitics
 # that A0's sign-off extracted) and B0's sign-off, then the project's own checks of what the command does not
-# measure, on both revisions. Each part runs even if one before it failed. The command runs on lines of its own,
+# measure, on both revisions, with the power by unit and kind and the idle power of each. Each part runs even if
+# one before it failed. The command runs on lines of its own,
 # so that make -n only prints it.
 OWN_CHECKS := clock-report check-netlist check-ir scan-shift four-state equivalence-final
 B0_CHECKS := CLOCK_DIR=$(B0)/fill NETLIST_CHECKED=$(B0)/fill/forktail.v CHECK_NETLIST_DIR=$(B0)/check_netlist \
@@ -734,7 +924,7 @@ signoff: grade_design gds route_picture
 	@signoff run $(A0_CONFIG); echo $$? > $(BUILD)/signoff.status
 	@$(MAKE) --no-print-directory b0_gds b0_picture; echo $$? > $(BUILD)/eco.status
 	@signoff run $(B0_CONFIG); echo $$? > $(BUILD)/signoff_b0.status
-ifeq ($(GRADE),1000)
+ifneq ($(filter a1,$(REVISIONS)),)
 	@$(MAKE) --no-print-directory a1_gds a1_picture; echo $$? > $(BUILD)/a1.status
 	@signoff run $(A1_CONFIG); echo $$? > $(BUILD)/signoff_a1.status
 endif
@@ -748,6 +938,11 @@ endif
 	done; \
 	$(MAKE) --no-print-directory eco-count || status=1; \
 	$(MAKE) --no-print-directory b0-compare || status=1; \
+	for run in forktail forktail_b0; do \
+	  $(MAKE) --no-print-directory power-table POWER_RUN=build/signoff/$$run$(CONFIG_SUFFIX) || status=1; done; \
+	$(MAKE) --no-print-directory idle-power || status=1; \
+	$(MAKE) --no-print-directory idle-power IDLE_DIR=$(B0)/fill || status=1; \
+	$(if $(DERIVATIVE),for check in lp-gates lp-compare; do $(MAKE) --no-print-directory $$check || status=1; done; \)
 	if [ "$(filter a1,$(REVISIONS))" = a1 ]; then \
 	  for check in $(OWN_CHECKS); do \
 	    [ $$check = equivalence-final ] && check=a1-equivalence; \
@@ -763,6 +958,75 @@ endif
 
 signoff-900:
 	$(MAKE) --no-print-directory signoff GRADE=900
+
+# LOW-POWER DERIVATIVE
+# The derivative's sign-off, from its own build folder.
+.PHONY: signoff-lp lp-test lp-compare lp-gates lp-gates-fault lp-no-proofs
+
+signoff-lp:
+	$(MAKE) --no-print-directory signoff DERIVATIVE=lp
+
+# Lock, design and bench on the derivative's RTL, and its outputs cycle for cycle against the frozen-specification
+# RTL or another LP_REFERENCE, such as HEAD for the released RTL.
+SIGNOFF_LP_FUNCTION ?= lock,design,bench
+LP_REFERENCE ?= 37788f8
+
+ifeq ($(DERIVATIVE),lp)
+lp-test: lp_src
+	signoff run $(A0_CONFIG) --only $(SIGNOFF_LP_FUNCTION) --out $(BUILD)/signoff/function
+
+lp-compare: lp_src
+	tools/compare_rtl.sh $(LP_REFERENCE) $(BUILD)/compare $(CELL_MODELS) $(LP_SRC)
+
+synth check-pixels four-state test b0-compare b0-compare-fault: lp_src
+
+# The mutant proofs hold for the released RTL alone.
+proofs proofs-fault: lp-no-proofs
+
+lp-no-proofs:
+	@echo "proofs: the mutant proofs are of the released RTL, not of the derivative"; exit 1
+
+# The gate check reaches into the design, which sign-off refuses in the bench, so it runs here: each of the bench's
+# runs with the check bound in, which fails where a gate held back the clock edge of a cycle in which its macro is
+# enabled or its bank loads.
+LP_GATES_DIR := $(BUILD)/lp_gates
+LP_BENCH_FILES = $(LP_SRC)/tb/forktail_model.sv $(LP_SRC)/tb/forktail_tb.sv
+
+lp-gates: lp_src
+	@mkdir -p $(LP_GATES_DIR)
+	@python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(LP_SRC)/design.json \
+	  > $(LP_GATES_DIR)/runs
+	@status=0; run=0; \
+	while read -r args; do \
+	  run=$$((run + 1)); log=$(LP_GATES_DIR)/run$$run.log; \
+	  if $(call gate_check,$(RTL_FILES),$(LP_BENCH_FILES),$$args) > $$log 2>&1 \
+	      && grep -q '^BENCH PASS' $$log && ! grep -q 'lp_gates: FAIL' $$log; then \
+	    echo "lp-gates: $$args: $$(grep -c '^lp_gates: ' $$log) gates, none held back a required edge"; \
+	  else \
+	    grep -m3 -E 'lp_gates: FAIL|BENCH FAIL|rror' $$log; echo "lp-gates: $$args failed, log in $$log"; status=1; \
+	  fi; \
+	done < $(LP_GATES_DIR)/runs; \
+	exit $$status
+
+# The check must fail on the workload with the window macros' gates closed in their read cycles.
+lp-gates-fault: lp_src
+	@rm -rf $(LP_GATES_DIR)/fault && mkdir -p $(LP_GATES_DIR)/fault
+	cp -r $(LP_SRC)/rtl $(LP_GATES_DIR)/fault/
+	sed -i 's/(ce || reset)/(ce \&\& we || reset)/' $(LP_GATES_DIR)/fault/rtl/window_ram.sv
+	@if cmp -s $(LP_SRC)/rtl/window_ram.sv $(LP_GATES_DIR)/fault/rtl/window_ram.sv; then \
+	  echo "lp-gates-fault: the fault was not applied"; exit 1; fi
+	@if $(call gate_check,$(subst $(LP_SRC)/,$(LP_GATES_DIR)/fault/,$(RTL_FILES)),$(LP_BENCH_FILES),+test=workload) \
+	    > $(LP_GATES_DIR)/fault/log 2>&1 && ! grep -q 'lp_gates: FAIL' $(LP_GATES_DIR)/fault/log; then \
+	  echo "lp-gates-fault: the check passed gates closed on reads"; exit 1; \
+	elif ! grep -q 'lp_gates: FAIL .*g_bank.*its macro is enabled' $(LP_GATES_DIR)/fault/log; then \
+	  tail -5 $(LP_GATES_DIR)/fault/log; echo "lp-gates-fault: the check failed for another reason"; exit 1; \
+	else \
+	  grep -m2 'lp_gates: FAIL' $(LP_GATES_DIR)/fault/log; echo "lp-gates-fault: the check failed as it should"; \
+	fi
+else
+lp-test lp-compare lp-gates lp-gates-fault:
+	$(MAKE) --no-print-directory $@ DERIVATIVE=lp
+endif
 
 # EQUIVALENCE OF THE FINAL NETLISTS
 equivalence-final: fill

@@ -105,6 +105,11 @@ foreach type [lsort -unique [concat [dict keys $expected] [dict keys $found]]] {
   verdict spare-$type [expr {$want == $have}] "$have of $want"
 }
 
+# CLOCK GATES
+# Layout may neither add nor remove the RTL's clock gates, whose number CLOCK_GATES gives.
+set gates [llength [lsearch -all [lmap inst [$block getInsts] { string match ICG* [[$inst getMaster] getName] }] 1]]
+verdict clock-gates [expr {$gates == $env(CLOCK_GATES)}] "$gates of $env(CLOCK_GATES)"
+
 if {$failures} {
   error "check_netlist: FAIL, $failures items"
 }

@@ -95,6 +95,75 @@ set registers [lmap pin [get_pins -hierarchical {u_search_ctrl.*/CLK}] { get_pro
 set channel [open $env(REPORT)/balance.txt a]
 puts $channel [format "%s %s %.1f %.1f" $mode $corner [lindex [summary $macros] 2] [lindex [summary $registers] 2]]
 close $channel
+
+# GATED MACRO CLOCKS
+# Where clock gates drive the macros' clock pins, each macro type's pins are measured behind their gates. A gate
+# must stand within 10 um of its macro's clock pin, and at ss each gated pin must arrive within 10 ps of the
+# search control's mean, as the bare pins did.
+proc clock_gate_of {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $inst
+    }
+    if {![regexp {^(BUF|INV|CKINV|HB)} $master]} break
+    set net [[$inst findITerm A] getNet]
+  }
+  return {}
+}
+set gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [set gate [clock_gate_of [$inst findITerm clk]]] ne ""} {
+    dict set gates [$inst getName] $gate
+  }
+}
+set misplaced 0
+if {[dict size $gates]} {
+  set search_control [lindex [summary $registers] 2]
+  set path $env(REPORT)/macro_balance.txt
+  set header [expr {![file exists $path]}]
+  set channel [open $path a]
+  if {$header} {
+    puts $channel "mode corner macros gated pins earliest_ps mean_ps latest_ps skew_ps search_control_ps farthest_gate_um"
+  }
+  foreach {kind master} {window fakeram7_128x64 target fakeram_256x128 motion fakeram7_256x34} {
+    set pins [get_pins -of_objects [get_cells -filter "ref_name == $master" *] -filter "name == clk"]
+    set arrivals {}
+    set gated 0
+    set farthest 0.0
+    foreach pin $pins {
+      set arrival [get_property $pin arrival_max_rise]
+      lappend arrivals $arrival
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      if {![dict exists $gates [$inst getName]]} continue
+      incr gated
+      set gate [dict get $gates [$inst getName]]
+      lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
+      set box [$gate getBBox]
+      set distance [ord::dbu_to_microns [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]]
+      set farthest [expr {max($farthest, $distance)}]
+      if {$distance > 10.0} {
+        incr misplaced
+        puts [format "clock_report: FAIL %s stands %.1f um from %s/clk, more than 10 um" [$gate getName] $distance [$inst getName]]
+      }
+      if {$corner eq "ss" && abs($arrival - $search_control) > 10.0} {
+        incr misplaced
+        puts [format "clock_report: FAIL %s/clk at %.1f ps, %.1f ps from the search control's mean" [$inst getName] \
+          $arrival [expr {$arrival - $search_control}]]
+      }
+    }
+    lassign [summary $arrivals] earliest latest mean
+    puts $channel [format "%s %s %s %d %d %.1f %.1f %.1f %.1f %.1f %.1f" $mode $corner $kind $gated [llength $pins] \
+      $earliest $mean $latest [expr {$latest - $earliest}] $search_control $farthest]
+  }
+  close $channel
+}
+
 if {$failures} {
   error "clock_report: $failures clocks over the $limit ps slew limit in $mode at $corner"
+}
+if {$misplaced} {
+  error "clock_report: $misplaced gated macro clock pins out of place or out of balance in $mode at $corner"
 }

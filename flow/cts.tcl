@@ -3,11 +3,45 @@ source [file join [file dirname [info script]] report.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 set out $env(STAGE_DIR)
 
+# GATED MACRO CLOCKS
+# A clock gate whose only load is a macro's clock pin is set beside that pin, just outside the macro's keep-out,
+# so that the gated net stays short and the tree builder balances the pin behind the gate against the registers.
+# Global placement follows the gate's enable instead and left such gates up to 37 um from their pins.
+set macro_gates {}
+foreach gate [[ord::get_db_block] getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set loads [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    expr {[$iterm isOutputSignal] ? [continue] : $iterm}
+  }]
+  if {[llength $loads] != 1 || ![[[[lindex $loads 0] getInst] getMaster] isBlock]} continue
+  set pin [lindex $loads 0]
+  set box [[$pin getInst] getBBox]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set clearance [ord::microns_to_dbu 3.0]
+  if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+    set x [expr {[$box xMin] - $clearance - [[$gate getMaster] getWidth]}]
+  } else {
+    set x [expr {[$box xMax] + $clearance}]
+  }
+  $gate setLocation $x [expr {$pin_y - [[$gate getMaster] getHeight] / 2}]
+  lappend macro_gates $gate $pin
+}
+if {[llength $macro_gates]} {
+  detailed_placement
+  foreach {gate pin} $macro_gates {
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set box [$gate getBBox]
+    puts [format "cts: %s %.1f um from its macro's clock pin" [$gate getName] \
+      [ord::dbu_to_microns [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]]]
+  }
+}
+
 estimate_parasitics -placement
 
 # CLOCK TREES
-# One tree for clk reaches the registers, both clock gates and all twelve macros, so the window macros are balanced
-# against the search control's registers rather than given a tree of their own; reg_clk gets a small tree.
+# One tree for clk reaches the registers, the clock gates and all twelve macros, bare or each behind its own gate,
+# so the window macros are balanced against the search control's registers rather than given a tree of their own;
+# reg_clk gets a small tree.
 # The tree builder refuses untouchable sinks, so the spare flops are free while it runs.
 set spare_flops [lsearch -all -inline -glob [lmap inst [[ord::get_db_block] getInsts] {
   expr {[string match SDFH* [[$inst getMaster] getName]] ? [$inst getName] : [continue]}

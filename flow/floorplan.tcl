@@ -55,11 +55,20 @@ foreach {name value} [list cell_area_um2 $cell_area macro_area_um2 $macro_area u
   puts $figures "$name $value"
 }
 close $figures
-if {abs($start_utilization - $utilization) > $rounding} {
-  error [format "floorplan: FAIL starting utilization %.2f%% on the frozen outline, %.2f%% +- %.2f%% planned" \
-    [expr {100 * $start_utilization}] [expr {100 * $utilization}] [expr {100 * $rounding}]]
+# A derivative built on the released outline (KEEP_OUTLINE) need not derive it, but must fit in it.
+if {[info exists env(KEEP_OUTLINE)]} {
+  if {$start_utilization > $utilization + $rounding} {
+    error [format "floorplan: FAIL starting utilization %.2f%% on the released outline, at most %.2f%%" \
+      [expr {100 * $start_utilization}] [expr {100 * ($utilization + $rounding)}]]
+  }
+  puts [format "floorplan: starting utilization %.2f%% on the released outline" [expr {100 * $start_utilization}]]
+} else {
+  if {abs($start_utilization - $utilization) > $rounding} {
+    error [format "floorplan: FAIL starting utilization %.2f%% on the frozen outline, %.2f%% +- %.2f%% planned" \
+      [expr {100 * $start_utilization}] [expr {100 * $utilization}] [expr {100 * $rounding}]]
+  }
+  puts [format "floorplan: starting utilization %.2f%%, within %.2f%% of 52%%" [expr {100 * $start_utilization}] [expr {100 * $rounding}]]
 }
-puts [format "floorplan: starting utilization %.2f%%, within %.2f%% of 52%%" [expr {100 * $start_utilization}] [expr {100 * $rounding}]]
 
 # MACROS BY NAME
 # The index in brackets after the generate block's name gives each macro its place in the plan.

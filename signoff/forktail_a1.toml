@@ -1,5 +1,8 @@
 include = "signoff/forktail.limits.toml"
 design = "build/a1/src/design.json"
+# A1's equivalence proof of the netlist as written takes about ten minutes on a quiet machine, and its register
+# proofs were left undecided once when other runs loaded the machine; the tools get twice their time.
+patience = 2
 
 [files]
 synth = "build/a1/synth/forktail.v"
