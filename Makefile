@@ -134,7 +134,7 @@ define stage
 	fi
 endef
 
-.PHONY: all test check-pixels flow ci synth floorplan scan_replace global_place scan_stitch detail_place picture \
+.PHONY: gates_picture all test check-pixels flow ci synth floorplan scan_replace global_place scan_stitch detail_place picture \
         cts global_route detail_route fill gds route_picture clock-report clock-report-fault check-netlist \
         check-netlist-fault check-ir check-ir-fault signoff \
         check-floorplan check-floorplan-fault equivalence early clean handoff handoff-view handoff-pins-fault eco-count eco-count-fault
@@ -525,6 +525,10 @@ picture: detail_place
 	  $(VIEWER) flow/picture.tcl > $(BUILD)/detail_place/picture.log 2>&1
 	@echo "picture: $(BUILD)/detail_place/forktail.png"
 
+# The routed layout with every clock gate (red) and spare cell (blue) marked, from the GDS and the DEF.
+gates_picture: gds
+	$(KLAYOUT_PYTHON) flow/picture_marks.py $(BUILD)/gds/forktail.gds $(BUILD)/fill/forktail.def $(BUILD)/fill/gates.png
+
 route_picture: fill
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/fill/forktail.def IMAGE=$(BUILD)/fill/forktail.png \
 	  $(VIEWER) flow/picture.tcl > $(BUILD)/fill/picture.log 2>&1
@@ -710,7 +714,7 @@ HANDOFF_SESSION = SDC=$(HANDOFF_DIR)/work/func.sdc SHIFT_SDC=$(HANDOFF_DIR)/work
   INPUT_DB=$(HANDOFF_DB_DIR)/forktail.odb HANDOFF_DIR=$(HANDOFF_DIR)
 
 # Every revision, each from its own final database (A1 at 1.0 GHz only); from the base grade, the 0.9 ns grade's
-# views follow in build/900/handoff.
+# views follow in build/900/handoff and the derivative's in build/lp/handoff.
 handoff: gds b0_gds $(if $(filter a1,$(REVISIONS)),a1_gds)
 	@$(MAKE) --no-print-directory handoff-view REV=a0
 	@$(MAKE) --no-print-directory handoff-view REV=b0 HANDOFF_DB_DIR=$(B0)/fill HANDOFF_GDS=$(B0)/gds/forktail.gds
@@ -719,6 +723,7 @@ ifneq ($(filter a1,$(REVISIONS)),)
 	@$(MAKE) --no-print-directory a1-masks
 	cp $(A1)/masks/mask_layers.txt $(BUILD)/handoff/a1/mask_layers.txt
 	@$(MAKE) --no-print-directory handoff GRADE=900
+	@$(MAKE) --no-print-directory handoff DERIVATIVE=lp
 endif
 
 handoff-view:
@@ -920,13 +925,16 @@ A1_CHECKS := CLOCK_DIR=$(A1)/fill NETLIST_CHECKED=$(A1)/fill/forktail.v CHECK_NE
   IR_DIR=$(A1)/fill SCAN_NETLIST=$(A1)/fill/forktail.v SCAN_DIR=$(A1)/scan_shift FOUR_STATE_DIR=$(A1)/four_state \
   FOUR_STATE_SOURCES="$(A1_RTL_FILES) $(A1_SRC)/tb/forktail_model.sv $(A1_SRC)/tb/forktail_tb.sv"
 
+# RELEASE=1 applies the release bars to each whole run.
+SIGNOFF_FLAGS := $(if $(RELEASE),--release)
+
 signoff: grade_design gds route_picture
-	@signoff run $(A0_CONFIG); echo $$? > $(BUILD)/signoff.status
+	@signoff run $(A0_CONFIG) $(SIGNOFF_FLAGS); echo $$? > $(BUILD)/signoff.status
 	@$(MAKE) --no-print-directory b0_gds b0_picture; echo $$? > $(BUILD)/eco.status
-	@signoff run $(B0_CONFIG); echo $$? > $(BUILD)/signoff_b0.status
+	@signoff run $(B0_CONFIG) $(SIGNOFF_FLAGS); echo $$? > $(BUILD)/signoff_b0.status
 ifneq ($(filter a1,$(REVISIONS)),)
 	@$(MAKE) --no-print-directory a1_gds a1_picture; echo $$? > $(BUILD)/a1.status
-	@signoff run $(A1_CONFIG); echo $$? > $(BUILD)/signoff_a1.status
+	@signoff run $(A1_CONFIG) $(SIGNOFF_FLAGS); echo $$? > $(BUILD)/signoff_a1.status
 endif
 	@status=0; \
 	for part in signoff eco signoff_b0 $(if $(filter a1,$(REVISIONS)),a1 signoff_a1); do \

@@ -232,7 +232,7 @@ The plan was reviewed twice against the requirements before design work, by work
    * - L1
      - Each macro gate, an ``ICGx1``, drives one 25 fF clock pin, a net that the tree builder leaves without a tree. At SS that gave 289 ps of slew against the 60 ps limit and 192 ps of delay, and with the gate's clock pin balanced as a sink every macro pin would have come a gate's delay after the registers, costing about 82 ps of hold at FF on some 950 macro inputs.
      - high
-     - Macro gates are ``ICGx8DC`` (40 ps of slew, 44 ps of delay at SS), and after the tree is built each macro gate's clock pin moves up the tree where that brings the macro pin within 10 ps of the search-control registers.
+     - Macro gates are ``ICGx8DC`` (40 ps of slew, 44 ps of delay at SS), set beside their macro's clock pin before the tree is built. The gated pins must lie within 10 ps of the search-control registers at SS; on the derivative's layout they lie within 8 ps, so no gate is moved up the tree.
      - ``make clock-report DERIVATIVE=lp`` (gated macro pins by type); sign-off ``electrical``, ``clocks`` and ``slack`` of ``forktail_lp``
    * - L2
      - The window buffer's second entry (``tail_beat``) loads on ``win_valid``, so its gate would end a port path at the gate's enable, whose setup is about 60 ps at SS against a flop's 18 ps and whose clock comes before the flops'. Those flops capture ``win_data``, whose hold at FF was +10.4 ps in A0.

@@ -716,7 +716,7 @@ The loop runs from the ranked cost and center registers through the compare, the
 
 - An enable taken from the pick. A gate that followed the read enables exactly in the compare-select cycle would put the per-bank decode of the pick, about two gate levels (20 ps), the gate's enable setup (about 60 ps at SS for the kit's gates) and the gate's own clock delay (44 ps for ``ICGx8DC`` at SS, since the enable must be set up at the gate's clock pin, upstream of the macro's) into the loop's one cycle: over 120 ps against the 75.3 ps that A0 keeps, so the loop would fail. The design never does this, because ``rd_bank_en`` is a register that already enables all four banks in the compare-select cycle and the cycle after it. The coarser choice costs 2 x 2 x 2.69 mW x 1/72, about 0.15 mW, since the unread bank's two macros are clocked needlessly in those two cycles of each step.
 - A coarser enable still, such as a step in progress or a fill granted, would keep the window macros clocked in about 98.6% of the workload's cycles (576 of 584 per block) and save 0.3 mW instead of 5.04 mW. The derivative would then reach about 56.5 mW and miss the goal, so we keep the exact registered enable.
-- The clock arriving through a gate. The macro's clock pin now lies behind an ``ICGx8DC``, 44 ps at SS and about 20 ps at FF. The tree builder sees the gate's clock pin as the sink and balances it with the registers, so left alone every macro pin would arrive a gate's delay after the search-control registers, where A0 had them level (243.1 ps against 243.6 ps in release 1.0's report). A macro clock that arrives d later gives the loop's address setup d more and takes d from the read data's launch to the capture registers, which has several hundred ps in hand (the macro's 218 ps clock to output and a short wire into a register beside it), and d from hold at FF on every macro input, about 950 pins that already need 50 ps each. So after the tree is built each macro gate's clock pin is moved up the tree, to the tree net one buffer above its leaf, whose arrival lies about a buffer's delay (30 to 40 ps at SS) earlier, and the move is kept only where it brings the macro pin nearer the registers' mean. The plan holds the gated macro pins within 10 ps of the search-control registers' mean at SS, and ``make clock-report`` gives each macro type's insertion and skew.
+- The clock arriving through a gate. The macro's clock pin now lies behind an ``ICGx8DC``, 44 ps at SS and about 20 ps at FF. The tree builder sees the gate's clock pin as the sink and balances it with the registers, so left alone every macro pin would arrive a gate's delay after the search-control registers, where A0 had them level (243.1 ps against 243.6 ps in release 1.0's report). A macro clock that arrives d later gives the loop's address setup d more and takes d from the read data's launch to the capture registers, which has several hundred ps in hand (the macro's 218 ps clock to output and a short wire into a register beside it), and d from hold at FF on every macro input, about 950 pins that already need 50 ps each. The plan holds the gated macro pins within 10 ps of the search-control registers' mean at SS, and ``make clock-report`` gives each macro type's insertion and skew. Each macro gate is set beside its macro's clock pin before the tree is built, so that its gated net is a few microns long. Where a gated pin still came more than 10 ps late, the fix would be to hang that gate's clock pin on the tree net one buffer above its leaf, about a buffer's delay (30 to 40 ps at SS) earlier. On the derivative's first layout the tree builder put the gated pins within 8 ps of the registers without it (the window macros at 246.8 ps, the target macros at 251.0 ps and the line-motion macros at 244.7 ps, against 243.2 ps at the search-control registers), so no gate is moved.
 
 Register banks
 ~~~~~~~~~~~~~~
@@ -790,7 +790,7 @@ Clock tree and scan
 ~~~~~~~~~~~~~~~~~~~
 
 - Gates sit beside what they clock: each macro gate at its macro's clock pin, each bank gate at the mean place of its bank. The tree builder takes the gate as a sink of the ``clk`` tree and builds a subtree behind each bank gate. A macro gate's net has one sink and no tree.
-- Insertion. The gated macro pins are brought within 10 ps of the search-control registers, which launch the loop, by moving each macro gate up the tree as above. The bank gates' subtrees add the gate's delay to their registers, which are off the loop.
+- Insertion. The gated macro pins lie within 10 ps of the search-control registers, which launch the loop, as above. The bank gates' subtrees add the gate's delay to their registers, which are off the loop.
 - Hold at FF on the macro inputs. The macros ask for 50 ps of hold at every corner. A gated pin within 10 ps of the registers' mean keeps the hold repair that A0 has; a later one needs more buffers, which the tree stage's hold repair adds.
 - Scan. Each gate's test enable is ``scan_en``, so in shift mode every gated clock runs and the chains shift through the gated banks as through the others. The macros are clocked in shift as in A0, where their clocks are free, and their contents are not observed. In capture (``scan_en`` low) the gates follow their functional enables, so a capture cycle clocks a bank or macro only where the scanned-in state enables it, which the test program must allow for, as for A0's two gates. Our scan simulation checks shift through every chain.
 - The spare set is kept as in A0: its flops stay on ``clk`` leaves of the free tree.
