@@ -947,10 +947,10 @@ endif
 	$(MAKE) --no-print-directory eco-count || status=1; \
 	$(MAKE) --no-print-directory b0-compare || status=1; \
 	for run in forktail forktail_b0; do \
-	  $(MAKE) --no-print-directory power-table POWER_RUN=build/signoff/$$run$(CONFIG_SUFFIX) || status=1; done; \
+	  $(MAKE) --no-print-directory power-table POWER_RUN=build/signoff/$${run}$(CONFIG_SUFFIX) || status=1; done; \
 	$(MAKE) --no-print-directory idle-power || status=1; \
 	$(MAKE) --no-print-directory idle-power IDLE_DIR=$(B0)/fill || status=1; \
-	$(if $(DERIVATIVE),for check in lp-gates lp-compare; do $(MAKE) --no-print-directory $$check || status=1; done; \)
+	for check in $(if $(DERIVATIVE),lp-gates lp-compare); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	if [ "$(filter a1,$(REVISIONS))" = a1 ]; then \
 	  for check in $(OWN_CHECKS); do \
 	    [ $$check = equivalence-final ] && check=a1-equivalence; \
