@@ -258,3 +258,15 @@ Macro areas (6,448 um2) and the outline (about 211 x 132 um at 52%), pin counts 
 For the 0.9 ns grade these held: the B0 loop at 0.9 ns with the bound and the isolation buffers (+74.7 ps in the flow's extraction after the ECO), the SLVT share (7.2% and 7.1% against 35%), the drop per rail with the scaled macro power and the SS 100 C libraries (1.54% and 2.04% in the own check), the ECO count (340 against 400), and the port paths and the register port's crossing.
 
 For the spare set these held: the unit's area and the set's cells and area, the tie fanout (62 inputs a unit against four ties of 16), the grid distance (34.4 um worst with the moved centers), the window channel's density with the spares in (27.8% against the 60% cap), the chain balance with the spare flops and B0's flops, the clock tree's sink count, the revision byte's single bit, the loop isolation buffers' supply near the drivers and the drop, which the set raises by about 0.1% of power.
+
+For the low-power derivative these held:
+
+- A fill granted to a bank opens its gate for the edge that writes it, since ``fill_we`` is a register and part of the gate's enable.
+- A step whose center moves to other banks reads them in cycles in which ``rd_bank_en`` enables all four.
+- At the target swap the read half and enable are registers, and the front end is idle in the swap cycle.
+- A macro whose gate has closed holds its read data, since the macro models change their output only on a clock edge.
+- The first block after reset, and power-up with unknown enables, since every enable is ORed with the reset.
+- Scan shift, with every gate open through its test enable.
+- A rate-table write during a block, which lands between blocks through the gate's enable.
+- B0's new flops, which the stage hangs only on leaves that trace to ``clk`` through buffers.
+- The savings, which sign-off later gave within 0.1 mW of the plan.

@@ -1,7 +1,7 @@
 Forktail-OMS integration notes
 ==============================
 
-The unit abuts the fetch and mode-decision neighbor along its south edge. All five streams cross that edge, so the pins there follow the neighbor's port list, and the west edge carries clocks, resets, the register port and scan. It is delivered in three revisions built from one outline: A0, the base, which carries spare cells from release 1.2 on; B0, which adds early termination of the search by an all-layer ECO on A0's routed database; and A1, the same function as B0 made by a metal-only ECO of A0 at 1.0 GHz.
+The unit abuts the fetch and mode-decision neighbor along its south edge. All five streams cross that edge, so the pins there follow the neighbor's port list, and the west edge carries clocks, resets, the register port and scan. It is delivered in three revisions built from one outline: A0, the base, which carries spare cells from release 1.2 on; B0, which adds early termination of the search by an all-layer ECO on A0's routed database; and A1, the same function as B0 made by a metal-only ECO of A0 at 1.0 GHz. A low-power derivative of A0 and B0 at 1.0 GHz has the same ports, pins and function and draws less power (section "Low-power derivative").
 
 Revisions
 ---------
@@ -292,6 +292,33 @@ The latencies and port slacks come from the hand-off sessions of release 1.2's l
 The worst input hold in the models is negative in both grades. A timing model carries no port driver, since the top brings its own, and sign-off, which drives every port with a BUFx4 as the limits state, gives positive hold at the same inputs (above). The BUFx4's delay at FF is about 18 ps. A top that drives ``reg_wdata`` or ``patch_data`` with a faster driver or a shorter wire must check those inputs' hold at its own FF corner.
 
 The 0.9 ns grade's power is 59.8 mW in the macros, of which 22.3 mW is their stated power scaled by 1/0.9 (1.67, 3.34 and 1.12 mW) and 37.5 mW their Liberty views' clock-pin energy at 1.11 GHz, and 14.4 mW in A0's logic. An integrator should budget 14.4 mW and the stated 22.3 mW, 36.7 mW in all. Every figure that passes through the macros (their paths, the clock latency, whose tree ends on their clock pins, power and drop) rests on their typical-only views and is an estimate in both grades.
+
+Low-power derivative
+--------------------
+
+The derivative is A0 and B0 at 1.0 GHz with each macro's clock gated by its chip enable and six rarely loaded register banks gated by their loads. Outline, macros, pins, pin order, port timing, stream formats, registers and the ID read the same as A0's and B0's, and the results are the same cycle for cycle, so software and the neighbor cannot tell it from the base. Its views are written by ``make handoff`` into ``build/lp/handoff/a0`` and ``build/lp/handoff/b0``, in the same set and the same way as the base's.
+
+Sign-off's power on the workload, release 1.3's layouts (runs ``signoff-lp-a0-record`` and ``signoff-b0-lp-record``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - A0 derivative
+     - B0 derivative
+   * - power on the workload
+     - 51.8 mW, 41.4 mW of it in the macros
+     - 52.9 mW, 41.7 mW of it in the macros
+   * - idle, clock running and no block in flight
+     - 31.0 mW
+     - 31.1 mW
+   * - static drop on VDD and VSS
+     - 0.70% and 1.03%
+     - 0.71% and 1.04%
+
+An integrator should budget the logic at 10.4 mW (A0) or 11.1 mW (B0) on the workload, the macros' Liberty views at 21.4 mW (A0) or 21.7 mW (B0), 1.55 mW of it leakage, and their stated 20 mW. The macros' share now follows their duty (``doc/plan.rst``, section "Power recovery"): a window macro's gate is open in about 77% of the workload's cycles, a target macro's in 58% and a line-motion macro's in under 1%, so a workload with more fill traffic or longer blocks draws more. Idle, every macro and bank gate is closed, and 11.0 mW remain without the stated figures: the free clock tree, the search control's unreset address registers and the cost array behind them, and leakage.
+
+The clock latencies in the derivative's views are lower than the base's, since its tree has fewer sinks behind the free clock: ``clk`` at 199.3 and 234.2 ps at SS, 149.6 and 174.6 ps at TT and 121.9 and 141.4 ps at FF in A0 (B0 within 1.3 ps of these), and ``reg_clk`` as in the base. The worst input hold in the models is again the register port's write data, ``reg_wdata[5]`` at −3.5 ps at FF with no driver; sign-off, with the BUFx4 of the limits, gives +2.3 ps (A0) and +2.9 ps (B0), so a top must check that input's hold with its own driver as for the base.
 
 Spare cells
 -----------

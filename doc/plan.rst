@@ -798,7 +798,7 @@ Clock tree and scan
 Layout recovery
 ~~~~~~~~~~~~~~~
 
-Once the RTL measures are in and the derivative's layout meets timing, we read sign-off's power table again and recover only where a report shows the gain: cells on paths with setup slack to spare swapped from LVT to RVT, oversized repair buffers downsized, and clock-tree buffers sized down where the tree's slew limit allows. Each is judged on sign-off's power and slack, and none is applied to the compare-select loop, which keeps at least 40 ps for the ECOs.
+Once the RTL measures are in and the derivative's layout meets timing, we read sign-off's power table again and recover only where a report shows the gain: cells on paths with setup slack to spare swapped from LVT to RVT, oversized repair buffers downsized, and clock-tree buffers sized down where the tree's slew limit allows. Each is judged on sign-off's power and slack, and none is applied to the compare-select loop, which keeps at least 40 ps for the ECOs. On the derivative's first layout sign-off gave 51.8 mW, within 0.1 mW of the estimate above, with the cells' own leakage at 0.15 mW and their logic at 2.9 mW, so no recovery was worth its change of timing and none was applied (``runs/lp.rst``).
 
 Idle power
 ~~~~~~~~~~
