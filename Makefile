@@ -164,7 +164,15 @@ test: grade_design
 # A surviving mutant that changes no output is proved equal to the RTL, from reset, with every output of its module
 # compared in every cycle, or, where the mutated signal is itself a port, every output of the modules that read it. Each proof makes its mutant copy from the RTL with its own sed script, and is refused if
 # that script no longer changes the RTL, since it would then prove the RTL against itself.
+# The derivative's proofs read its RTL copy and model each clock gate as a clock enable, since a gate decides when
+# the registers behind it load.
+ifeq ($(DERIVATIVE),lp)
+PROOFS := lp_mutant_16:nbr_motion lp_mutant_90:nbr_motion lp_mutant_110:search_ctrl lp_mutant_93:nbr_pred
+PROOF_RTL := $(LP_SRC)/rtl
+else
 PROOFS := mutant_15:nbr_motion mutant_110:search_ctrl mutant_93:nbr_pred mutant_90:nbr_motion
+PROOF_RTL := rtl
+endif
 PROOF_DIR := $(BUILD)/proofs
 
 .PHONY: proofs proofs-fault b0-test
@@ -174,9 +182,9 @@ proofs:
 	@status=0; \
 	for entry in $(PROOFS); do \
 	  name=$${entry%%:*}; module=$${entry##*:}; \
-	  if sed -f tests/proofs/$$name.sed rtl/$$module.sv | sed 's/^module \([a-z_]*\)_mutant /module \1 /' \
-	      | cmp -s - rtl/$$module.sv; then \
-	    echo "proofs: $$name: its sed script leaves rtl/$$module.sv unchanged"; status=1; continue; \
+	  if sed -f tests/proofs/$$name.sed $(PROOF_RTL)/$$module.sv | sed 's/^module \([a-z_]*\)_mutant /module \1 /' \
+	      | cmp -s - $(PROOF_RTL)/$$module.sv; then \
+	    echo "proofs: $$name: its sed script leaves $(PROOF_RTL)/$$module.sv unchanged"; status=1; continue; \
 	  fi; \
 	  if sby -f -d $(PROOF_DIR)/$$name tests/proofs/$$name.sby proof > $(PROOF_DIR)/$$name.log 2>&1 \
 	      && grep -q 'DONE (PASS' $(PROOF_DIR)/$$name.log; then \
@@ -950,7 +958,7 @@ endif
 	  $(MAKE) --no-print-directory power-table POWER_RUN=build/signoff/$${run}$(CONFIG_SUFFIX) || status=1; done; \
 	$(MAKE) --no-print-directory idle-power || status=1; \
 	$(MAKE) --no-print-directory idle-power IDLE_DIR=$(B0)/fill || status=1; \
-	for check in $(if $(DERIVATIVE),lp-gates lp-compare); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	for check in $(if $(DERIVATIVE),lp-gates lp-compare proofs); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	if [ "$(filter a1,$(REVISIONS))" = a1 ]; then \
 	  for check in $(OWN_CHECKS); do \
 	    [ $$check = equivalence-final ] && check=a1-equivalence; \
@@ -969,7 +977,7 @@ signoff-900:
 
 # LOW-POWER DERIVATIVE
 # The derivative's sign-off, from its own build folder.
-.PHONY: signoff-lp lp-test lp-compare lp-gates lp-gates-fault lp-no-proofs
+.PHONY: signoff-lp lp-test lp-compare lp-gates lp-gates-fault
 
 signoff-lp:
 	$(MAKE) --no-print-directory signoff DERIVATIVE=lp
@@ -987,12 +995,6 @@ lp-compare: lp_src
 	tools/compare_rtl.sh $(LP_REFERENCE) $(BUILD)/compare $(CELL_MODELS) $(LP_SRC)
 
 synth check-pixels four-state test b0-compare b0-compare-fault: lp_src
-
-# The mutant proofs hold for the released RTL alone.
-proofs proofs-fault: lp-no-proofs
-
-lp-no-proofs:
-	@echo "proofs: the mutant proofs are of the released RTL, not of the derivative"; exit 1
 
 # The gate check reaches into the design, which sign-off refuses in the bench, so it runs here: each of the bench's
 # runs with the check bound in, which fails where a gate held back the clock edge of a cycle in which its macro is
