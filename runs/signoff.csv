@@ -79,3 +79,35 @@ forktail_b0_900,setup_slack_ns,0.033531
 forktail_b0_900,synth_cells,35445
 forktail_b0_900,timed_endpoints,29440
 forktail_b0_900,wire_length_um,295294
+forktail_b0_lp,bench_block_cycles,574
+forktail_b0_lp,bench_pixels_per_cycle,4
+forktail_b0_lp,block_cycles_over_budget,-10
+forktail_b0_lp,cell_area_um2,6066.48
+forktail_b0_lp,core_area_um2,22993.9
+forktail_b0_lp,die_area_um2,23671.9
+forktail_b0_lp,excepted_endpoints,532
+forktail_b0_lp,exceptions,14
+forktail_b0_lp,hold_slack_ns,0.002936
+forktail_b0_lp,max_delays_ns,1
+forktail_b0_lp,period_ns,1
+forktail_b0_lp,power_mw,52.8593
+forktail_b0_lp,setup_slack_ns,0.030608
+forktail_b0_lp,synth_cells,34311
+forktail_b0_lp,timed_endpoints,29474
+forktail_b0_lp,wire_length_um,290734
+forktail_lp,bench_block_cycles,576
+forktail_lp,bench_pixels_per_cycle,4
+forktail_lp,block_cycles_over_budget,-8
+forktail_lp,cell_area_um2,6026.23
+forktail_lp,core_area_um2,22993.9
+forktail_lp,die_area_um2,23671.9
+forktail_lp,excepted_endpoints,516
+forktail_lp,exceptions,14
+forktail_lp,hold_slack_ns,0.002258
+forktail_lp,max_delays_ns,1
+forktail_lp,period_ns,1
+forktail_lp,power_mw,51.8429
+forktail_lp,setup_slack_ns,0.026347
+forktail_lp,synth_cells,34106
+forktail_lp,timed_endpoints,29278
+forktail_lp,wire_length_um,283594

@@ -1,10 +1,10 @@
 # Forktail-OMS
 
-Forktail-OMS is the overlapped-block motion search and decision unit of an AV1 encoder core. For each 8x8 to 32x32 luma block it reads the above and left neighbors' finalized motion, builds their predictions over the overlap, forms the OBMC-weighted target and mask, walks an integer-pel small diamond on that target and reports the best vector, its cost and whether overlapped or plain prediction is cheaper. It is one flat ASAP7 block with 12 SRAM macros, delivered in three revisions: A0, the base, which carries 1,683 spare cells; B0, which ends a block's search early once no neighbor beats the center by more than a programmable margin and is built by an all-layer ECO on A0's routed database; and A1, the same change made on A0's spare cells by new metal alone. A0 and B0 come in two speed grades of the same RTL, outline and pins, 1.0 GHz and 0.9 ns (1.11 GHz); A1 exists at 1.0 GHz.
+Forktail-OMS is the overlapped-block motion search and decision unit of an AV1 encoder core. For each 8x8 to 32x32 luma block it reads the above and left neighbors' finalized motion, builds their predictions over the overlap, forms the OBMC-weighted target and mask, walks an integer-pel small diamond on that target and reports the best vector, its cost and whether overlapped or plain prediction is cheaper. It is one flat ASAP7 block with 12 SRAM macros, delivered in three revisions: A0, the base, which carries 1,683 spare cells; B0, which ends a block's search early once no neighbor beats the center by more than a programmable margin and is built by an all-layer ECO on A0's routed database; and A1, the same change made on A0's spare cells by new metal alone. A0 and B0 come in two speed grades of the same RTL, outline and pins, 1.0 GHz and 0.9 ns (1.11 GHz); A1 exists at 1.0 GHz. A low-power derivative of A0 and B0 at 1.0 GHz gates each macro's clock by its chip enable and six rarely loaded register banks by their loads, and brings the power on the workload from 66.5 to 51.8 mW with the same function, cycle for cycle, outline and pins.
 
 ![Routed layout](runs/routed.png)
 
-The picture is A0's routed layout at 1.0 GHz with its spares: window macros in two columns of four in the middle, motion macros to the west, target macros to the east, streams on the south edge and clocks, register port and scan on the west edge. B0's (`runs/routed_b0.png`) differs by the ECO's 349 cells beside the search control and the register file, and A1's (`runs/routed_a1.png`) only in its wires on M2 to M7. The 0.9 ns grade's layouts are `runs/routed_900.png` and `runs/routed_b0_900.png`.
+The picture is A0's routed layout at 1.0 GHz with its spares: window macros in two columns of four in the middle, motion macros to the west, target macros to the east, streams on the south edge and clocks, register port and scan on the west edge. B0's (`runs/routed_b0.png`) differs by the ECO's 349 cells beside the search control and the register file, and A1's (`runs/routed_a1.png`) only in its wires on M2 to M7. The 0.9 ns grade's layouts are `runs/routed_900.png` and `runs/routed_b0_900.png`. The derivative's are `runs/routed_lp.png` and `runs/routed_b0_lp.png`, and `runs/gates_lp.png` marks its 20 clock gates and the spare cells.
 
 ## Targets and results
 
@@ -58,6 +58,31 @@ The grade is built with `make signoff-900` in `build/900` and signed off by `sig
 | ECO equivalence | B0 equal to its RTL | | proved | `make b0-equivalence GRADE=900`, sign-off `equiv` |
 | DRC, LVS, routing | clean | clean (DRC on sampled windows) | clean | same runs |
 
+### Low-power derivative, 1.0 GHz
+
+The derivative is built with `make signoff-lp` in `build/lp` from the released RTL with `eco/lp.patch` applied to a copy, and signed off by `signoff/forktail_lp.toml` and `signoff/forktail_b0_lp.toml` on the locked limits `forktail_lp`, which are 1.0's with a goal on power. The figures come from runs `signoff-lp-a0-record` and `signoff-b0-lp-record` (layout of commit 911fd56, `runs/lp.rst`), each recorded in `runs/signoff.csv`.
+
+| target | specification | A0 | B0 | run |
+|---|---|---|---|---|
+| power on the workload | ≤ 55 mW | 51.8 mW (base 66.5) | 52.9 mW (base 67.1) | signoff-lp-a0-record, signoff-b0-lp-record |
+| idle power, clock running | (own figure) | 31.0 mW, 11.0 without the macros' stated 20 mW (base 65.6) | 31.1 mW (base 65.7) | `make idle-power` on each |
+| core clock, setup at SS with OCV | 1.0 ns | +26.3 ps | +30.6 ps | same runs |
+| compare-select loop, one cycle | ≥ 40 ps kept for the ECOs (plan), no exception | +97.6 ps | +86.8 ps | same runs (`flow/timing_classes.py`) |
+| hold at FF, both modes | ≥ 0 | +2.3 ps | +2.9 ps | same runs |
+| function | cycle for cycle as A0 | identical on the workload and random runs | B0 with MARGIN at 0 matches the derivative's A0 | `make lp-compare`, `make b0-compare DERIVATIVE=lp` |
+| no gate closes on an access | bench assertion | 12 runs, 18 gates, no miss | | `make lp-gates` |
+| throughput | block_cycles ≤ 584 | 576 | 574 | same runs |
+| cells, ceiling | ≤ 70,000 after synthesis | 34,106 | 34,311 | same runs |
+| outline, pins, spare set | as A0 | held | held | same runs, `make check-floorplan DERIVATIVE=lp` |
+| static drop per rail at SS | ≤ 3% | worst rail 1.03% (own check 2.66%, 2.05%) | 1.04% (2.66%, 2.06%) | same runs, `make check-ir` |
+| clock gates | 20 by the plan | 20 | 20 | `make check-netlist` |
+| gated macro clock pins | within 10 ps of the search control (plan) | window 246.8 ps, target 251.0 ps, line motion 244.7 ps against 243.2 ps at SS | means within 6 ps of 245.5 ps, every pin within 8 ps | `make clock-report` |
+| clock-path slew at SS | ≤ 60 ps | 47.0 ps | 47.5 ps | `make clock-report` |
+| SLVT share, scan | ≤ 35%; eight chains within 2% | 0%; 852 to 857, all flushed | 0%; 859 to 860 | `make check-netlist`, `make scan-shift` |
+| ECO disturbance | ≤ 400 cells; clock tree frozen | | 351 (316 added, 35 removed); no clock net re-routed outside the new flops' leaves | `make eco-count` |
+| ECO equivalence | B0 equal to its RTL | | proved | `make b0-equivalence`, sign-off `equiv` |
+| DRC, LVS, routing | clean | clean (DRC on sampled windows) | clean | same runs |
+
 The grade's time came from synthesis and layout repair aimed at 0.9 ns, with SLVT only where repair needed it; its drop from M5 power straps at half the pitch; its hold margin from repair to 15 ps at FF (`doc/plan.rst`, section "Speed grade 900"). Figures that depend on the SRAM macros rest on their typical-only views with a 10% derate and are estimates in both grades: the loop, the macro paths, power and drop. The design is one flat level, so there is no hierarchy for flat timing to join: sign-off times the flat layout directly.
 
 ## Tests
@@ -66,27 +91,29 @@ The test command is
 
     make test
 
-which runs `signoff run signoff/forktail.toml --only lock,design,bench,coverage,mutants`: the lock on the specification's limits, the design description, the twelve runs of the self-checking testbench (`tb/`) against the reference model, coverage and the mutant check. `make b0-test` and `make a1-test` do the same for B0's and A1's lock, design and bench on their patched RTL and bench, and `make proofs` proves the four mutants that the bench cannot see equal to the RTL. `.ci/run` runs these, then the flow through scan stitching with the spare set, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or a loose supply pin, the floorplan and scan check (with the spare count) and its faulty-layout counterpart, the pixel-count elaboration check, equivalence of the stitched netlist to the RTL and `signoff run --early` on the placed layout, and then the 0.9 ns grade's flow through scan stitching with its floorplan and scan check, equivalence and early sign-off. The testbench is the same for both grades; the grade's design description (`build/900/design.json`, made by `make grade_design GRADE=900`) runs every bench test at 0.9 ns.
+which runs `signoff run signoff/forktail.toml --only lock,design,bench,coverage,mutants`: the lock on the specification's limits, the design description, the twelve runs of the self-checking testbench (`tb/`) against the reference model, coverage and the mutant check. `make b0-test` and `make a1-test` do the same for B0's and A1's lock, design and bench on their patched RTL and bench, and `make proofs` proves the four mutants that the bench cannot see equal to the RTL. `.ci/run` runs these, then the flow through scan stitching with the spare set, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or a loose supply pin, the floorplan and scan check (with the spare count) and its faulty-layout counterpart, the pixel-count elaboration check, equivalence of the stitched netlist to the RTL and `signoff run --early` on the placed layout, and then the 0.9 ns grade's flow through scan stitching with its floorplan and scan check, equivalence and early sign-off. The testbench is the same for both grades; the grade's design description (`build/900/design.json`, made by `make grade_design GRADE=900`) runs every bench test at 0.9 ns. For the low-power derivative CI runs `make lp-test` (lock, design and the locked bench on the derivative's RTL), `make lp-gates` (every bench run with the gate check of `tests/lp_gates.sv` bound in, which fails if a gate closes in a cycle in which its macro or bank is accessed or loads), and the derivative's flow through scan stitching with its floorplan and scan check, equivalence and early sign-off.
 
 ## Building
 
-`make gds` runs synthesis, floorplan, scan flop replacement, global placement with the spare cells, scan stitching, detailed placement, the clock trees, routing, fill and the GDS merge, keeping a database after each stage in `build/`. `make eco` builds B0 on A0's routed database (`runs/eco-b0.rst`, `runs/b0-spares.rst`), and `make b0_gds` merges its GDS. `make a1` builds A1 on the same database from spare cells and new wires only (`runs/a1.rst`), and `make a1_gds` merges its GDS. `make signoff` rebuilds all three from a clean checkout, runs the whole sign-off of each (`signoff/forktail.toml`, `signoff/forktail_b0.toml`, `signoff/forktail_a1.toml`) and the project's own checks on each: `clock-report` (skew, insertion and slew at every clock-tree pin, each mode and corner), `check-netlist` (SLVT share, utilization, chains, spare cells by type), `check-ir` (static drop), `scan-shift` (a pattern through every chain of the final netlist), `four-state` (no control output unknown after reset), the equivalence of each final netlist, `eco-count` and `b0-compare` (B0 with MARGIN at 0 against A0), and for A1 `a1-count` (cells changed, nets re-routed, spares used by type) and `a1-masks` (the mask layers that differ from A0's GDS). Each own check has a `-fault` target, or a fault run (`eco-hold-fault`), that must see it fail. `make handoff` writes the hand-off views of every revision in both grades (see `doc/integration.rst`).
+`make gds` runs synthesis, floorplan, scan flop replacement, global placement with the spare cells, scan stitching, detailed placement, the clock trees, routing, fill and the GDS merge, keeping a database after each stage in `build/`. `make eco` builds B0 on A0's routed database (`runs/eco-b0.rst`, `runs/b0-spares.rst`), and `make b0_gds` merges its GDS. `make a1` builds A1 on the same database from spare cells and new wires only (`runs/a1.rst`), and `make a1_gds` merges its GDS. `make signoff` rebuilds all three from a clean checkout, runs the whole sign-off of each (`signoff/forktail.toml`, `signoff/forktail_b0.toml`, `signoff/forktail_a1.toml`) and the project's own checks on each: `clock-report` (skew, insertion and slew at every clock-tree pin, each mode and corner), `check-netlist` (SLVT share, utilization, chains, spare cells by type), `check-ir` (static drop), `scan-shift` (a pattern through every chain of the final netlist), `four-state` (no control output unknown after reset), the equivalence of each final netlist, `eco-count` and `b0-compare` (B0 with MARGIN at 0 against A0), and for A1 `a1-count` (cells changed, nets re-routed, spares used by type) and `a1-masks` (the mask layers that differ from A0's GDS). Each own check has a `-fault` target, or a fault run (`eco-hold-fault`), that must see it fail. `make handoff` writes the hand-off views of every revision in both grades and of the derivative (see `doc/integration.rst`).
 
 `GRADE=900` on any target builds the 0.9 ns grade in `build/900` with its own settings (clock period, SLVT open to repair, M5 strap pitch, hold margin), and `make signoff-900` is its whole sign-off, ECO and own checks. The grade has no A1.
+
+`DERIVATIVE=lp` on any target builds the low-power derivative in `build/lp`: make copies the released RTL and bench to `build/lp/src` and applies `eco/lp.patch` there, so the released RTL, scripts and settings are untouched and every released layout rebuilds byte for byte. B0 on the derivative applies B0's patches after it. `make signoff-lp` is the derivative's whole sign-off, ECO and own checks, with `make lp-gates` and `make lp-compare` (its RTL cycle for cycle against the frozen-spec RTL, commit 37788f8). The derivative has no A1 and no 0.9 ns grade. Every sign-off also writes the power by unit and kind (`make power-table`) and the idle power (`make idle-power`), and `make gates_picture` draws a routed layout with its clock gates and spare cells marked. `RELEASE=1` applies sign-off's release bars to every whole run.
 
 Releases 1.0 and 1.1 had no spare cells, and the current scripts always place them, so those releases are rebuilt from their own commits: `git checkout 91978c6` (tag `v1.0`) or `git checkout c1ed2c3` (tag `v1.1`) in a clean clone beside the same locked limits, then `make signoff` (and `make signoff-900` for 1.1). Both ran that way in their release runs (`runs/release-1.0.rst`, `runs/release-1.1.rst`).
 
 ## Tools
 
-The project needs the sign-off command `signoff`, which is the project's sign-off: only SIGNOFF PASS signs the design off. Synthesis, layout, simulation and equivalence run on the tools named in `tools/README.rst`, with their versions and the steps each runs. Verilator (through `signoff`), OpenROAD (pictures), KLayout (GDS merge and A1's mask comparison) and SymbiYosys with Yosys and Z3 (mutant proofs) are also used. The flow reads the ASAP7 platform from `$FLOW_HOME/platforms/asap7`.
+The project needs the sign-off command `signoff`, which is the project's sign-off: only SIGNOFF PASS signs the design off. Synthesis, layout, simulation and equivalence run on the tools named in `tools/README.rst`, with their versions and the steps each runs. Verilator (through `signoff`), OpenROAD (pictures), KLayout (GDS merge, A1's mask comparison and the picture of the derivative's gates) and SymbiYosys with Yosys and Z3 (mutant proofs) are also used. The flow reads the ASAP7 platform from `$FLOW_HOME/platforms/asap7`.
 
 ## Documents
 
-- `doc/plan.rst`: the specification, with the pipeline, search loop, memories, contexts, clocks and resets, floorplan, RTL freeze, revision B0, the 0.9 ns grade and the spare cells with revision A1.
+- `doc/plan.rst`: the specification, with the pipeline, search loop, memories, contexts, clocks and resets, floorplan, RTL freeze, revision B0, the 0.9 ns grade, the spare cells with revision A1 and the low-power derivative (section "Power recovery").
 - `doc/interface.rst`: ports, stream formats, registers, the three revisions and where requests meet.
 - `doc/integration.rst`: hand-off notes: pin order, integration rules, views, clock latency, power and drop, the two grades, spare cells, rebuilding.
 - `doc/design_review.rst`: the review findings and the tests that cover them.
-- `eco/`: B0's RTL and bench patches, and A1's on top of them.
+- `eco/`: B0's RTL and bench patches, A1's on top of them, and the derivative's RTL patch.
 - `runs/`: the run table (`runs.csv`), sign-off figures (`signoff.csv`) and a record of each run that decided something.
 
 ## Status
