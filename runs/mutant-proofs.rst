@@ -265,3 +265,38 @@ Not checked
 - The proofs run on ``rtl/``. They stand for B0 only while the ECO patch leaves ``nbr_pred.sv`` and ``nbr_motion.sv`` as they are. ``mutant_90`` needs B0's own run, because the patch changes ``search_ctrl.sv``.
 - Sign-off still reports 93 as a survivor of B0's draw, because it does not read these proofs.
 - The proof starts from zeros, as the others do.
+
+The derivative's survivors
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's draw on the low-power derivative (run ``signoff-lp-a0``) left survivors 16 and 90 in the neighbor motion fetch and 110 in the search control, and the draw on B0 on the derivative (run ``signoff-b0-lp``) 16, 90 and 93. They are the mutations of the released proofs ``mutant_15``, ``mutant_90``, ``mutant_110`` and ``mutant_93``, on the derivative's RTL, where ``left_motion``, ``left_store``, ``tile_pixels`` and ``filter_sums`` sit behind clock gates. ``make proofs DERIVATIVE=lp`` proves each on the derivative's copy of the RTL (``build/lp/src/rtl``) with its own sed script, which must change that copy. Each clock gate is modelled as the kit cell's latch and AND, and the proof script turns every register behind a gate into a register on ``clk`` with the gate's enable as its load enable; it stops if any gate is left. ``scan_en`` is left free in both copies. Survivor 90 matters here: with the condition stuck at 1 the mutant's ``left_motion`` still loads only when its gate opens, that is on the real condition, on reset or in scan, where the released mutant loaded in every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - proof
+     - engine
+     - result
+     - time
+   * - ``lp_mutant_16``
+     - abc scorr, pdr
+     - PASS
+     - 10 s
+   * - ``lp_mutant_90``
+     - smtbmc z3, 1-induction with the released invariants
+     - PASS
+     - 279 s
+   * - ``lp_mutant_110``
+     - abc scorr, pdr
+     - PASS
+     - 8 s
+   * - ``lp_mutant_93``
+     - abc scorr, pdr
+     - PASS
+     - 27 s
+   * - each fault task
+     - as the released ones
+     - FAIL, an output or miter assertion at step 4 to 28
+     - 10 to 64 s
+
+The times come from a run beside other jobs on the machine (load 20 to 25). ``lp_mutant_90`` used 279 of its 600 s, where the released proof took 122 to 223 s. Sign-off still lists these survivors, since it does not read the proofs. B0 on the derivative changes neither ``nbr_motion.sv`` nor ``nbr_pred.sv``, so the derivative's 16, 90 and 93 stand for it as well.

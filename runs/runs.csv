@@ -45,3 +45,9 @@ signoff-b0-spares,6f8450d,signoff,4,41264,6112.0,22993.9,54.6,0.026,0.000,0.005,
 eco-b0-900-spares,6f8450d,eco,4,41663,6140.0,22993.9,,,,,,0,B0 on the spare base at 0.9 ns: 359 changed (325 added; 34 removed); 8 of 23 enable nets buffered; 256 clock nets held; 70 A0 nets rerouted; none a clock net
 signoff-b0-900-spares,6f8450d,signoff,4,41663,6140.0,22993.9,54.7,0.034,0.000,0.010,0,0,B0 on the spare base at 0.9 ns: SIGNOFF PASS (recorded); loop +72.3 ps; 74.9 mW; drop 1.34%
 release-1.2,77bb01f,signoff,4,40985,6071.9,22993.9,54.4,0.044,0.000,0.005,0,0,make signoff and make signoff-900 from one clean clone: all five configurations SIGNOFF PASS and every own check; DEFs identical to the runs quoted; figures of A0 at 1.0 GHz
+b0-loop,f3c291e,eco,4,41266,6112.1,22993.9,,,,,,0,B0 at 1.0 GHz with the ECO stage's scan links costed by their own length: 351 changed (316 added; 35 removed); bound path +37.9 ps (was +25.5); loop +55.3 ps (was +53.7); a trial on a scratch copy
+signoff-b0-fix,f3c291e,signoff,4,41266,6112.1,22993.9,,0.032,0.000,0.005,0,0,B0 at 1.0 GHz with the new scan insertion: SIGNOFF PASS; loop +55.3 ps; bound +37.9 ps; worst setup candidate_ok +31.6 ps; 67.1 mW; not recorded in signoff.csv
+signoff-lp-a0,911fd56,signoff,4,40400,6026.2,22993.9,54.3,0.026,0.000,0.002,0,0,low-power derivative A0: every check but record (no row yet); 51.8 mW; loop +97.6 ps; 20 clock gates
+signoff-b0-lp,911fd56,signoff,4,40681,6066.5,22993.9,54.4,0.031,0.000,0.003,0,0,B0 on the derivative: every check but record (no row yet); 52.9 mW; loop +86.8 ps; 351 changed (316 added; 35 removed)
+signoff-lp-a0-record,911fd56,signoff,4,40400,6026.2,22993.9,54.3,0.026,0.000,0.002,0,0,low-power derivative A0: SIGNOFF PASS (recorded); 51.8 mW; drop 1.03%
+signoff-b0-lp-record,911fd56,signoff,4,40681,6066.5,22993.9,54.4,0.031,0.000,0.003,0,0,B0 on the derivative: SIGNOFF PASS (recorded); 52.9 mW; drop 1.04%
