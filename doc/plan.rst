@@ -261,7 +261,7 @@ The design is one flat level, ``forktail``. The loop spans the search control an
 RTL freeze
 ----------
 
-The RTL is frozen at tag ``rtl-freeze``, whose RTL is that of commit 8c1c3a4. Every later RTL change needs a reason from a report, a review finding or a failing test. At the freeze the netlist and outline were:
+The RTL is frozen at the RTL of commit 8c1c3a4. Every later RTL change needs a reason from a report, a review finding or a failing test. At the freeze the netlist and outline were:
 
 .. list-table::
    :header-rows: 1

@@ -20,14 +20,14 @@ Power
      - 67.13
      - 52.86
    * - idle (``make idle-power``)
-     - 65.62
+     - 65.73
      - 30.98
-     - 65.71
+     - 65.82
      - 31.07
    * - idle without the macros' stated 20 mW
-     - 45.62
+     - 45.73
      - 10.98
-     - 45.71
+     - 45.82
      - 11.07
 
 By kind on the workload (``make power-table``), A0 base against the derivative:
@@ -47,7 +47,7 @@ By kind on the workload (``make power-table``), A0 base against the derivative:
 
 By unit: the window store falls from 36.26 to 31.35 mW, the target former from 12.39 to 10.12, the neighbor motion fetch from 8.71 to 2.64, the prediction builder from 1.03 to 0.34, the register port from 0.21 to 0.08 and the clock tree from 2.81 to 2.19. The plan's estimate was 14.6 mW saved and 51.9 mW; the macros gave 12.54 mW against 12.69 (the needless clocking around each compare-select is in the measured duty), the banks 1.51 mW against 1.53 and the tree 0.62 mW against 0.5.
 
-The idle figures come from the final netlist simulated idle for 2,000 cycles after both resets, two-state from a random start (seed 1), with the last 1,000 cycles' activity read with sign-off's SS parasitics for the base and the flow's own extraction for the derivative. Every pin had activity and every free-tree sink toggled at its clock's rate. In the derivative idle every macro gate and bank gate stays closed; what remains is the free tree (4,427 sinks), the registers without a reset that the search control keeps stepping (its group addresses and the cost array behind them, about 1.5 mW) and leakage. Started from unknowns instead, those registers stay unknown and the derivative's idle figure falls to about 7.3 mW without the stated power.
+The idle figures come from the final netlist simulated idle for 2,000 cycles after both resets, two-state from a random start (seed 1), with the last 1,000 cycles' activity read with the fill stage's own SS extraction (the base's figures from the release run, ``runs/release-1.3.rst``; with sign-off's parasitics the base A0 reads 65.62 mW). Every pin had activity and every free-tree sink toggled at its clock's rate. In the derivative idle every macro gate and bank gate stays closed; what remains is the free tree (4,427 sinks), the registers without a reset that the search control keeps stepping (its group addresses and the cost array behind them, about 1.5 mW) and leakage. Started from unknowns instead, those registers stay unknown and the derivative's idle figure falls to about 7.3 mW without the stated power.
 
 Layout recovery was not applied. The cells' own leakage is 0.15 mW of the 1.70 mW and their logic 2.9 mW, so swapping cells on slack to spare to a higher threshold would move sign-off's figure by a few tenths of a milliwatt at most, while the derivative already meets the goal with 3.2 mW in hand and its hold at FF is thin (below).
 
