@@ -1,0 +1,51 @@
+DRC over the die's windows
+==========================
+
+Sign-off's ``drc`` runs the flow's KLayout deck on a sample of the die's 10 um windows: 52 of the 260 windows of this die, 20 by 13 at 9.698 x 9.388 um, in each run, and ``--seed`` draws another sample. For release 1.3 every GDS that is handed over was to pass ``drc`` on every window at least once. A run records no window places (its clips ``drc/window<k>.gds`` are numbered 0 to 51 within the sample), so we derived each clip's window from its own shapes: a clip holds every shape that touches its window grown by 0.6 um, and our script places a clip only where exactly one grid cell holds all its small shapes with that margin, refuses a folder with other than 52 clips, two clips on one cell or a clip that fits no cell, and counts a clip that fits several cells as not covered. It was seen to fail on a clip shifted by half a window, a clip removed, a clip trimmed and a clip copied over another. The script is a working aid for this record and is not part of the project.
+
+Runs ``drc-seeds-a0`` ran ``signoff run signoff/forktail.toml --only drc --seed N -j 4 --out build/signoff/drc/forktail_seedN`` on A0's 1.0 GHz GDS in a clean build of release 1.2's layout, two at a time beside other work, for seeds 1 to 45, 46 draws with the default draw of its whole sign-off run. The GDS that release 1.3 streamed differs from that one only in the structures' date fields; KLayout's layout comparison finds their geometry identical.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draws
+     - seeds
+     - windows placed per draw
+     - union
+     - sign-off's drc
+   * - 1
+     - default
+     - 52
+     - 52
+     - pass, 0 markers judged
+   * - 4
+     - 1 to 3
+     - 52
+     - 122
+     - pass, 0
+   * - 11
+     - 4 to 10
+     - 51 or 52
+     - 168
+     - pass, 0
+   * - 22
+     - 11 to 21
+     - 51 or 52
+     - 179
+     - pass, 0
+   * - 34
+     - 22 to 33
+     - 50 to 52
+     - 186
+     - pass, 0
+   * - 46
+     - 34 to 45
+     - 50 to 52
+     - 195
+     - pass, 0
+
+Each run took 7 to 12 minutes beside other work. From seed 6 on a run added 0 to 3 windows.
+
+- No run found a marker that sign-off judges, and every run passed ``drc``. Each run reported 70,800 to 75,400 markers in the rules that stock blocks break too, which sign-off does not judge.
+- The union grew fast and then nearly stopped: 52 windows in the default draw, 122 after three more seeds, 168 after ten and 195 of 260 after 45. The draws are not uniform. Of the 65 windows never placed, 16 lie wholly over macros, 32 half or more over macros, 7 less than half and 10 free of macros (along the north edge, in the north-west corner and in the south-east), and 21 of the 65 lie in the two east columns. Windows over a macro came up rarely, always among the last clips of a run, and 17 such clips in 15 windows could not be placed by the strict margin rule and are counted as not covered, although 95 to 97% of their shapes match their one candidate window in the GDS. A window wholly over a macro holds only the macro's LEF pins and the grid's straps, which sign-off takes as a black box.
+- Seeds alone therefore do not cover every window, and a full cover was not reached on any GDS. The other handed-over GDS (B0 and A1 at 1.0 GHz, A0 and B0 at 0.9 ns, the derivative's A0 and B0) went through the default draw of their release sign-off runs only, 52 windows each, with no marker. We did not run the deck on the whole die outside sign-off.
