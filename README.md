@@ -128,7 +128,7 @@ By revision, grade and derivative:
 | B0, all-layer ECO | closed, signed off, clock nets held, new scan insertion | closed, signed off, new scan insertion | closed, signed off, 52.9 mW against 55 |
 | A1, metal-only ECO on spares | closed, signed off, base layers frozen | not built: the grade has no A1, by plan | not built: the derivative has no A1, by plan |
 
-No target is open, so there is no `tb/pending`. A0 and A1 at 1.0 GHz and A0 at 0.9 ns are byte for byte release 1.2's layouts. B0 in both grades changed with the ECO stage's new scan insertion (`runs/b0-loop.rst`) and is signed off again. Releases 1.0 (commit 91978c6), 1.1 (commit c1ed2c3) and 1.2 (commit 77bb01f) are rebuilt from their own commits (see Building).
+No target is open, so there is no `tb/pending`. A0 and A1 at 1.0 GHz and A0 at 0.9 ns rebuild from stage inputs that this release left as they were, byte for byte the layouts of the runs quoted above, with sign-off figures equal to release 1.2's. B0 in both grades changed with the ECO stage's new scan insertion (`runs/b0-loop.rst`) and is signed off again. Releases 1.0 (commit 91978c6), 1.1 (commit c1ed2c3) and 1.2 (commit 77bb01f) are rebuilt from their own commits (see Building).
 
 Closed: specification, reference model, RTL at P = 4, testbench, coverage and mutants (every survivor of sign-off's draws proved equal to the RTL: A0's 15, 90 and 110 and B0's 93 in `make proofs`, B0's 90 by a run outside it, and the derivative's 16, 90, 110 and 93 in `make proofs DERIVATIVE=lp`), constraints for both modes, the flow to GDS with the spare set, the whole sign-off of A0, revisions B0 and A1 by ECO with their own sign-off, equivalence and disturbance counts, the 0.9 ns grade of A0 and B0, the low-power derivative of A0 and B0 with its gate check and cycle-for-cycle comparison, the reviews of each plan (R, S, B, C, G, P and L rows in `doc/design_review.rst`), the cause of B0's loop and bound loss on the spare base, and the hand-off views of every revision. The RTL that first passed the testbench is that of commit 37788f8 (the frozen-spec RTL). A0's RTL is frozen at the RTL of commit 8c1c3a4; every revision and grade uses it, B0, A1 and the derivative through their patches in `eco/`.
 
@@ -149,5 +149,6 @@ Open, and weaknesses that we know of:
 - The idle power is our own figure from a two-state simulation from a random start. Started from unknowns, the registers without a reset stay unknown and still, and the idle figure is about 4 mW lower in both the base and the derivative.
 - Sign-off's `equiv` on A1 left 303 registers undecided once, in a run beside other jobs on the machine, and proved them all again alone in 595 s. A1's configuration now gives the tools twice their time.
 - The tags of earlier releases were local to the machine that made them; the documents name their commits (v1.0 is 91978c6, v1.1 c1ed2c3, v1.2 77bb01f, the frozen-spec RTL 37788f8, the RTL freeze 8c1c3a4).
+- CI (`.ci/run`, 20 steps, all passing) took 23 minutes on a clean clone of b8d90eb while the release run and the DRC seed runs loaded the machine, over the 20 minutes we aim at; it was not timed alone.
 - A register write that the core performs just before `rst_n` reaches it is lost although acknowledged; the specification tells software to write the registers again after a core reset.
 - A0's bench judges the first result after a core reset before its register read-back has shown whether such a write was lost. It passes only because an A0 block always runs all its steps; B0's and A1's bench holds that result until the read-back, and A0's frozen bench was left as it is.
