@@ -22,7 +22,7 @@ Release 1.3 adds the low-power derivative of A0 and B0 at 1.0 GHz, signs B0 off 
                                 signoff: PASS                                                  exit 0 in 2011 s
    make handoff                 every revision at 1.0 GHz, A0 and B0 at 0.9 ns, the derivative's A0 and B0     exit 0 in 197 s
 
-All seven ``record`` checks passed. The release bars added no failure. B0's rows in ``runs/signoff.csv`` still hold release 1.2's figures, and B0's new ones lie within the check's 2%.
+All seven ``record`` checks passed. The release bars added no failure. B0's new figures lay within the check's 2% of release 1.2's rows, and after the run B0's rows in ``runs/signoff.csv`` were recorded again from the release's own build in both grades (runs ``signoff-b0-record`` and ``signoff-b0-900-record``, SIGNOFF PASS each).
 
 Layouts
 -------
@@ -90,4 +90,4 @@ Every own check passed on each of the seven layouts:
 
 The hand-off views of all seven layouts are in ``build/handoff``, ``build/900/handoff`` and ``build/lp/handoff``, each with GDS, LEF, netlist, pin order, and Liberty, SPEF and constraints at SS, TT and FF, and A1's mask list. Each corner's timing view was written in a session of its own.
 
-Not checked in this run: DRC beyond each sign-off's default draw of 52 windows (``runs/drc-cover.rst`` covers 195 of 260 windows of A0's GDS with 46 draws), and B0's figures were not recorded again in ``runs/signoff.csv``.
+Not checked in this run: DRC beyond each sign-off's default draw of 52 windows (``runs/drc-cover.rst`` covers 195 of 260 windows of A0's GDS with 46 draws).

@@ -50,35 +50,35 @@ forktail_a1,wire_length_um,303336
 forktail_b0,bench_block_cycles,574
 forktail_b0,bench_pixels_per_cycle,4
 forktail_b0,block_cycles_over_budget,-10
-forktail_b0,cell_area_um2,6111.95
+forktail_b0,cell_area_um2,6112.13
 forktail_b0,core_area_um2,22993.9
 forktail_b0,die_area_um2,23671.9
 forktail_b0,excepted_endpoints,536
 forktail_b0,exceptions,14
-forktail_b0,hold_slack_ns,0.004582
+forktail_b0,hold_slack_ns,0.004581
 forktail_b0,max_delays_ns,1
 forktail_b0,period_ns,1
-forktail_b0,power_mw,67.1302
-forktail_b0,setup_slack_ns,0.025539
+forktail_b0,power_mw,67.1324
+forktail_b0,setup_slack_ns,0.031564
 forktail_b0,synth_cells,34385
 forktail_b0,timed_endpoints,29440
-forktail_b0,wire_length_um,301571
+forktail_b0,wire_length_um,301206
 forktail_b0_900,bench_block_cycles,574
 forktail_b0_900,bench_pixels_per_cycle,4
 forktail_b0_900,block_cycles_over_budget,-10
-forktail_b0_900,cell_area_um2,6139.99
+forktail_b0_900,cell_area_um2,6139.51
 forktail_b0_900,core_area_um2,22993.9
 forktail_b0_900,die_area_um2,23671.9
 forktail_b0_900,excepted_endpoints,536
 forktail_b0_900,exceptions,14
-forktail_b0_900,hold_slack_ns,0.009614
+forktail_b0_900,hold_slack_ns,0.009601
 forktail_b0_900,max_delays_ns,0.9
 forktail_b0_900,period_ns,0.9
-forktail_b0_900,power_mw,74.9194
-forktail_b0_900,setup_slack_ns,0.033531
+forktail_b0_900,power_mw,74.9211
+forktail_b0_900,setup_slack_ns,0.03011
 forktail_b0_900,synth_cells,35445
 forktail_b0_900,timed_endpoints,29440
-forktail_b0_900,wire_length_um,295294
+forktail_b0_900,wire_length_um,295123
 forktail_b0_lp,bench_block_cycles,574
 forktail_b0_lp,bench_pixels_per_cycle,4
 forktail_b0_lp,block_cycles_over_budget,-10

@@ -134,7 +134,7 @@ Closed: specification, reference model, RTL at P = 4, testbench, coverage and mu
 
 Open, and weaknesses that we know of:
 
-- B0's loop at 1.0 GHz on the spare base keeps +55.3 ps against 63.5 ps before the spares. Most of the loss is A0's own on that base (its worst loop start moved, +75.3 ps), and the ECO's isolation buffers cost 20 ps of it; the bound path's loss came from the ECO stage's scan insertion and is fixed (+37.9 ps, `runs/b0-loop.rst`). B0's row in `runs/signoff.csv` still holds release 1.2's figures, within the record check's 2% of the new ones.
+- B0's loop at 1.0 GHz on the spare base keeps +55.3 ps against 63.5 ps before the spares. Most of the loss is A0's own on that base (its worst loop start moved, +75.3 ps), and the ECO's isolation buffers cost 20 ps of it; the bound path's loss came from the ECO stage's scan insertion and is fixed (+37.9 ps, `runs/b0-loop.rst`). B0's rows in `runs/signoff.csv` were recorded again from the release's layouts in both grades (runs `signoff-b0-record` and `signoff-b0-900-record`).
 - A1's clock arrives 1.6 ps later than A0's in the flow's extraction, through the coupling of A1's new wires to the held tree, more than the 1 ps that the plan allowed; sign-off's hold is A0's +4.6 ps.
 - A1's held routing cannot clear every violation at crowded spare pins: its first route left 12, and the stage needed a second choice of spares, which passes by the 13 on them (`runs/a1.rst`). Its own equivalence run reads a copy of the netlist with the used spare flops named after their registers; sign-off's `equiv` proves the layout as it is.
 - After A1, the spares at the step sequencing and the register port's select cells are used up; a later fix there reaches the compare-select cluster or the grid.
