@@ -53,4 +53,4 @@ signoff-lp-a0-record,911fd56,signoff,4,40400,6026.2,22993.9,54.3,0.026,0.000,0.0
 signoff-b0-lp-record,911fd56,signoff,4,40681,6066.5,22993.9,54.4,0.031,0.000,0.003,0,0,B0 on the derivative: SIGNOFF PASS (recorded); 52.9 mW; drop 1.04%
 release-1.3,7d53329,signoff,4,40985,6071.9,22993.9,54.4,0.044,0.000,0.005,0,0,make signoff; signoff-900 and signoff-lp with RELEASE=1 from one clean clone: all seven configurations SIGNOFF PASS and every own check; B0 new in both grades; other DEFs identical to the runs quoted; figures of A0 at 1.0 GHz
 signoff-b0-record,7d53329,signoff,4,41266,6112.1,22993.9,54.6,0.032,0.000,0.005,0,0,B0 at 1.0 GHz from release 1.3's build: SIGNOFF PASS (recorded)
-signoff-b0-900-record,7d53329,signoff,4,41670,6140.0,22993.9,54.7,0.030,0.000,0.010,0,0,B0 at 0.9 ns from release 1.3's build: SIGNOFF PASS (recorded); loop +74.6 ps
+signoff-b0-900-record,7d53329,signoff,4,41658,6139.5,22993.9,54.7,0.030,0.000,0.010,0,0,B0 at 0.9 ns from release 1.3's build: SIGNOFF PASS (recorded); loop +74.6 ps
