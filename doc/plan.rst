@@ -822,3 +822,256 @@ Verification of the derivative
 - A gate check bound into the bench asserts, in every run, that each gate passes the clock edge of every cycle in which its macro's chip enable is high or its bank loads, by the released RTL's own load conditions. Its fault run closes one gate in such a cycle and must fail.
 - Equivalence proves the derivative's final netlist against the derivative's RTL, with the gates compared as cells, and B0 on the derivative against B0's RTL on the derivative.
 - ``make check-netlist`` counts the clock gates (20), and ``make clock-report`` gives the insertion and skew of the gated macro pins by macro type.
+
+Compact outline
+---------------
+
+After release 1.3 the low-power derivative is laid out again on a smaller die for a cost-down of the chip's floorplan. The compact derivative keeps the derivative's RTL (the released RTL with ``eco/lp.patch``, cycle for cycle as A0), the pin order, the twelve macros, the spare set, every 1.0 GHz limit and the 55 mW power goal. The die must be at most 17,750 um2, 75% of the released 23,671.9 um2, still 1.6:1 with the streams on the south (long) edge and clock, register port and scan on the west edge. Its configurations are ``forktail_compact`` (A0) and ``forktail_b0_compact`` (B0 by the same ECO stage) on the locked limits ``forktail_compact.limits.toml``. It is built by ``make DERIVATIVE=compact`` in ``build/compact`` and signed off by ``make signoff-compact``. There is no 0.9 ns build and no A1 of it. The released layouts and the derivative on the released outline stay as they are.
+
+The figures below come from the derivative's release build (release 1.3, commit 7d53329; runs ``signoff-lp-a0-record`` and ``signoff-b0-lp-record``) unless a run is named.
+
+Outline
+~~~~~~~
+
+The floorplan derives the outline from the scan-ready netlist as the released one did, with each flop counted at its scan twin's area, at a starting utilization of 70% and 1.6:1 in whole pairs of rows and whole sites.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - derivation
+   * - cells of the derivative's netlist
+     - 5,415.1 um2
+     - the floorplan stage's own count on the derivative (``build/lp/floorplan/outline.txt``)
+   * - macros
+     - 6,448.3 um2
+     - 8 x 361.2 + 2 x 1,404.5 + 2 x 375.1
+   * - core at 70%
+     - 16,947 um2
+     - (5,415.1 + 6,448.3) / 0.70
+   * - rows
+     - 382
+     - 2 x round(sqrt(16,947 / 1.6) / 0.54)
+   * - core
+     - 165.024 x 103.140 um
+     - 3,056 sites of 0.054 um by 382 rows of 0.270 um, 1.6000:1
+   * - die
+     - 167.184 x 105.300 um, 17,604.5 um2
+     - the core with 1.08 um on every side, 74.4% of the released die
+   * - starting utilization
+     - 69.70%
+     - (5,415.1 + 6,448.3) / 17,020.6, within the 0.39 points that one pair of rows and one site of rounding give
+   * - with the spare set
+     - 70.76%
+     - 180 um2 of spare cells more
+
+A utilization of 71% would round to 378 rows and 69% to 384 rows, whose die (168.048 x 105.840 um, 17,786 um2) is over the ceiling. The floorplan stage computes the starting utilization and fails when it lies further from 70% than the rounding allows.
+
+The derivative's final layout uses 6,026 um2 of cells, taps, tree and repair buffers outside the macros (``make check-netlist DERIVATIVE=lp``). On the compact core that is 73.3% with the macros. The rows left beside the macros' 2.16 um keep-out (below) give about 8,700 um2, so the cells fill about 69% of the rows outside the macros, against about 42% on the released outline.
+
+Macros
+~~~~~~
+
+The arrangement keeps the released one, because every reason for it stands: the loop wants the window macros around the compare-select, the fill bus and the target former's source stream come from the south, and all three macro types have their pins on one edge (M4, the full height of the west edge as drawn, clock at the top). Every macro stays flush with the north edge of the core, so that no row piece too short for a tap is left above it, in R0 or MY as before. A macro's y is a multiple of the M4 pitch (48 nm), which puts its pins on the tracks.
+
+Turning a macro by 90 degrees would put its M4 pins on a horizontal edge, where M4, itself horizontal, can reach them only along the edge. Splitting the window cluster into two rows of four would double its channels and put half the window macros twice as far from the compare-select. Neither is done. The price of the lower core is the south strip, which we accept and size below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - x (um, west edge)
+     - width (um)
+     - orientation
+     - why
+   * - register and reset logic
+     - 1.08
+     - 12.0
+     - (rows)
+     - west pins: register port, resets, scan ports and the rate table
+   * - line motion, two stacked
+     - 13.08
+     - 8.93
+     - MY, pins east
+     - the neighbor motion fetch lies east of them, under the ``fmv_`` pins
+   * - neighbor motion fetch and prediction builder
+     - 22.01
+     - 13.28
+     - (rows)
+     - 0.4 of the width left for logic
+   * - window, even words, four stacked
+     - 35.29
+     - 16.72
+     - MY, pins east
+     - faces the window channel
+   * - window channel
+     - 52.01
+     - 30.0
+     - (rows)
+     - read capture, candidate fetch's window side, compare-select and the next-address registers
+   * - window, odd words, four stacked
+     - 82.01
+     - 16.72
+     - R0, pins west
+     - faces the window channel
+   * - cost array and target former
+     - 98.73
+     - 17.93
+     - (rows)
+     - 0.6 of the width left for logic
+   * - target, half 0
+     - 116.66
+     - 16.72
+     - MY, pins east
+     - faces the target channel
+   * - target channel
+     - 133.38
+     - 16.0
+     - (rows)
+     - the ping-pong write and read muxes
+   * - target, half 1
+     - 149.38
+     - 16.72
+     - R0, pins west
+     - flush with the east edge of the core
+
+The window stack is 4 x 21.6 um with three gaps of 0.48 um (the lowest pins lie 48 nm above a macro's edge, closer than M4's 72 nm spacing to the macro below), 87.84 um, so the cluster's south edge lies at y = 16.38 um and the south strip under it is 15.3 um high, 13.1 um of rows beside the keep-out. Under the target macros (84 um) the strip is 19.1 um and under the line-motion stack (84.48 um) 18.7 um.
+
+- The loop. The compare-select sits in the middle of the window channel. The farthest address pins are those of bank 3 at the top of the cluster, about 44 um north of the channel's middle and 15 um east or west, against 20 um on the released outline with the same stack. The loop's wire is therefore no longer than released, and its read data comes back over the same distance into the read capture beside each macro.
+- The fill bus. ``win_data[0:63]`` (the even word) lies at x = 52.8 to 80.3 um, under the channel, and ``win_data[64:127]`` at x = 80.7 to 108.3 um, under the odd column and the cost array. The window input buffer (``head_beat``, ``tail_beat``) sits in the strip under the cluster and each half goes north through the channel to the four pin fields of its column, 88 um at most, against about 100 um on the released outline. The fill data is registered at the buffer and again in the macro, so these wires have a whole cycle.
+- The target former sits east of the cluster and in the strip under the target macros, below the ``src_`` pins (x = 139.2 to 166.7 um). Its write data reaches both halves' pin fields in the target channel from the south, and candidate fetch reads both halves across the channel and over half 0 on M5 to M7 into the cost array west of it. On the released outline this channel was 20 um, and its tightest area was at 85% of what detailed routing can fill (the derivative's global route). At 16 um it keeps 11.7 um of rows between the keep-outs.
+- Channels and halos. Rows keep 2.16 um (8 rows) from every macro, as on the released outline, so the tap cells keep their halo and the pin fields their access. The mouths of the window and target channels are capped at 50% density over 6 um above and below the macros' south edge, and the window channel's rows at 60%, so that wires find room and the ECO finds rows beside the search control. These caps guide global placement only and are checked on the placed layout as before.
+
+Pins
+~~~~
+
+The 382 stream pins lie on the south edge in the neighbor's order, spread evenly on M5, 167.184 / 383 = 0.4365 um apart (0.5064 um on the released die). The pitch is over nine M5 tracks, so each pin keeps its own track. The west edge takes the 94 other pins on M4, 105.300 / 95 = 1.108 um apart, south to north in the listed order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - pins (from the west, 1 to 382)
+     - x of first and last (um)
+   * - ``fmv_valid``, ``fmv_ready``, ``fmv_data[0:39]``
+     - 1 to 42
+     - 0.437 to 18.333
+   * - ``res_valid``, ``res_ready``, ``res_data[0:63]``
+     - 43 to 108
+     - 18.770 to 47.143
+   * - ``win_valid``, ``win_ready``, ``win_last``, ``win_addr[0:8]``
+     - 109 to 120
+     - 47.580 to 52.381
+   * - ``win_data[0:127]``
+     - 121 to 248
+     - 52.818 to 108.255
+   * - ``patch_valid``, ``patch_ready``, ``patch_last``, ``patch_data[0:63]``
+     - 249 to 315
+     - 108.691 to 137.501
+   * - ``src_valid``, ``src_ready``, ``src_last``, ``src_data[0:63]``
+     - 316 to 382
+     - 137.938 to 166.747
+
+The pin of rank k lies at x = k x 0.4365 um before the placer snaps it to the nearest M5 track. The hand-off view ``pin_order.txt`` of each compact revision gives every pin's layer and place as laid out, which is the table that the neighbor abuts.
+
+Each stream input is buffered at its pin and captured by a register of its unit's input stage in the strip above it, as on the released outline. The ``win_data`` registers lie under the window cluster, the ``src_data`` ones under the target macros.
+
+Routing
+~~~~~~~
+
+The derivative's global route used 13.4% of the router's resource (M2 8.5%, M3 18.5%, M4 18.0%, M5 11.0%, M6 13.3%, M7 9.6%) with 362,512 um of wire and no overflow after its congestion iterations. The compact core has 74.0% of the area, and a fixed netlist's wire shrinks about as the die's side does (0.86 to 0.90), so we expect about 320,000 to 330,000 um of wire and 16% of the resource: about 22% on M3 and 21% on M4, 10% on M2, 13% on M5, 16% on M6 and 11% on M7. The average leaves room, so the hot spots decide:
+
+- The south edge. 382 pins on 167 um and every stream's input buffers, with the fill bus fanning out above them.
+- The window channel's mouth, where the fill bus's 128 bits enter the channel and the four pin fields of each column begin.
+- The window and target pin fields: 138 pins on each window macro's 21.4 um edge and 267 on a target macro's 83.6 um edge.
+
+For each the measure is the one that the released floorplan has (density caps at the channel mouths, the keep-out at the macros) and another is added only where this outline's global route or placement report shows a cause: placement padding or a denser cap at the mouth, a partial blockage in a channel, or spreading the pins of a group. Each attempt goes into ``runs/runs.csv`` with the cause that it answers, and detailed routing starts only from a global route with no overflow and placed timing at SS near met.
+
+Placement density
+~~~~~~~~~~~~~~~~~
+
+The released outline placed at a target density of 0.60. Here the rows outside the macros hold about 64% of cells before the tree and repair, so the target density must be above that or the placer cannot spread them. The compact build places at 0.72, so that the placer keeps some room in every bin and the channel caps above still bind.
+
+Power grid and drop
+~~~~~~~~~~~~~~~~~~~
+
+The grid is the released one on the smaller core: M1 and M2 rails, M5 straps at 5.4 um, M6, M7, M8 and M9 straps, and M5 straps over each macro at 2.7 um to pick up its M4 supply bars. The feed points stay bumps at a 50 um pitch for each rail, fed at the M9 strap points under a 16 um pad. ``make check-ir`` centers the lattice on the die and derives the points from the routed grid. On the compact die it gives 8 VDD bumps (2 rows of 4) and 6 VSS bumps (2 rows of 3), against 12 and 8 on the released die, and the compact configurations take the points from it.
+
+The derivative's drop was 0.70% (VDD) and 1.03% (VSS) in sign-off. The compact die draws about the same current through two thirds of the bumps (VDD) and three quarters (VSS), while each bump feeds a smaller part of the grid over shorter M9 and M8 spans. We expect 0.8 to 1.5% per rail, within the 3% limit, and the macro farthest from a feed point (a window macro at the top of the cluster, about 25 um from the nearest bump) sets the worst point.
+
+Clock tree and gated macro clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree is built as for the derivative: one ``clk`` tree with each macro's ``ICGx8DC`` set beside its clock pin, just outside the keep-out, a subtree behind each bank gate, and the ``reg_clk`` tree delayed at its root to reach its registers with ``clk``. The macros' clock pins are at the top of their west edge, so each gate lies in the channel that the macro faces. The gated macro pins must stay within 10 ps of the search-control registers' mean at SS, as ``make clock-report`` shows by macro type. The tree is smaller than released (about 15% shorter trunks), so insertion should fall a few picoseconds.
+
+The derivative's worst setup path (+26.3 ps) launches ``filter_sums`` from the filter gate's subtree, which arrives later than the free clock that captures ``pred_pixels``. A bank gate's subtree adds the gate's own delay (about 25 ps at SS for ``ICGx1``) to its registers' clock. On the compact layout we read the worst setup paths from gated launches after the tree. Where a gated launch is the worst path and its capture register is on the free tree, the gate's clock pin is hung one level higher in the tree, so that its subtree's registers arrive a buffer's delay earlier. That is done only where the report shows the gain and hold at FF on the launch's paths allows it.
+
+Spare set and scan
+~~~~~~~~~~~~~~~~~~
+
+The spare set stays: a grid of 5 x 4 units over the core (fields of 33.0 x 25.8 um, each moved out of the macro keep-outs) and clusters at the search loop's registers (10, 8 and 8 units) and the register port's configuration (5). Each cluster lies in rows of 6 um x sqrt(units), so the largest is 19 um wide and fits in the window channel's 25.7 um of rows.
+
+The eight chains are stitched by location on the compact placement and balanced within 2%, with a lockup latch where a chain passes from ``reg_clk`` to ``clk`` flops. Each chain is shorter in wire than on the released outline and no new crossing is added.
+
+Hold at the port inputs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's hold at FF was +2.3 ps at ``scan_in[2]`` in shift and +3.3 ps at ``reg_wdata[5]`` in func, under the flow's 5 ps margin. The cause is traced on the derivative's routed layout and given with its figures in ``runs/compact.rst``. The compact flow repairs hold at the port inputs to the margin on the parasitics that decide it, or the record says why it cannot.
+
+B0 in a denser layout
+~~~~~~~~~~~~~~~~~~~~~
+
+B0 is built on the compact A0 by the same ECO stage and patch: 316 cells added in the derivative's B0 with 35 moved, 351 in all. A new cell is placed beside the registers it serves, where the loop clusters' spare units stand, and legalization moves the neighbors it displaces. At 69% in the rows a new cell displaces more neighbors than at 42%. The window channel's rows, where the search control sits, are capped at 60% in placement, and the loop clusters keep free rows in the channel, so that the stage finds room beside the search control and the count stays under 400. The stage counts added, removed, moved and resized cells and fails over 400. If the first run goes over, the cap in the channel is the one setting that answers it, and it is lowered only with the record of that count.
+
+Own checks' bounds
+~~~~~~~~~~~~~~~~~~
+
+The floorplan check holds the compact layout to its own starting utilization, 70% within one point, and its placed utilization to at most 80% (the derivative's final 6,026 um2 of cells with the macros is 73.3% of the compact core, and the tree and repair add a few points more in a denser layout). ``make check-netlist`` holds the final layout to 80% of the core. The power feed points are the compact grid's. The released configurations keep their bounds (52% and 70%). Each fault target is run on the compact layout too.
+
+Expected figures
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - derivative, released outline
+     - compact, expected
+     - derivation
+   * - die
+     - 23,671.9 um2
+     - 17,604.5 um2
+     - the outline above
+   * - setup at SS
+     - +26.3 ps
+     - +20 to +35 ps
+     - the same paths in a smaller core; the gated launch balanced where it gains
+   * - loop at SS
+     - +97.6 ps
+     - +85 to +105 ps
+     - no longer wires; denser placement may push loop cells off their best rows
+   * - port bound at SS
+     - +30.6 ps (B0)
+     - +25 ps or more
+     - bound paths are register to register at the port stage
+   * - hold at FF
+     - +2.3 ps
+     - +5 ps or more
+     - the port-input repair above
+   * - power on the workload
+     - 51.84 mW
+     - 51.0 to 51.8 mW
+     - the same macro and flop power; wires about 12% shorter save part of the 3 mW of logic and tree
+   * - drop, worst rail
+     - 1.03%
+     - 0.8 to 1.5%
+     - as above
+   * - cells after layout
+     - 40,400
+     - 40,400 to 41,000
+     - more repair buffers in a denser layout
+   * - B0's cells
+     - 351
+     - 350 to 390
+     - more neighbors moved
