@@ -46,8 +46,37 @@ BUILD := build/lp
 CONFIG_SUFFIX := _lp
 # The floorplan keeps the released outline, which the derivative's smaller netlist would not derive.
 export KEEP_OUTLINE := 1
+# COMPACT DERIVATIVE
+# DERIVATIVE=compact builds the derivative's RTL in build/compact on an outline of its own, derived at 70% starting
+# utilization, with the floorplan's compact macro places and the checks' bounds for that outline.
+else ifeq ($(DERIVATIVE),compact)
+ifneq ($(GRADE),1000)
+$(error the compact derivative is built at GRADE=1000 only)
+endif
+BUILD := build/compact
+CONFIG_SUFFIX := _compact
+export COMPACT_OUTLINE := 1
+# The rows outside the macros and the mouths' caps hold 68% of cells before the tree, so the placer's target sits
+# 7 points above that rather than at the released 0.60.
+PLACE_DENSITY := 0.75
+# Rows that are two thirds full draw about 1.6 times the released current per micron of rail. The first layouts'
+# grid check found the drop in rail ends beside the macros, fed from one strap only: 4.7% (VDD) with straps at
+# 5.4 um and 4.4% at 2.7 um, nine tenths of it within 2.5 um of the strap. At 1.8 um no rail end is longer than that.
+M5_PITCH := 1.8
+# Hold at the port inputs is repaired once more on the routed extraction (flow/fill.tcl).
+export HOLD_AFTER_ROUTE := 1
 else ifneq ($(DERIVATIVE),)
-$(error DERIVATIVE must be empty or lp)
+$(error DERIVATIVE must be empty, lp or compact)
+endif
+# Both derivatives read the released RTL with eco/lp.patch applied to a copy.
+LP_RTL := $(filter lp compact,$(DERIVATIVE))
+# The floorplan check's starting utilization and the placed and final ceilings follow the outline.
+ifeq ($(DERIVATIVE),compact)
+export START_UTILIZATION := 0.70
+export UTILIZATION_CEILING := 0.80
+else
+export START_UTILIZATION := 0.52
+export UTILIZATION_CEILING := 0.70
 endif
 export CLK_PERIOD := $(GRADE)
 CLK_PERIOD_NS := $(shell python3 -c 'print($(GRADE) / 1000)')
@@ -72,7 +101,7 @@ RTL_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 else
 RTL_SOURCES := $(wildcard rtl/*.sv)
 endif
-ifeq ($(DERIVATIVE),lp)
+ifneq ($(LP_RTL),)
 LP_SRC := $(BUILD)/src
 RTL_FILES := $(addprefix $(LP_SRC)/,$(RTL_SOURCES))
 FOUR_STATE_SOURCES := $(RTL_FILES) $(LP_SRC)/tb/forktail_model.sv $(LP_SRC)/tb/forktail_tb.sv
@@ -166,7 +195,7 @@ test: grade_design
 # that script no longer changes the RTL, since it would then prove the RTL against itself.
 # The derivative's proofs read its RTL copy and model each clock gate as a clock enable, since a gate decides when
 # the registers behind it load.
-ifeq ($(DERIVATIVE),lp)
+ifneq ($(LP_RTL),)
 PROOFS := lp_mutant_16:nbr_motion lp_mutant_90:nbr_motion lp_mutant_110:search_ctrl lp_mutant_93:nbr_pred
 PROOF_RTL := $(LP_SRC)/rtl
 else
@@ -301,7 +330,7 @@ lp_src:
 	$(call stage,src,$(RTL_SOURCES) $(wildcard tb/*.sv) design.json $(LP_PATCH),\
 	  $(call lp_copy,$(LP_SRC),$(LP_PATCH)))
 
-ifeq ($(DERIVATIVE),lp)
+ifneq ($(LP_RTL),)
 b0_src:
 	$(call stage,b0/src,$(RTL_SOURCES) $(wildcard tb/*.sv) design.json $(LP_PATCH) $(ECO_PATCHES),\
 	  $(call lp_copy,$(B0_SRC),$(LP_PATCH) $(ECO_PATCHES)))
@@ -628,7 +657,7 @@ CHECK_NETLIST_DIR ?= $(BUILD)/check_netlist
 # The released RTL gates the window fill and the target former's datapath. The derivative adds a gate for each of
 # the twelve macros and for six banks that load rarely: the prediction tiles, the filter sums, the left column
 # store, the line and left motion registers and the rate table.
-ifeq ($(DERIVATIVE),lp)
+ifneq ($(LP_RTL),)
 CLOCK_GATES := 20
 else
 CLOCK_GATES := 2
@@ -732,6 +761,7 @@ ifneq ($(filter a1,$(REVISIONS)),)
 	cp $(A1)/masks/mask_layers.txt $(BUILD)/handoff/a1/mask_layers.txt
 	@$(MAKE) --no-print-directory handoff GRADE=900
 	@$(MAKE) --no-print-directory handoff DERIVATIVE=lp
+	@$(MAKE) --no-print-directory handoff DERIVATIVE=compact
 endif
 
 handoff-view:
@@ -982,12 +1012,18 @@ signoff-900:
 signoff-lp:
 	$(MAKE) --no-print-directory signoff DERIVATIVE=lp
 
+# The compact derivative's sign-off, from its own build folder.
+.PHONY: signoff-compact
+
+signoff-compact:
+	$(MAKE) --no-print-directory signoff DERIVATIVE=compact
+
 # Lock, design and bench on the derivative's RTL, and its outputs cycle for cycle against the frozen-specification
 # RTL or another LP_REFERENCE, such as HEAD for the released RTL.
 SIGNOFF_LP_FUNCTION ?= lock,design,bench
 LP_REFERENCE ?= 37788f8
 
-ifeq ($(DERIVATIVE),lp)
+ifneq ($(LP_RTL),)
 lp-test: lp_src
 	signoff run $(A0_CONFIG) --only $(SIGNOFF_LP_FUNCTION) --out $(BUILD)/signoff/function
 

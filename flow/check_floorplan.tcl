@@ -18,7 +18,8 @@ set channel [open $env(OUTLINE)]
 set outline [dict create {*}[string map {"\n" " "} [read $channel]]]
 close $channel
 set start [dict get $outline start_utilization]
-verdict utilization [expr {abs($start - 0.52) <= 0.01}] [format "starting utilization %.3f, target 0.52" $start]
+set target $env(START_UTILIZATION)
+verdict utilization [expr {abs($start - $target) <= 0.01}] [format "starting utilization %.3f, target %.2f" $start $target]
 set core [$block getCoreArea]
 set aspect [expr {double([$core dx]) / [$core dy]}]
 verdict aspect [expr {abs($aspect - 1.6) <= 0.02}] [format "core %.1f x %.1f um, aspect %.3f, target 1.6" \
@@ -29,7 +30,8 @@ foreach inst [$block getInsts] {
   set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 set used [expr {$area / ([microns [$core dx]] * [microns [$core dy]])}]
-verdict density [expr {$used <= 0.70}] [format "placed utilization %.3f, at most 0.70" $used]
+set ceiling $env(UTILIZATION_CEILING)
+verdict density [expr {$used <= $ceiling}] [format "placed utilization %.3f, at most %.2f" $used $ceiling]
 
 # MACROS
 # Orientation follows the plan: pins of the even-word window column, the west target half and the motion column

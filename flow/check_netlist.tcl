@@ -29,13 +29,14 @@ foreach inst [$block getInsts] {
 verdict slvt [expr {$slvt <= 0.35 * $cells}] [format "%d of %d cells SLVT (%.1f%%), at most 35%%" $slvt $cells [expr {100.0 * $slvt / $cells}]]
 
 # UTILIZATION
-# Cells, taps and macros over the core that the floorplan recorded; the floorplan check holds placement to 70%.
+# Cells, taps and macros over the core that the floorplan recorded, against the outline's ceiling.
 set channel [open $env(OUTLINE)]
 set outline [dict create {*}[string map {"\n" " "} [read $channel]]]
 close $channel
 set core [expr {[dict get $outline core_width_um] * [dict get $outline core_height_um]}]
 set used [expr {$area / $core}]
-verdict utilization [expr {$used <= 0.70}] [format "%.1f of %.1f um2 used (%.1f%%), at most 70%%" $area $core [expr {100 * $used}]]
+set ceiling $env(UTILIZATION_CEILING)
+verdict utilization [expr {$used <= $ceiling}] [format "%.1f of %.1f um2 used (%.1f%%), at most %.0f%%" $area $core [expr {100 * $used}] [expr {100 * $ceiling}]]
 
 # SCAN CHAINS
 # Each chain is followed from its scan_in port along SI pins to its scan_out port. Buffers and inverters that

@@ -6,12 +6,21 @@ set out $env(STAGE_DIR)
 # FROZEN OUTLINE
 # The outline was fixed at RTL freeze and the chip reserves its place, so it is an input here: 3,552 sites by 444
 # rows. A rebuild from another netlist keeps the die, the macros, the pins and the grid where they are.
-set utilization 0.52
+# The compact derivative's outline came from the derivative's netlist at 70%: 3,056 sites by 382 rows.
 set aspect 1.6
 set site_width 0.054
 set row_height 0.270
-set core_width [expr {3552 * $site_width}]
-set core_height [expr {444 * $row_height}]
+if {[info exists env(COMPACT_OUTLINE)]} {
+  set utilization 0.70
+  set sites 3056
+  set rows 382
+} else {
+  set utilization 0.52
+  set sites 3552
+  set rows 444
+}
+set core_width [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
 
 set margin 1.08
 initialize_floorplan -site asap7sc7p5t \
@@ -21,7 +30,8 @@ source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # OUTLINE CHECK
-# The outline came from the scan-ready netlist at 52% and 1.6:1, each flop counted at the area of its scan twin.
+# The outline came from the scan-ready netlist at the utilization above and 1.6:1, each flop counted at the area of
+# its scan twin.
 # The same derivation on the netlist given here must land on the frozen outline's utilization within what one
 # pair of rows and one site of rounding change.
 set block [ord::get_db_block]
@@ -47,7 +57,7 @@ set rounding [expr {$utilization * (2 * $row_height / $core_height + $site_width
 
 set figures [open $out/outline.txt w]
 foreach {name value} [list cell_area_um2 $cell_area macro_area_um2 $macro_area utilization $utilization \
-                        core_width_um $core_width core_height_um $core_height rows 444 \
+                        core_width_um $core_width core_height_um $core_height rows $rows \
                         core_area_um2 [expr {$core_width * $core_height}] \
                         start_utilization $start_utilization rounding $rounding \
                         derived_rows $derived_rows derived_sites $derived_sites] {
@@ -67,7 +77,8 @@ if {[info exists env(KEEP_OUTLINE)]} {
     error [format "floorplan: FAIL starting utilization %.2f%% on the frozen outline, %.2f%% +- %.2f%% planned" \
       [expr {100 * $start_utilization}] [expr {100 * $utilization}] [expr {100 * $rounding}]]
   }
-  puts [format "floorplan: starting utilization %.2f%%, within %.2f%% of 52%%" [expr {100 * $start_utilization}] [expr {100 * $rounding}]]
+  puts [format "floorplan: starting utilization %.2f%%, within %.2f%% of %.0f%%" [expr {100 * $start_utilization}] \
+    [expr {100 * $rounding}] [expr {100 * $utilization}]]
 }
 
 # MACROS BY NAME
@@ -109,12 +120,19 @@ set west $margin
 lassign [macro_size [dict get $window 0]] window_width window_height
 lassign [macro_size [dict get $target 0]] target_width target_height
 lassign [macro_size [dict get $motion 0]] motion_width motion_height
-set window_channel 40.0
+# The compact outline narrows the register side and both channels to what their logic and pins need.
+if {[info exists env(COMPACT_OUTLINE)]} {
+  set window_channel 30.0
+  set target_channel 16.0
+  set register_side 8.0
+} else {
+  set window_channel 40.0
+  set target_channel 20.0
+  set register_side [expr {0.1 * $core_width}]
+}
 # Stacked macros stand a few tracks apart: their lowest pins lie 48 nm above the edge, closer than the 72 nm that
 # M4 needs to the obstruction of a macro right below.
 set stack_gap [expr {10 * $track}]
-set target_channel 20.0
-set register_side [expr {0.1 * $core_width}]
 set free [expr {$core_width - $register_side - $motion_width - 2 * $window_width - $window_channel - 2 * $target_width - $target_channel}]
 if {$free < 20.0} {
   error "floorplan: the core is too narrow for the macro plan ($free um left for logic)"
@@ -164,8 +182,12 @@ set even_east [expr {$cluster_x + $window_width}]
 set target_west_east [expr {$target_x + $target_width}]
 set blockages [list \
   50 [list $even_east [expr {$cluster_bottom - $mouth}] [expr {$even_east + $window_channel}] [expr {$cluster_bottom + $mouth}]] \
-  50 [list $target_west_east [expr {$top - $target_height - $mouth}] [expr {$target_west_east + $target_channel}] [expr {$top - $target_height + $mouth}]] \
-  60 [list $even_east [expr {$cluster_bottom + $mouth}] [expr {$even_east + $window_channel}] $top]]
+  50 [list $target_west_east [expr {$top - $target_height - $mouth}] [expr {$target_west_east + $target_channel}] [expr {$top - $target_height + $mouth}]]]
+# On the compact outline the window channel's rows are needed for logic, and the ECO's cells land beside the loop's
+# registers south of the cluster rather than in the channel, so the channel has no cap there.
+if {![info exists env(COMPACT_OUTLINE)]} {
+  lappend blockages 60 [list $even_east [expr {$cluster_bottom + $mouth}] [expr {$even_east + $window_channel}] $top]
+}
 foreach {density region} $blockages {
   [create_blockage -max_density $density -region $region] setSoft
 }
