@@ -511,6 +511,76 @@ if {[info exists env(FREE_CLOCK_NET)]} {
 global_connect
 route_patch $out first
 
+# A new cell legalized under a held clock wire can have a pin that only that wire's track reaches, and the router
+# then leaves a short against the held net. Such a cell is moved off its sites and its nets are routed again, up to
+# three times.
+proc held_shorts {report} {
+  global clock_shapes
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set shorts {}
+  foreach {match first second x0 y0 x1 y1} [regexp -all -inline \
+      {violation type: Short\s+srcs: net:(\S+) net:(\S+)\s+bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
+    if {[dict exists $clock_shapes $first] && ![dict exists $clock_shapes $second]} {
+      lappend shorts $second [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+    } elseif {[dict exists $clock_shapes $second] && ![dict exists $clock_shapes $first]} {
+      lappend shorts $first [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+    }
+  }
+  return $shorts
+}
+set added_names {}
+foreach inst $added {
+  dict set added_names [$inst getName] 1
+}
+for {set round 1} {$round <= 3} {incr round} {
+  set shorts [held_shorts $out/drc_first.rpt]
+  if {![llength $shorts]} break
+  set moved {}
+  foreach {name x y} $shorts {
+    set x [ord::microns_to_dbu $x]
+    set y [ord::microns_to_dbu $y]
+    foreach iterm [[$block findNet $name] getITerms] {
+      set inst [$iterm getInst]
+      set box [$inst getBBox]
+      if {[dict exists $added_names [$inst getName]] && $inst ni $moved
+          && $x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        lappend moved $inst
+      }
+    }
+  }
+  if {![llength $moved]} break
+  set blockages [lmap inst $moved {
+    set box [$inst getBBox]
+    odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }]
+  set locked [lmap inst [$block getInsts] {
+    expr {[$inst getPlacementStatus] eq "PLACED" && $inst ni $moved ? $inst : [continue]}
+  }]
+  foreach inst $locked {
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+  foreach inst $moved {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  puts "eco: round $round moved [join [lmap inst $moved { $inst getName }]] off held clock wires"
+  global_connect
+  route_patch $out first
+}
+
 # REPAIR
 # The routed patch is extracted and timed. Repair may only size and buffer the nets that the patch touched: every
 # other net and every A0 cell is held.
