@@ -63,8 +63,10 @@ PLACE_DENSITY := 0.75
 # grid check found the drop in rail ends beside the macros, fed from one strap only: 4.7% (VDD) with straps at
 # 5.4 um and 4.4% at 2.7 um, nine tenths of it within 2.5 um of the strap. At 1.8 um no rail end is longer than that.
 M5_PITCH := 1.8
-# Hold at the port inputs is repaired once more on the routed extraction (flow/fill.tcl).
+# Hold at the port inputs is repaired once more on the routed extraction (flow/fill.tcl), and the ECO stage locks
+# A0's cells before its repairs, whose legalization moved three of them by a site in the first compact B0.
 export HOLD_AFTER_ROUTE := 1
+export LOCK_BEFORE_REPAIR := 1
 else ifneq ($(DERIVATIVE),)
 $(error DERIVATIVE must be empty, lp or compact)
 endif

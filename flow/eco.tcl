@@ -610,6 +610,15 @@ foreach inst [$block getInsts] {
 }
 puts "eco: repair holds $held_nets nets and every A0 cell"
 set repaired_before [llength [$block getInsts]]
+# In a dense layout the resizer's own legalization shifts held A0 cells by a site to make room for its buffers.
+# Where LOCK_BEFORE_REPAIR is set, A0 cells are locked before the repairs too; the released B0s were built without it.
+if {[info exists env(LOCK_BEFORE_REPAIR)]} {
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+}
 repair_design -slew_margin 10
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $env(HOLD_MARGIN)
