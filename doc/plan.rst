@@ -828,12 +828,12 @@ Compact outline
 
 After release 1.3 the low-power derivative is laid out again on a smaller die for a cost-down of the chip's floorplan. The compact derivative keeps the derivative's RTL (the released RTL with ``eco/lp.patch``, cycle for cycle as A0), the pin order, the twelve macros, the spare set, every 1.0 GHz limit and the 55 mW power goal. The die must be at most 17,750 um2, 75% of the released 23,671.9 um2, still 1.6:1 with the streams on the south (long) edge and clock, register port and scan on the west edge. Its configurations are ``forktail_compact`` (A0) and ``forktail_b0_compact`` (B0 by the same ECO stage) on the locked limits ``forktail_compact.limits.toml``. It is built by ``make DERIVATIVE=compact`` in ``build/compact`` and signed off by ``make signoff-compact``. There is no 0.9 ns build and no A1 of it. The released layouts and the derivative on the released outline stay as they are.
 
-The figures below come from the derivative's release build (release 1.3, commit 7d53329; runs ``signoff-lp-a0-record`` and ``signoff-b0-lp-record``) unless a run is named.
+The figures below come from the derivative's release build (release 1.3, commit 7d53329; runs ``signoff-lp-a0-record`` and ``signoff-b0-lp-record``) unless a run is named. The compact attempts are the rows ``compact-*`` of ``runs/runs.csv``, and ``runs/compact.rst`` keeps their record.
 
 Outline
 ~~~~~~~
 
-The floorplan derives the outline from the scan-ready netlist as the released one did, with each flop counted at its scan twin's area, at a starting utilization of 70% and 1.6:1 in whole pairs of rows and whole sites.
+The floorplan derives the outline from the scan-ready netlist as the released one did, with each flop counted at its scan twin's area, at a starting utilization of 70% and 1.6:1 in whole pairs of rows and whole sites. The outline is then an input of the floorplan script, which checks the derivation against it.
 
 .. list-table::
    :header-rows: 1
@@ -868,58 +868,60 @@ The floorplan derives the outline from the scan-ready netlist as the released on
 
 A utilization of 71% would round to 378 rows and 69% to 384 rows, whose die (168.048 x 105.840 um, 17,786 um2) is over the ceiling. The floorplan stage computes the starting utilization and fails when it lies further from 70% than the rounding allows.
 
-The derivative's final layout uses 6,026 um2 of cells, taps, tree and repair buffers outside the macros (``make check-netlist DERIVATIVE=lp``). On the compact core that is 73.3% with the macros. The rows left beside the macros' 2.16 um keep-out (below) give about 8,700 um2, so the cells fill about 69% of the rows outside the macros, against about 42% on the released outline.
+The derivative's final layout uses 6,026 um2 of cells, tree and repair buffers outside the macros and 119 um2 of taps. The rows left beside the macros' 2.16 um keep-out are about 8,630 um2, so cells and taps fill about 71% of them, against about 43% on the released outline.
 
 Macros
 ~~~~~~
 
-The arrangement keeps the released one, because every reason for it stands: the loop wants the window macros around the compare-select, the fill bus and the target former's source stream come from the south, and all three macro types have their pins on one edge (M4, the full height of the west edge as drawn, clock at the top). Every macro stays flush with the north edge of the core, so that no row piece too short for a tap is left above it, in R0 or MY as before. A macro's y is a multiple of the M4 pitch (48 nm), which puts its pins on the tracks.
+The arrangement keeps the released one, because every reason for it stands: the loop wants the window macros around the compare-select, the fill bus and the target former's source stream come from the south, and all three macro types have their pins on one edge (M4, the full height of the west edge as drawn, clock at the top). Every macro stays at the north edge of the core, so that no row piece too short for a tap is left above it, in R0 or MY as before. A macro's y is a multiple of the M4 pitch (48 nm), which puts its pins on the tracks and its top 12 nm under the core's edge.
 
-Turning a macro by 90 degrees would put its M4 pins on a horizontal edge, where M4, itself horizontal, can reach them only along the edge. Splitting the window cluster into two rows of four would double its channels and put half the window macros twice as far from the compare-select. Neither is done. The price of the lower core is the south strip, which we accept and size below.
+Turning a macro by 90 degrees would put its M4 pins on a horizontal edge, where M4, itself horizontal, can reach them only along the edge. Splitting the window cluster into two rows of four would double its channels and put half the window macros twice as far from the compare-select. Neither is done. The price of the lower core is the south strip, sized by area below.
+
+The widths left for logic are set by the register column (8 um), the window channel (30 um) and the target channel (16 um). The rest, 35.2 um, is split 0.4 and 0.6 between the column west of the cluster and the one east of it, as on the released outline.
 
 .. list-table::
    :header-rows: 1
 
-   * - macros
+   * - region
      - x (um, west edge)
      - width (um)
      - orientation
-     - why
-   * - register and reset logic
+     - holds
+   * - register column
      - 1.08
-     - 12.0
+     - 8.0
      - (rows)
-     - west pins: register port, resets, scan ports and the rate table
+     - the register port behind the west pins, the reset synchronizers
    * - line motion, two stacked
-     - 13.08
+     - 9.08
      - 8.93
      - MY, pins east
-     - the neighbor motion fetch lies east of them, under the ``fmv_`` pins
-   * - neighbor motion fetch and prediction builder
-     - 22.01
-     - 13.28
+     -
+   * - west column
+     - 18.01
+     - 14.09
      - (rows)
-     - 0.4 of the width left for logic
-   * - window, even words, four stacked
-     - 35.29
+     - the neighbor motion fetch
+   * - window, even words, four stacked (bank 0 at the top)
+     - 32.10
      - 16.72
      - MY, pins east
      - faces the window channel
    * - window channel
-     - 52.01
+     - 48.82
      - 30.0
      - (rows)
-     - read capture, candidate fetch's window side, compare-select and the next-address registers
+     - read capture, candidate fetch's window side, the compare-select and next-address registers, the loop's spare clusters
    * - window, odd words, four stacked
-     - 82.01
+     - 78.82
      - 16.72
      - R0, pins west
      - faces the window channel
-   * - cost array and target former
-     - 98.73
-     - 17.93
+   * - east column
+     - 95.54
+     - 21.13
      - (rows)
-     - 0.6 of the width left for logic
+     - the cost array and the target former's datapath
    * - target, half 0
      - 116.66
      - 16.72
@@ -934,19 +936,21 @@ Turning a macro by 90 degrees would put its M4 pins on a horizontal edge, where 
      - 149.38
      - 16.72
      - R0, pins west
-     - flush with the east edge of the core
+     - at the east edge of the core
 
-The window stack is 4 x 21.6 um with three gaps of 0.48 um (the lowest pins lie 48 nm above a macro's edge, closer than M4's 72 nm spacing to the macro below), 87.84 um, so the cluster's south edge lies at y = 16.38 um and the south strip under it is 15.3 um high, 13.1 um of rows beside the keep-out. Under the target macros (84 um) the strip is 19.1 um and under the line-motion stack (84.48 um) 18.7 um.
+The window stack is 4 x 21.6 um with three gaps of 0.48 um (the lowest pins lie 48 nm above a macro's edge, closer than M4's 72 nm spacing to the macro below), 87.84 um, so the cluster's south edge lies at y = 16.32 um and the south strip under it is 15.2 um high, 13.1 um of rows beside the keep-out. Under the target macros (84 um) the strip is 19.1 um and under the line-motion stack 18.6 um.
 
-- The loop. The compare-select sits in the middle of the window channel. The farthest address pins are those of bank 3 at the top of the cluster, about 44 um north of the channel's middle and 15 um east or west, against 20 um on the released outline with the same stack. The loop's wire is therefore no longer than released, and its read data comes back over the same distance into the read capture beside each macro.
-- The fill bus. ``win_data[0:63]`` (the even word) lies at x = 52.8 to 80.3 um, under the channel, and ``win_data[64:127]`` at x = 80.7 to 108.3 um, under the odd column and the cost array. The window input buffer (``head_beat``, ``tail_beat``) sits in the strip under the cluster and each half goes north through the channel to the four pin fields of its column, 88 um at most, against about 100 um on the released outline. The fill data is registered at the buffer and again in the macro, so these wires have a whole cycle.
-- The target former sits east of the cluster and in the strip under the target macros, below the ``src_`` pins (x = 139.2 to 166.7 um). Its write data reaches both halves' pin fields in the target channel from the south, and candidate fetch reads both halves across the channel and over half 0 on M5 to M7 into the cost array west of it. On the released outline this channel was 20 um, and its tightest area was at 85% of what detailed routing can fill (the derivative's global route). At 16 um it keeps 11.7 um of rows between the keep-outs.
-- Channels and halos. Rows keep 2.16 um (8 rows) from every macro, as on the released outline, so the tap cells keep their halo and the pin fields their access. The mouths of the window and target channels are capped at 50% density over 6 um above and below the macros' south edge, and the window channel's rows at 60%, so that wires find room and the ECO finds rows beside the search control. These caps guide global placement only and are checked on the placed layout as before.
+The regions must hold the cells by area, not only by height. On the derivative's released layout 48% of the cell area sat below the window cluster, where the compact strip has about 2,440 um2 of rows, so the strip cannot take what it took there and the columns must take more. We size each region at the same fill, about 70%, and judge it on the layout: the compact attempt ``compact-5`` had 1,721 um2 in the strip, 1,683 um2 in the window channel (74% of its rows), 1,063 um2 in the east column (75%), 632 um2 in the target channel (64%), 576 um2 in the west column (67%) and 342 um2 in the register column (69%).
+
+- The loop. The compare-select's operands are placed by the timing-driven placer. On the compact layout ``center_cost`` sits at (55, 52) and ``best_cost`` at (56, 88) um, inside the window channel, where the derivative's released layout had them south-east of the cluster at (117, 23). Bank 0 is at the top of the stack. The loop's farthest address pins, bank 0's at about (49, 103), lie about 52 um from ``center_cost``, against about 143 um of wire on the derivative's worst loop path. The loop also carries hold buffers, because the window macros ask for 50 ps of hold on their address pins (13 of the 56 window address pins were driven directly by a hold buffer on the derivative), and shorter wires ask for more of them. The loop is therefore judged on the routed layout with its hold repair (``make loop-report``), and B0's ECO keeps its 40 ps gate.
+- The fill bus. ``win_data[0:63]`` (the even word) lies at x = 52.8 to 80.3 um, under the channel, and ``win_data[64:127]`` at x = 80.7 to 108.3 um, under the odd column and the east column. The window input buffer (``head_beat``, ``tail_beat``) sits in the strip under the channel (means at y = 14 and 10 um on the compact layout), and each half goes north through the channel to the four pin fields of its column, 90 um at most. The fill data is registered at the buffer and again in the macro, so these wires have a whole cycle.
+- The target former sits in the east column and the strip under the target macros, below the ``src_`` pins (x = 139.2 to 166.7 um). Its write data reaches both halves' pin fields in the target channel from the south, and candidate fetch reads both halves across the channel and over half 0 on M5 to M7 into the cost array west of it. At 16 um the channel keeps 11.7 um of rows between the keep-outs.
+- Channels and halos. Rows keep 2.16 um (8 rows) from every macro, as on the released outline, so the tap cells keep their halo and the pin fields their access. The mouths of the window and target channels are capped at 50% density over 6 um above and below the macros' south edge, so that wires find room there. The released outline also capped the window channel's rows at 60% to leave room for the ECO. The compact outline does not, because the channel's 2,260 um2 of rows are needed for logic (``compact-0``: with the cap the placer's minimum feasible density was 76%) and because the ECO's room is beside the loop's registers and spare clusters, counted below.
 
 Pins
 ~~~~
 
-The 382 stream pins lie on the south edge in the neighbor's order, spread evenly on M5, 167.184 / 383 = 0.4365 um apart (0.5064 um on the released die). The pitch is over nine M5 tracks, so each pin keeps its own track. The west edge takes the 94 other pins on M4, 105.300 / 95 = 1.108 um apart, south to north in the listed order.
+The 382 stream pins lie on the south edge in the neighbor's order, spread evenly on M5, 167.184 / 383 = 0.4365 um apart (0.5064 um on the released die). The pitch is over nine M5 tracks, so each pin keeps its own track. The west edge takes the 96 other pins on M4, 105.300 / 97 = 1.086 um apart, south to north in the listed order.
 
 .. list-table::
    :header-rows: 1
@@ -975,59 +979,62 @@ The 382 stream pins lie on the south edge in the neighbor's order, spread evenly
 
 The pin of rank k lies at x = k x 0.4365 um before the placer snaps it to the nearest M5 track. The hand-off view ``pin_order.txt`` of each compact revision gives every pin's layer and place as laid out, which is the table that the neighbor abuts.
 
-Each stream input is buffered at its pin and captured by a register of its unit's input stage in the strip above it, as on the released outline. The ``win_data`` registers lie under the window cluster, the ``src_data`` ones under the target macros.
+Each stream input is buffered at its pin and captured by a register of its unit's input stage. The ``fmv_`` skid registers sit in the strip under the line-motion macros and the ``win_data`` registers under the window channel, above their pins. The ``patch_`` group does not lie under its unit: the prediction builder's patch registers are spread along the strip (on the derivative's layout a median of 83 um from their pins), because the builder's tile store and filter sit where the strip and the columns have room. Those wires have the 450 ps port budget and a register at each end, and sign-off times them.
 
 Routing
 ~~~~~~~
 
-The derivative's global route used 13.4% of the router's resource (M2 8.5%, M3 18.5%, M4 18.0%, M5 11.0%, M6 13.3%, M7 9.6%) with 362,512 um of wire and no overflow after its congestion iterations. The compact core has 74.0% of the area, and a fixed netlist's wire shrinks about as the die's side does (0.86 to 0.90), so we expect about 320,000 to 330,000 um of wire and 16% of the resource: about 22% on M3 and 21% on M4, 10% on M2, 13% on M5, 16% on M6 and 11% on M7. The average leaves room, so the hot spots decide:
+The derivative's global route used 13.4% of the router's resource (M2 8.5%, M3 18.5%, M4 18.0%, M5 11.0%, M6 13.3%, M7 9.6%) with 362,512 um of wire and no overflow after its congestion iterations. The compact core has 74.0% of the area, so we expected about 16% of the resource with the same wire. The hot spots to watch were the south edge (382 pins and every stream's input buffers, with the fill bus fanning out above them), the window channel's mouth and the pin fields (138 pins on each window macro's 21.4 um edge, 267 on a target macro's 83.6 um edge).
 
-- The south edge. 382 pins on 167 um and every stream's input buffers, with the fill bus fanning out above them.
-- The window channel's mouth, where the fill bus's 128 bits enter the channel and the four pin fields of each column begin.
-- The window and target pin fields: 138 pins on each window macro's 21.4 um edge and 267 on a target macro's 83.6 um edge.
-
-For each the measure is the one that the released floorplan has (density caps at the channel mouths, the keep-out at the macros) and another is added only where this outline's global route or placement report shows a cause: placement padding or a denser cap at the mouth, a partial blockage in a channel, or spreading the pins of a group. Each attempt goes into ``runs/runs.csv`` with the cause that it answers, and detailed routing starts only from a global route with no overflow and placed timing at SS near met.
+Each attempt is judged at global route against that, and a measure is added only where this outline's report shows a cause. The mouths keep the released caps. The M5 straps at 1.8 um (below) take about a third of M5, which the router's resource table shows. ``compact-4`` used 19.7% (M2 13.6%, M3 33.0%, M4 24.1%, M5 11.8%, M6 19.0%, M7 16.1%) with no overflow, its tightest area at (137.9, 65.0) um in the target channel at 106% of what detailed routing can fill, and 0.1% of the die over 100%. Its global route has 340,637 um of wire, and detailed routing ended with no violation.
 
 Placement density
 ~~~~~~~~~~~~~~~~~
 
-The released outline placed at a target density of 0.60. Here the rows outside the macros hold about 64% of cells before the tree and repair, so the target density must be above that or the placer cannot spread them. The compact build places at 0.72, so that the placer keeps some room in every bin and the channel caps above still bind.
+The released outline placed at a target density of 0.60. The target must be above the placer's minimum feasible density, the cells' area over the free rows with the caps counted. On the compact outline that is 68.1% (``compact-4``: 5,624 um2 of cells over 8,255 um2 of free rows), so the compact build places at 0.75, seven points above it, which leaves the placer room in every bin and keeps the mouths' caps binding.
 
 Power grid and drop
 ~~~~~~~~~~~~~~~~~~~
 
-The grid is the released one on the smaller core: M1 and M2 rails, M5 straps at 5.4 um, M6, M7, M8 and M9 straps, and M5 straps over each macro at 2.7 um to pick up its M4 supply bars. The feed points stay bumps at a 50 um pitch for each rail, fed at the M9 strap points under a 16 um pad. ``make check-ir`` centers the lattice on the die and derives the points from the routed grid. On the compact die it gives 8 VDD bumps (2 rows of 4) and 6 VSS bumps (2 rows of 3), against 12 and 8 on the released die, and the compact configurations take the points from it.
+The grid is the released one on the smaller core, except the M5 straps: M1 and M2 rails, M5 straps at 1.8 um, M6, M7, M8 and M9 straps, and M5 straps over each macro at 2.7 um to pick up its M4 supply bars. The feed points stay bumps at a 50 um pitch for each rail, fed at the M9 strap points under a 16 um pad. ``make check-ir`` centers the lattice on the die and derives the points from the routed grid. On the compact die it gives 8 VDD bumps (x = 8.6, 58.6, 108.6 and 158.6 um, y = 15.2 and 65.2 um) and 6 VSS bumps (x = 33.6, 83.6 and 133.6 um, y = 40.2 and 90.2 um), against 12 and 8 on the released die, and the compact configurations take the points from it.
 
-The derivative's drop was 0.70% (VDD) and 1.03% (VSS) in sign-off. The compact die draws about the same current through two thirds of the bumps (VDD) and three quarters (VSS), while each bump feeds a smaller part of the grid over shorter M9 and M8 spans. We expect 0.8 to 1.5% per rail, within the 3% limit, and the macro farthest from a feed point (a window macro at the top of the cluster, about 25 um from the nearest bump) sets the worst point.
+Our own check is the binding one. It judges the drop with the timer's default activity, which draws more than the workload, and gave 2.66% (VDD) and 2.05% (VSS) on the derivative, where sign-off gave 0.70% and 1.03%. The same current through two thirds of the VDD bumps and a quarter less area raises it: the mesh alone puts the middle of the north edge about 46 um from the nearest VDD bumps, fed from one side. On the first compact layout (``compact-1``, M5 straps at 5.4 um as released) the check gave 4.69% (VDD) and 5.89% (VSS) at the top of the column between the line-motion and window macros. The grid's own currents there showed the cause: a rail end beside a macro's keep-out is fed from one M5 strap only, and in rows about 70% full with high-activity cells an 18 nm M2 rail end of 2.5 um carried 0.18 mA and lost 13 mV, against 4 mV in the vias to M5 and 3 mV in M6. Straps at 2.7 um (``compact-2``) brought VSS to 2.32% but left VDD at 4.43% on the same kind of rail end. At 1.8 um no rail end is longer than 1.8 um, and ``compact-4`` gave 1.34% (VDD) and 1.90% (VSS). A ring around each macro, which would feed the rail ends directly, cut the macros' own grids off from the core straps and was dropped.
+
+Sign-off's drop on the same grid is expected well below our own, as on the derivative.
 
 Clock tree and gated macro clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The tree is built as for the derivative: one ``clk`` tree with each macro's ``ICGx8DC`` set beside its clock pin, just outside the keep-out, a subtree behind each bank gate, and the ``reg_clk`` tree delayed at its root to reach its registers with ``clk``. The macros' clock pins are at the top of their west edge, so each gate lies in the channel that the macro faces. The gated macro pins must stay within 10 ps of the search-control registers' mean at SS, as ``make clock-report`` shows by macro type. The tree is smaller than released (about 15% shorter trunks), so insertion should fall a few picoseconds.
+The tree is built as for the derivative: one ``clk`` tree with each macro's ``ICGx8DC`` set beside its clock pin, just outside the keep-out, a subtree behind each bank gate, and the ``reg_clk`` tree delayed at its root to reach its registers with ``clk``. The macros' clock pins are at the top of their pin edge, so each gate lies in the channel or column that the macro faces. The gated macro pins must stay within 10 ps of the search-control registers' mean at SS, as ``make clock-report`` shows by macro type.
 
-The derivative's worst setup path (+26.3 ps) launches ``filter_sums`` from the filter gate's subtree, which arrives later than the free clock that captures ``pred_pixels``. A bank gate's subtree adds the gate's own delay (about 25 ps at SS for ``ICGx1``) to its registers' clock. On the compact layout we read the worst setup paths from gated launches after the tree. Where a gated launch is the worst path and its capture register is on the free tree, the gate's clock pin is hung one level higher in the tree, so that its subtree's registers arrive a buffer's delay earlier. That is done only where the report shows the gain and hold at FF on the launch's paths allows it.
+The derivative's worst setup path (+26.3 ps) launches ``filter_sums`` from the filter gate's subtree, which arrives later than the free clock that captures ``pred_pixels``. A bank gate's subtree adds the gate's own delay to its registers' clock. An earlier gated clock gives the paths out of ``filter_sums`` what it takes from the paths into it (from ``tile_row``), so it gains only while those have more slack. On the compact layout's routed estimate the paths out have +13.6 ps and the paths in +20.6 ps, so the balance point is 3.5 ps earlier, while the coarsest move the tree offers, hanging the gate one buffer higher, is about 25 ps at SS. We read the same pair in sign-off's report and balance only where it shows a gain of a few picoseconds that a buffer-sized move can give.
 
 Spare set and scan
 ~~~~~~~~~~~~~~~~~~
 
-The spare set stays: a grid of 5 x 4 units over the core (fields of 33.0 x 25.8 um, each moved out of the macro keep-outs) and clusters at the search loop's registers (10, 8 and 8 units) and the register port's configuration (5). Each cluster lies in rows of 6 um x sqrt(units), so the largest is 19 um wide and fits in the window channel's 25.7 um of rows.
+The spare set stays: a grid of 5 x 4 units over the core (fields of 33.0 x 25.8 um, each moved out of the macro keep-outs) and clusters at the search loop's registers (10, 8 and 8 units) and the register port's configuration (5). Each cluster lies in rows of 6 um x sqrt(units), so the largest is 19 um wide and fits in the window channel's 25.7 um of rows. On the compact layout the loop clusters sit in the window channel, at (57, 70), (56, 34) and (62, 82) um, beside the operands above.
 
-The eight chains are stitched by location on the compact placement and balanced within 2%, with a lockup latch where a chain passes from ``reg_clk`` to ``clk`` flops. Each chain is shorter in wire than on the released outline and no new crossing is added.
+The eight chains are stitched by location on the compact placement and balanced within 2%, with a lockup latch where a chain passes from ``reg_clk`` to ``clk`` flops. No new crossing is added.
 
 Hold at the port inputs
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The derivative's hold at FF was +2.3 ps at ``scan_in[2]`` in shift and +3.3 ps at ``reg_wdata[5]`` in func, under the flow's 5 ps margin. The cause is traced on the derivative's routed layout and given with its figures in ``runs/compact.rst``. The compact flow repairs hold at the port inputs to the margin on the parasitics that decide it, or the record says why it cannot.
+The derivative's hold at FF was +2.3 ps at ``scan_in[2]`` in shift and +3.3 ps at ``reg_wdata[5]`` in func, under the flow's 5 ps margin. The flow's repair does time these ends in both modes, and its log ends at +5.4 ps. Two things hide the rest from it.
+
+- Estimated wires. The repairs run after the tree and after global routing, on estimated parasitics, and no stage repairs hold after routing. The estimate makes the short path from an input port slower than extraction does: on the derivative's layout, with the same reference register, ``reg_wdata[5]`` loses 4.7 ps from estimate to extraction (the port net 2.8 ps estimated against 0.9 ps extracted) and ``scan_in[2]`` 14.3 ps, because the estimate puts the ``clk`` tree about 10 ps later than extraction and that shift path runs from ``clk`` to ``reg_clk``.
+- A stale reference. The port budgets count from a register at the mean clock arrival, which the constraints pick when they are read. The flow reads them before any wire is known, and on the derivative that picked a ``clk`` register that is 7.8 ps later than the mean in sign-off's own choice, so every ``clk``-referenced input looked 7 to 10 ps safer to the flow than it is.
+
+The port driver is not a cause: the flow and sign-off both drive the ports with a BUFx4 at FF. The compact flow reads the constraints again on the routed extraction in its last stage, repairs hold to the same 5 ps margin and routes the changed nets again (``HOLD_AFTER_ROUTE``). On a scratch copy of the derivative's layout this gave +8.0 ps of worst hold in sign-off with setup unchanged, for 398 more cells. The released layouts are left as they are.
 
 B0 in a denser layout
 ~~~~~~~~~~~~~~~~~~~~~
 
-B0 is built on the compact A0 by the same ECO stage and patch: 316 cells added in the derivative's B0 with 35 moved, 351 in all. A new cell is placed beside the registers it serves, where the loop clusters' spare units stand, and legalization moves the neighbors it displaces. At 69% in the rows a new cell displaces more neighbors than at 42%. The window channel's rows, where the search control sits, are capped at 60% in placement, and the loop clusters keep free rows in the channel, so that the stage finds room beside the search control and the count stays under 400. The stage counts added, removed, moved and resized cells and fails over 400. If the first run goes over, the cap in the channel is the one setting that answers it, and it is lowered only with the record of that count.
+B0 is built on the compact A0 by the same ECO stage and patch. On the derivative it changed 351 cells: 316 added and 35 removed, none moved, because the stage locks every A0 cell and moves only its new ones. A denser layout therefore does not raise the count by displacing neighbors; it pushes the new cells further from the registers they serve, which costs the bound path and the loop and may add isolation and repair buffers. B0's new cells land beside the loop's registers, where the loop spare clusters stand. On the derivative's released layout 177 of its 250 placed cells lay in the strip south-east of the cluster, 63% full. On the compact layout the operands and the clusters are in the window channel, where the 20 x 20 um around each cluster holds 76 to 143 um2 of rows without cells (the derivative's 118 to 258 um2), against about 40 um2 of cells that B0 adds. The stage counts added, removed, moved and resized cells and fails over 400.
 
 Own checks' bounds
 ~~~~~~~~~~~~~~~~~~
 
-The floorplan check holds the compact layout to its own starting utilization, 70% within one point, and its placed utilization to at most 80% (the derivative's final 6,026 um2 of cells with the macros is 73.3% of the compact core, and the tree and repair add a few points more in a denser layout). ``make check-netlist`` holds the final layout to 80% of the core. The power feed points are the compact grid's. The released configurations keep their bounds (52% and 70%). Each fault target is run on the compact layout too.
+The floorplan check holds the compact layout to its own starting utilization, 70% within one point, and its placed utilization to at most 80%. ``make check-netlist`` holds the final layout to 80% of the core: the derivative's 6,026 um2 of cells and 119 um2 of taps with the macros are 74.3% of the compact core, and the tree and repairs add a point or two in a denser layout. The power feed points are the compact grid's. The released configurations keep their bounds (52% and 70%). Each fault target is run on the compact layout too.
 
 Expected figures
 ~~~~~~~~~~~~~~~~
@@ -1045,33 +1052,33 @@ Expected figures
      - the outline above
    * - setup at SS
      - +26.3 ps
-     - +20 to +35 ps
-     - the same paths in a smaller core; the gated launch balanced where it gains
+     - +15 to +30 ps
+     - the same prediction-builder paths, +13.6 ps on the routed estimate of ``compact-4``
    * - loop at SS
      - +97.6 ps
-     - +85 to +105 ps
-     - no longer wires; denser placement may push loop cells off their best rows
-   * - port bound at SS
-     - +30.6 ps (B0)
+     - +60 to +80 ps
+     - shorter wires but more hold buffers on the address pins; +66 ps on the flow's extraction of ``compact-4``
+   * - B0's bound path at SS (``bound_low`` to ``center_cost``)
+     - +30.6 ps
      - +25 ps or more
-     - bound paths are register to register at the port stage
+     - inside the search control, beside its spare clusters
    * - hold at FF
      - +2.3 ps
      - +5 ps or more
-     - the port-input repair above
+     - the repair on the routed extraction
    * - power on the workload
      - 51.84 mW
      - 51.0 to 51.8 mW
-     - the same macro and flop power; wires about 12% shorter save part of the 3 mW of logic and tree
-   * - drop, worst rail
-     - 1.03%
-     - 0.8 to 1.5%
-     - as above
+     - the same macro and flop power; about 7% less wire
+   * - drop, worst rail (own check)
+     - 2.66%
+     - about 2%
+     - M5 straps at 1.8 um; 1.90% on ``compact-4``
    * - cells after layout
      - 40,400
      - 40,400 to 41,000
-     - more repair buffers in a denser layout
+     - more hold buffers from the repair on the routed extraction
    * - B0's cells
      - 351
-     - 350 to 390
-     - more neighbors moved
+     - 340 to 380
+     - added and removed; no A0 cell moves

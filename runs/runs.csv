@@ -54,3 +54,9 @@ signoff-b0-lp-record,911fd56,signoff,4,40681,6066.5,22993.9,54.4,0.031,0.000,0.0
 release-1.3,7d53329,signoff,4,40985,6071.9,22993.9,54.4,0.044,0.000,0.005,0,0,make signoff; signoff-900 and signoff-lp with RELEASE=1 from one clean clone: all seven configurations SIGNOFF PASS and every own check; B0 new in both grades; other DEFs identical to the runs quoted; figures of A0 at 1.0 GHz
 signoff-b0-record,7d53329,signoff,4,41266,6112.1,22993.9,54.6,0.032,0.000,0.005,0,0,B0 at 1.0 GHz from release 1.3's build: SIGNOFF PASS (recorded)
 signoff-b0-900-record,7d53329,signoff,4,41658,6139.5,22993.9,54.7,0.030,0.000,0.010,0,0,B0 at 0.9 ns from release 1.3's build: SIGNOFF PASS (recorded); loop +74.6 ps
+compact-0,cc0c3a0,global_place,4,,5642.7,17020.6,,,,,,,compact outline with the released caps (window channel at 60%) and a 12 um register column: the placer's minimum feasible density 76.0% over 7423.8 um2 of free rows was above the target 0.72 and the stage stopped; target raised to 0.80
+compact-1,cc0c3a0,fill,4,40900,6087.8,17020.6,73.7,0.019,0.000,,0,0,placement target 0.80 and M5 straps at 5.4 um as released: global route 20.2% with no overflow and its tightest area at 115%; setup at global route +19.2 ps; own drop check 4.69% VDD and 5.89% VSS at a rail end beside the line-motion macro (FAIL)
+compact-2,cc0c3a0,fill,4,41109,6084.9,17020.6,73.6,,,,0,0,M5 straps at 2.7 um for the drop: VSS 2.32% but VDD 4.43% on the same kind of rail end (FAIL); loop +49.6 ps on the flow's extraction; global route 21.1%
+compact-3,cc0c3a0,fill,4,40748,6070.7,17020.6,73.6,,,,0,0,scratch build with M5 straps at 1.8 um: own drop 1.69% VDD and 2.07% VSS; loop +68.6 ps; global route 22.0% with M3 at 35.6%
+compact-4,cc0c3a0,fill,4,40355,6026.3,17020.6,73.3,0.014,0.000,,0,0,M5 at 1.8 um with the register column at 8 um and the window channel uncapped (placer's minimum feasible density 68.1%) at a target of 0.75: global route 19.7% with its tightest area at 106%; own drop 1.34% and 1.90%; loop +66.4 ps
+compact-5,0c51baa,fill,4,40674,6050.6,17020.6,73.4,0.014,0.000,,0,0,hold repaired again on the routed extraction: 319 hold buffers; the layout signed off as signoff-compact-a0

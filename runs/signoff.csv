@@ -95,6 +95,22 @@ forktail_b0_lp,setup_slack_ns,0.030608
 forktail_b0_lp,synth_cells,34311
 forktail_b0_lp,timed_endpoints,29474
 forktail_b0_lp,wire_length_um,290734
+forktail_compact,bench_block_cycles,576
+forktail_compact,bench_pixels_per_cycle,4
+forktail_compact,block_cycles_over_budget,-8
+forktail_compact,cell_area_um2,6050.64
+forktail_compact,core_area_um2,17020.6
+forktail_compact,die_area_um2,17604.5
+forktail_compact,excepted_endpoints,516
+forktail_compact,exceptions,14
+forktail_compact,hold_slack_ns,0.006883
+forktail_compact,max_delays_ns,1
+forktail_compact,period_ns,1
+forktail_compact,power_mw,51.8395
+forktail_compact,setup_slack_ns,0.021165
+forktail_compact,synth_cells,34106
+forktail_compact,timed_endpoints,29278
+forktail_compact,wire_length_um,263392
 forktail_lp,bench_block_cycles,576
 forktail_lp,bench_pixels_per_cycle,4
 forktail_lp,block_cycles_over_budget,-8
