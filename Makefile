@@ -165,7 +165,7 @@ define stage
 	fi
 endef
 
-.PHONY: gates_picture all test check-pixels flow ci synth floorplan scan_replace global_place scan_stitch detail_place picture \
+.PHONY: gates_picture congestion_picture all test check-pixels flow ci synth floorplan scan_replace global_place scan_stitch detail_place picture \
         cts global_route detail_route fill gds route_picture clock-report clock-report-fault check-netlist \
         check-netlist-fault check-ir check-ir-fault signoff \
         check-floorplan check-floorplan-fault equivalence early clean handoff handoff-view handoff-pins-fault eco-count eco-count-fault
@@ -564,9 +564,25 @@ picture: detail_place
 	  $(VIEWER) flow/picture.tcl > $(BUILD)/detail_place/picture.log 2>&1
 	@echo "picture: $(BUILD)/detail_place/forktail.png"
 
-# The routed layout with every clock gate (red) and spare cell (blue) marked, from the GDS and the DEF.
+# The routed layout with every clock gate (red), the grid spares (blue), the register cluster's spares (magenta) and
+# the loop's spare clusters (green) marked, and the macros outlined in yellow from their LEF sizes, as the GDS holds
+# no layout for them.
 gates_picture: gds
 	$(KLAYOUT_PYTHON) flow/picture_marks.py $(BUILD)/gds/forktail.gds $(BUILD)/fill/forktail.def $(BUILD)/fill/gates.png
+
+# The global route's congestion from its guides, each gcell coloured by its worst layer's demand over tracks, with
+# the router's own table from the stage's log, which is that of the first route, before the repairs' incremental
+# routing. It reads the database as it stands and builds no stage. The guides are written to a temporary folder, as
+# they take about 20 MB.
+congestion_picture:
+	@work=$$(mktemp -d) && trap 'rm -rf '$$work EXIT; \
+	  env -u SHIFT_SDC CORNERS=ss INPUT_DB=$(BUILD)/global_route/forktail.odb GUIDES=$$work/forktail.guide \
+	    TRACKS=$$work/tracks.txt $(call layout,check,flow/congestion_guides.tcl) > $$work/log 2>&1 \
+	  || { tail -5 $$work/log; echo "congestion_picture: FAIL no guides from $(BUILD)/global_route/forktail.odb"; exit 1; }; \
+	  QT_QPA_PLATFORM=offscreen $(KLAYOUT_PYTHON) flow/congestion_map.py $$work/forktail.guide $$work/tracks.txt \
+	    $(BUILD)/global_route/congestion.png || exit 1; \
+	  grep -A12 'Final congestion report' $(BUILD)/global_route/log | sed 's/^/router: /' | grep . \
+	    || echo "congestion_picture: no congestion table in $(BUILD)/global_route/log"
 
 route_picture: fill
 	QT_QPA_PLATFORM=offscreen DEF=$(BUILD)/fill/forktail.def IMAGE=$(BUILD)/fill/forktail.png \
