@@ -1,7 +1,7 @@
 Forktail-OMS design review
 ==========================
 
-The plan was reviewed twice against the requirements before design work, by working concrete cases through it. The first review (R1 to R10) covered ordinary operation, limits and mode changes, and budgets. The second (S1 to S5) read the plan's ordering, reset and interface rules again. The B0 change and its ECO stage were reviewed the same way before the patch was written (B1 to B5), the closure of A0 added the faults that its records found (C1 onward), the plan of the 0.9 ns grade was reviewed by working its loop, SLVT share, hold, drop, ECO count and port paths through (G1 to G6), and the plan of the spare cells and revision A1 by mapping the early-termination change onto the spare set and working its loop, chains, hold, drop and a fix elsewhere through (P1 to P10), to which the runs of that work added the faults they found (E1 to E3). The plan of the low-power derivative was reviewed by working fill grants, bank moves, the target swap, read data after a closed gate, the first block after reset, scan, a rate-table write during a block and B0's ECO on the derivative through it, and by recomputing its savings and the loop's budget (L1 to L4). Each finding below holds for the plan as it then stood. The fix is now in the specification, and the last column names the testbench run (``+test=NAME``) or flow run that covers it.
+The plan was reviewed twice against the requirements before design work, by working concrete cases through it. The first review (R1 to R10) covered ordinary operation, limits and mode changes, and budgets. The second (S1 to S5) read the plan's ordering, reset and interface rules again. The B0 change and its ECO stage were reviewed the same way before the patch was written (B1 to B5), the closure of A0 added the faults that its records found (C1 onward), the plan of the 0.9 ns grade was reviewed by working its loop, SLVT share, hold, drop, ECO count and port paths through (G1 to G6), and the plan of the spare cells and revision A1 by mapping the early-termination change onto the spare set and working its loop, chains, hold, drop and a fix elsewhere through (P1 to P10), to which the runs of that work added the faults they found (E1 to E3). The plan of the low-power derivative was reviewed by working fill grants, bank moves, the target swap, read data after a closed gate, the first block after reset, scan, a rate-table write during a block and B0's ECO on the derivative through it, and by recomputing its savings and the loop's budget (L1 to L4). The plan of the compact outline was reviewed by working a fill beat, the loop, a target write and read, the stream pins with their first flops, the first block after reset, scan shift, the drop at the farthest point, hold at a port input and B0's ECO through it, and by recomputing the outline, the regions' areas and the placement density (K1 to K7). Each finding below holds for the plan as it then stood. The fix is now in the specification, and the last column names the testbench run (``+test=NAME``) or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -249,6 +249,42 @@ The plan was reviewed twice against the requirements before design work, by work
      - low
      - The plan gives the cycles and the figure. The saving counts the measured duty, so it is unchanged.
      - ``doc/plan.rst``, section "The loop's budget"
+   * - K1
+     - The plan quoted only sign-off's drop, but our own check is the binding one and gave 2.66% (VDD) on the derivative. The same current through 8 VDD bumps instead of 12, on a die a quarter smaller, and the middle of the north edge 46 um from the nearest VDD bump and fed from one side, put VDD at 3.6 to 4.8% by a uniform-sheet model.
+     - high
+     - The compact grid has M5 straps at 1.8 um. The first layouts showed the drop in rail ends beside the macros (4.69% with straps at 5.4 um, 4.43% at 2.7 um); at 1.8 um no rail end is longer than that.
+     - ``make check-ir DERIVATIVE=compact`` (1.34%, 1.90%); sign-off ``ir`` of ``forktail_compact`` (1.06%, 0.68%); runs ``compact-1`` to ``compact-4``
+   * - K2
+     - The regions were sized by height, not area. On the derivative 48% of the cell area (2,896 um2) sat below the window cluster, where the compact strip has 2,438 um2 of rows; the table's west column had 988 um2 of rows for 1,900 um2 of units, and with the channel's 60% cap the placer would need 76.8% in the uncapped rows against a target of 0.72.
+     - high
+     - The register column is 8 um, the window channel has no cap, and the placement target of 0.75 is derived from the placer's minimum feasible density (68.1%). The plan gives each region's fill on the layout.
+     - runs ``compact-0`` (the stop at 76% with the cap) and ``compact-5`` (regions 64 to 75% full); ``make check-floorplan DERIVATIVE=compact`` (placed utilization 72.7%)
+   * - K3
+     - The plan said B0 moved 35 cells and that density would raise its count by displacement; B0 added 316 and removed 35, and the stage locks every A0 cell. Its room was reserved in the window channel, where the derivative's B0 did not land.
+     - medium
+     - The plan counts added and removed cells and places B0's room beside the loop's registers and spare clusters, which on the compact layout are in the window channel, and gives the free rows there. The compact ECO then showed the resizer's legalization moving three A0 cells by a site, so the stage locks A0 before its repairs on the compact outline.
+     - ``make eco-count DERIVATIVE=compact`` (345: 310 added, 35 removed, none moved); sign-off ``frozen`` of ``forktail_b0_compact``
+   * - K4
+     - Bank 0, not bank 3, is at the top of the stack, and the loop's operands sat south-east of the cluster on the derivative, with 13 of the 56 window address pins driven by hold buffers, so the plan's loop geometry and its +85 to +105 ps did not follow from the layout.
+     - medium
+     - The plan takes the operands' places from the compact layout (in the window channel) and judges the loop on the routed layout with its hold buffers.
+     - ``make loop-report DERIVATIVE=compact`` with sign-off's parasitics (+76.4 ps); sign-off ``slack`` of both compact configurations
+   * - K5
+     - The expected +5 ps of hold at the port inputs had no mechanism: the ``reg_clk`` registers arrive 25 ps after the ``clk`` mean at FF, with 18 ps of skew inside the small tree, and the flow repaired to its own reference.
+     - low
+     - The cause was traced: the repairs run on estimated wires, and the port reference is picked before any wire is known. The compact flow reads the constraints again on the routed extraction and repairs hold there.
+     - sign-off ``slack`` of ``forktail_compact`` (hold at FF +6.9 ps at ``reg_wdata[7]``); ``runs/compact.rst``
+   * - K6
+     - The ``patch_`` group does not lie under its unit: its first flops were a median of 83 um from the pins on the derivative, and the compact table put the prediction builder 73 to 115 um west of them.
+     - low
+     - The plan says so; the wires have the 450 ps port budget and a register at each end.
+     - sign-off ``slack`` (port paths) of both compact configurations
+   * - K7
+     - The west edge has 96 pins, not 94; the cluster's x and the columns' widths did not match the script; the +30.6 ps figure was B0's bound path, not a port path; the rows' fill left the taps out.
+     - low
+     - The plan's figures were corrected from the script and the records.
+     - ``make check-floorplan DERIVATIVE=compact`` (pins on their edges and in order)
+
 
 Checked and held
 ----------------
@@ -270,3 +306,5 @@ For the low-power derivative these held:
 - A rate-table write during a block, which lands between blocks through the gate's enable.
 - B0's new flops, which the stage hangs only on leaves that trace to ``clk`` through buffers.
 - The savings, which sign-off later gave within 0.1 mW of the plan.
+
+For the compact outline these held: the outline's arithmetic (382 rows by 3,056 sites, a 17,604.5 um2 die at 69.70%, and 69% rounding to a die over the ceiling), the macros' heights, channels and the absence of overlaps, the south pin pitch and every group's first and last pin, a fill beat's path from its pins through the input buffer and ``fill_data`` to bank 0 in one cycle, a target macro's write and its read across the channel and over half 0 into the cost array, the first block after a core reset with every gate's enable ORed with the reset and each gate beside its moved macro, scan shift with the chains stitched on the new placement and no new crossing, the spare grid's fields and clusters, the average routing demand and the power expectation.

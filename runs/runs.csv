@@ -60,3 +60,5 @@ compact-2,cc0c3a0,fill,4,41109,6084.9,17020.6,73.6,,,,0,0,M5 straps at 2.7 um fo
 compact-3,cc0c3a0,fill,4,40748,6070.7,17020.6,73.6,,,,0,0,scratch build with M5 straps at 1.8 um: own drop 1.69% VDD and 2.07% VSS; loop +68.6 ps; global route 22.0% with M3 at 35.6%
 compact-4,cc0c3a0,fill,4,40355,6026.3,17020.6,73.3,0.014,0.000,,0,0,M5 at 1.8 um with the register column at 8 um and the window channel uncapped (placer's minimum feasible density 68.1%) at a target of 0.75: global route 19.7% with its tightest area at 106%; own drop 1.34% and 1.90%; loop +66.4 ps
 compact-5,0c51baa,fill,4,40674,6050.6,17020.6,73.4,0.014,0.000,,0,0,hold repaired again on the routed extraction: 319 hold buffers; the layout signed off as signoff-compact-a0
+signoff-compact-a0,0c51baa,signoff,4,40674,6050.6,17020.6,73.4,0.021,0.000,0.007,0,0,compact A0: SIGNOFF PASS (recorded); 17604.5 um2 die; 51.8 mW; drop 1.06%; loop +76.4 ps
+signoff-compact-b0,9b8ee5c,signoff,4,40949,6090.9,17020.6,73.7,0.011,0.000,0.007,0,0,compact B0: SIGNOFF PASS (recorded); 52.9 mW; 345 cells changed (310 added, 35 removed); loop +65.0 ps; bound +34.5 ps

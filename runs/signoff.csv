@@ -79,6 +79,22 @@ forktail_b0_900,setup_slack_ns,0.03011
 forktail_b0_900,synth_cells,35445
 forktail_b0_900,timed_endpoints,29440
 forktail_b0_900,wire_length_um,295123
+forktail_b0_compact,bench_block_cycles,574
+forktail_b0_compact,bench_pixels_per_cycle,4
+forktail_b0_compact,block_cycles_over_budget,-10
+forktail_b0_compact,cell_area_um2,6090.87
+forktail_b0_compact,core_area_um2,17020.6
+forktail_b0_compact,die_area_um2,17604.5
+forktail_b0_compact,excepted_endpoints,532
+forktail_b0_compact,exceptions,14
+forktail_b0_compact,hold_slack_ns,0.006568
+forktail_b0_compact,max_delays_ns,1
+forktail_b0_compact,period_ns,1
+forktail_b0_compact,power_mw,52.8571
+forktail_b0_compact,setup_slack_ns,0.011347
+forktail_b0_compact,synth_cells,34311
+forktail_b0_compact,timed_endpoints,29474
+forktail_b0_compact,wire_length_um,274001
 forktail_b0_lp,bench_block_cycles,574
 forktail_b0_lp,bench_pixels_per_cycle,4
 forktail_b0_lp,block_cycles_over_budget,-10
