@@ -320,6 +320,41 @@ An integrator should budget the logic at 10.4 mW (A0) or 11.1 mW (B0) on the wor
 
 The clock latencies in the derivative's views are lower than the base's, since its tree has fewer sinks behind the free clock: ``clk`` at 199.3 and 234.2 ps at SS, 149.6 and 174.6 ps at TT and 121.9 and 141.4 ps at FF in A0 (B0 within 1.3 ps of these), and ``reg_clk`` as in the base. The worst input hold in the models is again the register port's write data, ``reg_wdata[5]`` at −3.5 ps at FF with no driver; sign-off, with the BUFx4 of the limits, gives +2.3 ps (A0) and +2.9 ps (B0), so a top must check that input's hold with its own driver as for the base.
 
+Compact derivative
+------------------
+
+The compact derivative is the low-power derivative on a smaller die, for a floorplan that has less room for this unit. Its function, registers, stream formats, pin order, port timing and power on the workload are the derivative's, and its views are written by ``make handoff`` into ``build/compact/handoff/a0`` and ``build/compact/handoff/b0``. What an integrator sees differ in the outline, the pins' places and the clock latencies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - compact
+     - released outline
+   * - die
+     - 167.184 x 105.300 um (17,604.5 um2)
+     - 193.968 x 122.040 um (23,671.9 um2)
+   * - core
+     - 165.024 x 103.140 um, 1.08 um in from the die
+     - 191.808 x 119.880 um
+   * - south pins (382, M5)
+     - 0.4365 um apart, first at x = 0.444 um
+     - 0.5064 um apart
+   * - west pins (96, M4)
+     - 1.086 um apart
+     - 1.258 um apart
+   * - power on the workload, A0 and B0
+     - 51.8 and 52.9 mW
+     - 51.8 and 52.9 mW
+   * - idle power, A0 and B0
+     - 31.0 and 31.1 mW
+     - 31.0 and 31.1 mW
+   * - static drop in sign-off, VDD and VSS (A0)
+     - 1.06% and 0.68%
+     - 0.70% and 1.03%
+
+Each revision's ``pin_order.txt`` gives every pin's edge, rank, layer and place as laid out. The neighbor's pins must be placed against them: the stream pins keep their order, but every place differs from the released outline's. The power budget is the derivative's (logic about 10.4 mW on A0's workload, the macros' Liberty views 21.4 mW and their stated 20 mW), drawn from a smaller area, and the drop was judged with 8 VDD and 6 VSS bumps of a 50 um lattice centered on the die; a top whose bumps fall elsewhere over the block must judge the drop with its own. The clock latencies in the compact views are ``clk`` 202.0 and 237.4 ps at SS, 152.2 and 177.7 ps at TT and 124.0 and 143.9 ps at FF in A0, and ``reg_clk`` 206.3 and 235.6 ps at SS. The worst input hold in the models, with no driver, is +2.5 ps at FF (``reg_addr[1]``), since the compact flow repairs hold once more on its routed extraction; sign-off, with the BUFx4 of the limits, gives +6.9 ps (A0) and +6.6 ps (B0).
+
 Spare cells
 -----------
 

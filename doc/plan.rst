@@ -1031,6 +1031,8 @@ B0 in a denser layout
 
 B0 is built on the compact A0 by the same ECO stage and patch. On the derivative it changed 351 cells: 316 added and 35 removed, none moved, because the stage locks every A0 cell and moves only its new ones. A denser layout therefore does not raise the count by displacing neighbors; it pushes the new cells further from the registers they serve, which costs the bound path and the loop and may add isolation and repair buffers. B0's new cells land beside the loop's registers, where the loop spare clusters stand. On the derivative's released layout 177 of its 250 placed cells lay in the strip south-east of the cluster, 63% full. On the compact layout the operands and the clusters are in the window channel, where the 20 x 20 um around each cluster holds 76 to 143 um2 of rows without cells (the derivative's 118 to 258 um2), against about 40 um2 of cells that B0 adds. The stage counts added, removed, moved and resized cells and fails over 400.
 
+The compact B0 came to 345 cells (310 added, 35 removed). The denser layout asked two things of the stage, both kept to the compact build or to a case the released B0s never meet (``runs/compact.rst``): a new cell legalized under a held clock wire, whose track was its pin's only access, is moved off its sites and routed again, and A0's cells are locked before the repairs too, since the resizer's legalization shifted three of them by a site.
+
 Own checks' bounds
 ~~~~~~~~~~~~~~~~~~
 

@@ -1,10 +1,10 @@
 # Forktail-OMS
 
-Forktail-OMS is the overlapped-block motion search and decision unit of an AV1 encoder core. For each 8x8 to 32x32 luma block it reads the above and left neighbors' finalized motion, builds their predictions over the overlap, forms the OBMC-weighted target and mask, walks an integer-pel small diamond on that target and reports the best vector, its cost and whether overlapped or plain prediction is cheaper. It is one flat ASAP7 block with 12 SRAM macros, delivered in three revisions: A0, the base, which carries 1,683 spare cells; B0, which ends a block's search early once no neighbor beats the center by more than a programmable margin and is built by an all-layer ECO on A0's routed database; and A1, the same change made on A0's spare cells by new metal alone. A0 and B0 come in two speed grades of the same RTL, outline and pins, 1.0 GHz and 0.9 ns (1.11 GHz); A1 exists at 1.0 GHz. A low-power derivative of A0 and B0 at 1.0 GHz gates each macro's clock by its chip enable and six rarely loaded register banks by their loads, and brings the power on the workload from 66.5 to 51.8 mW with the same function, cycle for cycle, outline and pins.
+Forktail-OMS is the overlapped-block motion search and decision unit of an AV1 encoder core. For each 8x8 to 32x32 luma block it reads the above and left neighbors' finalized motion, builds their predictions over the overlap, forms the OBMC-weighted target and mask, walks an integer-pel small diamond on that target and reports the best vector, its cost and whether overlapped or plain prediction is cheaper. It is one flat ASAP7 block with 12 SRAM macros, delivered in three revisions: A0, the base, which carries 1,683 spare cells; B0, which ends a block's search early once no neighbor beats the center by more than a programmable margin and is built by an all-layer ECO on A0's routed database; and A1, the same change made on A0's spare cells by new metal alone. A0 and B0 come in two speed grades of the same RTL, outline and pins, 1.0 GHz and 0.9 ns (1.11 GHz); A1 exists at 1.0 GHz. A low-power derivative of A0 and B0 at 1.0 GHz gates each macro's clock by its chip enable and six rarely loaded register banks by their loads, and brings the power on the workload from 66.5 to 51.8 mW with the same function, cycle for cycle, outline and pins. A compact derivative puts that design on a die of 17,604.5 um2, 74.4% of the released one, with the same pin order and power.
 
 ![Routed layout](runs/routed.png)
 
-The picture is A0's routed layout at 1.0 GHz with its spares: window macros in two columns of four in the middle, motion macros to the west, target macros to the east, streams on the south edge and clocks, register port and scan on the west edge. B0's (`runs/routed_b0.png`) differs by the ECO's 351 cells beside the search control and the register file, and A1's (`runs/routed_a1.png`) only in its wires on M2 to M7. The 0.9 ns grade's layouts are `runs/routed_900.png` and `runs/routed_b0_900.png`. The derivative's are `runs/routed_lp.png` and `runs/routed_b0_lp.png`, and `runs/gates_lp.png` marks its 20 clock gates and the spare cells.
+The picture is A0's routed layout at 1.0 GHz with its spares: window macros in two columns of four in the middle, motion macros to the west, target macros to the east, streams on the south edge and clocks, register port and scan on the west edge. B0's (`runs/routed_b0.png`) differs by the ECO's 351 cells beside the search control and the register file, and A1's (`runs/routed_a1.png`) only in its wires on M2 to M7. The 0.9 ns grade's layouts are `runs/routed_900.png` and `runs/routed_b0_900.png`. The derivative's are `runs/routed_lp.png` and `runs/routed_b0_lp.png`, and `runs/gates_lp.png` marks its 20 clock gates and the spare cells. The compact derivative's are `runs/routed_compact.png` and `runs/routed_b0_compact.png`; `runs/gates_compact.png` outlines its macros and marks its gates and spare clusters, and `runs/congestion_compact.png` is its global route's congestion map.
 
 ## Targets and results
 
@@ -83,6 +83,29 @@ The derivative is built with `make signoff-lp` in `build/lp` from the released R
 | ECO equivalence | B0 equal to its RTL | | proved | `make b0-equivalence`, sign-off `equiv` |
 | DRC, LVS, routing | clean | clean (DRC on sampled windows) | clean | same runs |
 
+### Compact derivative, 1.0 GHz
+
+The compact derivative is built with `make signoff-compact` in `build/compact` from the derivative's RTL on an outline of its own (`doc/plan.rst`, section "Compact outline"), and signed off by `signoff/forktail_compact.toml` and `signoff/forktail_b0_compact.toml` on the locked limits `forktail_compact`, which are the derivative's with a ceiling on the die. A0's figures come from run `signoff-compact-a0` (layout of commit 0c51baa) and B0's from `signoff-compact-b0` (ECO stage of commit 9b8ee5c), each recorded in `runs/signoff.csv`; `runs/compact.rst` compares them with the derivative on the released outline.
+
+| target | specification | A0 | B0 | run |
+|---|---|---|---|---|
+| die area | ≤ 17,750 um2, 1.6:1 | 17,604.5 um2 (165.0 x 103.1 um core, 1.600) | same | signoff-compact-a0, signoff-compact-b0 |
+| starting utilization | 70% (plan) | 69.7% | | `make check-floorplan DERIVATIVE=compact` |
+| power on the workload | ≤ 55 mW | 51.8 mW | 52.9 mW | same runs |
+| idle power, clock running | (own figure) | 31.0 mW | 31.1 mW | `make idle-power` on each |
+| core clock, setup at SS with OCV | 1.0 ns | +21.2 ps | +11.3 ps (bound path +34.5 ps) | same runs |
+| compare-select loop, one cycle | ≥ 40 ps kept for the ECOs (plan), no exception | +76.4 ps | +65.0 ps | `make loop-report` with each run's parasitics |
+| hold at FF, both modes | ≥ 0; the flow's 5 ps margin at the port inputs | +6.9 ps (`reg_wdata[7]`) | +6.6 ps | same runs |
+| throughput | block_cycles ≤ 584 | 576 | 574 | same runs |
+| static drop per rail at SS | ≤ 3% | worst rail 1.06% (own check 1.34%, 1.90%) | 1.07% (1.34%, 1.90%) | same runs, `make check-ir` |
+| utilization after layout | ≤ 80% (compact outline) | 73.4% | 73.7% | `make check-netlist` |
+| clock gates, gated macro clock pins | 20; within 10 ps of the search control | 20; window 249.8, target 251.0, line motion 254.3 ps against 247.0 ps | 20 | `make check-netlist`, `make clock-report` |
+| clock-path slew at SS | ≤ 60 ps | 49.1 ps | 49.4 ps | `make clock-report` |
+| SLVT share, scan | ≤ 35%; eight chains within 2% | 0%; 852 to 856, all flushed | 0%; 858 to 860, all flushed | `make check-netlist`, `make scan-shift` |
+| ECO disturbance | ≤ 400 cells; clock tree frozen | | 345 (310 added, 35 removed); no clock net re-routed outside the new flops' leaves | `make eco-count` |
+| equivalence | final netlist equal to its RTL | proved | proved | `make equivalence-final`, `make b0-equivalence`, sign-off `equiv` |
+| DRC, LVS, routing | clean | clean (DRC on sampled windows) | clean | same runs, `runs/drc-cover.rst` |
+
 The grade's time came from synthesis and layout repair aimed at 0.9 ns, with SLVT only where repair needed it; its drop from M5 power straps at half the pitch; its hold margin from repair to 15 ps at FF (`doc/plan.rst`, section "Speed grade 900"). Figures that depend on the SRAM macros rest on their typical-only views with a 10% derate and are estimates in both grades: the loop, the macro paths, power and drop. The design is one flat level, so there is no hierarchy for flat timing to join: sign-off times the flat layout directly.
 
 ## Tests
@@ -91,7 +114,7 @@ The test command is
 
     make test
 
-which runs `signoff run signoff/forktail.toml --only lock,design,bench,coverage,mutants`: the lock on the specification's limits, the design description, the twelve runs of the self-checking testbench (`tb/`) against the reference model, coverage and the mutant check. `make b0-test` and `make a1-test` do the same for B0's and A1's lock, design and bench on their patched RTL and bench, and `make proofs` proves the four mutants that the bench cannot see equal to the RTL. `.ci/run` runs these, then the flow through scan stitching with the spare set, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or a loose supply pin, the floorplan and scan check (with the spare count) and its faulty-layout counterpart, the pixel-count elaboration check, equivalence of the stitched netlist to the RTL and `signoff run --early` on the placed layout, and then the 0.9 ns grade's flow through scan stitching with its floorplan and scan check, equivalence and early sign-off. The testbench is the same for both grades; the grade's design description (`build/900/design.json`, made by `make grade_design GRADE=900`) runs every bench test at 0.9 ns. For the low-power derivative CI runs `make lp-test` (lock, design and the locked bench on the derivative's RTL), `make lp-gates` (every bench run with the gate check of `tests/lp_gates.sv` bound in, which fails if a gate closes in a cycle in which its macro or bank is accessed or loads), and the derivative's flow through scan stitching with its floorplan and scan check, equivalence and early sign-off.
+which runs `signoff run signoff/forktail.toml --only lock,design,bench,coverage,mutants`: the lock on the specification's limits, the design description, the twelve runs of the self-checking testbench (`tb/`) against the reference model, coverage and the mutant check. `make b0-test` and `make a1-test` do the same for B0's and A1's lock, design and bench on their patched RTL and bench, and `make proofs` proves the four mutants that the bench cannot see equal to the RTL. `.ci/run` runs these, then the flow through scan stitching with the spare set, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or a loose supply pin, the floorplan and scan check (with the spare count) and its faulty-layout counterpart, the pixel-count elaboration check, equivalence of the stitched netlist to the RTL and `signoff run --early` on the placed layout, and then the 0.9 ns grade's flow through scan stitching with its floorplan and scan check, equivalence and early sign-off. The testbench is the same for both grades; the grade's design description (`build/900/design.json`, made by `make grade_design GRADE=900`) runs every bench test at 0.9 ns. For the low-power derivative CI runs `make lp-test` (lock, design and the locked bench on the derivative's RTL), `make lp-gates` (every bench run with the gate check of `tests/lp_gates.sv` bound in, which fails if a gate closes in a cycle in which its macro or bank is accessed or loads), and the derivative's flow through scan stitching with its floorplan and scan check, equivalence and early sign-off, and the same for the compact derivative with its floorplan check's fault run.
 
 ## Building
 
@@ -99,7 +122,7 @@ which runs `signoff run signoff/forktail.toml --only lock,design,bench,coverage,
 
 `GRADE=900` on any target builds the 0.9 ns grade in `build/900` with its own settings (clock period, SLVT open to repair, M5 strap pitch, hold margin), and `make signoff-900` is its whole sign-off, ECO and own checks. The grade has no A1.
 
-`DERIVATIVE=lp` on any target builds the low-power derivative in `build/lp`: make copies the released RTL and bench to `build/lp/src` and applies `eco/lp.patch` there, so the released RTL, scripts and settings are untouched and every released layout rebuilds byte for byte. B0 on the derivative applies B0's patches after it. `make signoff-lp` is the derivative's whole sign-off, ECO and own checks, with `make lp-gates` and `make lp-compare` (its RTL cycle for cycle against the frozen-spec RTL, commit 37788f8). The derivative has no A1 and no 0.9 ns grade. Every sign-off also writes the power by unit and kind (`make power-table`) and the idle power (`make idle-power`), and `make gates_picture` draws a routed layout with its clock gates and spare cells marked. `RELEASE=1` applies sign-off's release bars to every whole run.
+`DERIVATIVE=lp` on any target builds the low-power derivative in `build/lp`: make copies the released RTL and bench to `build/lp/src` and applies `eco/lp.patch` there, so the released RTL, scripts and settings are untouched and every released layout rebuilds byte for byte. B0 on the derivative applies B0's patches after it. `make signoff-lp` is the derivative's whole sign-off, ECO and own checks, with `make lp-gates` and `make lp-compare` (its RTL cycle for cycle against the frozen-spec RTL, commit 37788f8). The derivative has no A1 and no 0.9 ns grade. Every sign-off also writes the power by unit and kind (`make power-table`) and the idle power (`make idle-power`), and `make gates_picture` draws a routed layout with its clock gates and spare cells marked. `DERIVATIVE=compact` builds the same RTL in `build/compact` on the compact outline, with its own placement density, M5 strap pitch, check bounds and a last hold repair on the routed extraction, and `make signoff-compact` is its whole sign-off, ECO and own checks. `make congestion_picture` draws a global route's congestion map from its guides. `RELEASE=1` applies sign-off's release bars to every whole run.
 
 Releases 1.0 and 1.1 had no spare cells, and the current scripts always place them, so those releases are rebuilt from their own commits: `git checkout 91978c6` (release 1.0) or `git checkout c1ed2c3` (release 1.1) in a clean clone beside the same locked limits, then `make signoff` (and `make signoff-900` for 1.1). Both ran that way in their release runs (`runs/release-1.0.rst`, `runs/release-1.1.rst`).
 
@@ -109,7 +132,7 @@ The project needs the sign-off command `signoff`, which is the project's sign-of
 
 ## Documents
 
-- `doc/plan.rst`: the specification, with the pipeline, search loop, memories, contexts, clocks and resets, floorplan, RTL freeze, revision B0, the 0.9 ns grade, the spare cells with revision A1 and the low-power derivative (section "Power recovery").
+- `doc/plan.rst`: the specification, with the pipeline, search loop, memories, contexts, clocks and resets, floorplan, RTL freeze, revision B0, the 0.9 ns grade, the spare cells with revision A1, the low-power derivative (section "Power recovery") and the compact derivative (section "Compact outline").
 - `doc/interface.rst`: ports, stream formats, registers, the three revisions and where requests meet.
 - `doc/integration.rst`: hand-off notes: pin order, integration rules, views, clock latency, power and drop, the two grades, spare cells, rebuilding.
 - `doc/design_review.rst`: the review findings and the tests that cover them.
