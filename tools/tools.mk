@@ -114,3 +114,25 @@ scan-shift-fault: $(SCAN_STAGE)
 	else \
 	  grep -E '^scan_shift: .*FAIL' $(BUILD)/scan_shift_fault/log; echo "scan-shift-fault: the check failed as it should"; \
 	fi
+
+# EQUIVALENCE FAULT
+# The final netlist's proof must fail on a copy in which the first NAND2x1 that synthesis numbered is turned into an
+# AND2x2, a gate with the same pins and the opposite function.
+.PHONY: equivalence-fault
+
+EQUIVALENCE_FAULT = $(BUILD)/equivalence_fault
+
+equivalence-fault: fill
+	@rm -rf $(EQUIVALENCE_FAULT) && mkdir -p $(EQUIVALENCE_FAULT)
+	awk '!done && $$1 ~ /^NAND2x1_ASAP7_75t_[RL]$$/ && $$2 ~ /^_[0-9]+_$$/ { sub(/NAND2x1_ASAP7_75t_[RL]/, "AND2x2_ASAP7_75t_R"); done = 1 } { print }' \
+	  $(BUILD)/fill/forktail.v > $(EQUIVALENCE_FAULT)/forktail.v
+	@if cmp -s $(BUILD)/fill/forktail.v $(EQUIVALENCE_FAULT)/forktail.v; then \
+	  echo "equivalence-fault: no gate was changed"; exit 1; fi
+	@if $(EQUIVALENCE) $(TOP) $(EQUIVALENCE_FAULT)/run $(EQUIVALENCE_FAULT)/forktail.v "$(RTL_FILES)" "$(SLOW_LIBS)" $(P) \
+	    > $(EQUIVALENCE_FAULT)/log 2>&1; then \
+	  echo "equivalence-fault: the proof passed a netlist with a gate inverted"; exit 1; \
+	elif ! grep -q 'Verdict: NOT-EQUIVALENT' $(EQUIVALENCE_FAULT)/log; then \
+	  tail -5 $(EQUIVALENCE_FAULT)/log; echo "equivalence-fault: the proof failed for another reason"; exit 1; \
+	else \
+	  grep -o 'Verdict: NOT-EQUIVALENT[^:]*' $(EQUIVALENCE_FAULT)/log | head -1; echo "equivalence-fault: the proof failed as it should"; \
+	fi
