@@ -145,15 +145,15 @@ Release 1.3 is commit 7d53329: `make signoff RELEASE=1` (A0, B0 and A1 at 1.0 GH
 
 By revision, grade and derivative:
 
-| revision | 1.0 GHz | 0.9 ns | low-power derivative, 1.0 GHz |
-|---|---|---|---|
-| A0, base with 1,683 spare cells | closed, signed off | closed, signed off | closed, signed off, 51.8 mW against 55 |
-| B0, all-layer ECO | closed, signed off, clock nets held, new scan insertion | closed, signed off, new scan insertion | closed, signed off, 52.9 mW against 55 |
-| A1, metal-only ECO on spares | closed, signed off, base layers frozen | not built: the grade has no A1, by plan | not built: the derivative has no A1, by plan |
+| revision | 1.0 GHz | 0.9 ns | low-power derivative, 1.0 GHz | compact derivative, 1.0 GHz |
+|---|---|---|---|---|
+| A0, base with 1,683 spare cells | closed, signed off | closed, signed off | closed, signed off, 51.8 mW against 55 | closed, signed off, 17,604.5 um2 against 17,750, 51.8 mW |
+| B0, all-layer ECO | closed, signed off, clock nets held, new scan insertion | closed, signed off, new scan insertion | closed, signed off, 52.9 mW against 55 | closed, signed off, 52.9 mW, 345 cells |
+| A1, metal-only ECO on spares | closed, signed off, base layers frozen | not built: the grade has no A1, by plan | not built: the derivative has no A1, by plan | not built, by plan |
 
 No target is open, so there is no `tb/pending`. A0 and A1 at 1.0 GHz and A0 at 0.9 ns rebuild from stage inputs that this release left as they were, byte for byte the layouts of the runs quoted above, with sign-off figures equal to release 1.2's. B0 in both grades changed with the ECO stage's new scan insertion (`runs/b0-loop.rst`) and is signed off again. Releases 1.0 (commit 91978c6), 1.1 (commit c1ed2c3) and 1.2 (commit 77bb01f) are rebuilt from their own commits (see Building).
 
-Closed: specification, reference model, RTL at P = 4, testbench, coverage and mutants (every survivor of sign-off's draws proved equal to the RTL: A0's 15, 90 and 110 and B0's 93 in `make proofs`, B0's 90 by a run outside it, and the derivative's 16, 90, 110 and 93 in `make proofs DERIVATIVE=lp`), constraints for both modes, the flow to GDS with the spare set, the whole sign-off of A0, revisions B0 and A1 by ECO with their own sign-off, equivalence and disturbance counts, the 0.9 ns grade of A0 and B0, the low-power derivative of A0 and B0 with its gate check and cycle-for-cycle comparison, the reviews of each plan (R, S, B, C, G, P and L rows in `doc/design_review.rst`), the cause of B0's loop and bound loss on the spare base, and the hand-off views of every revision. The RTL that first passed the testbench is that of commit 37788f8 (the frozen-spec RTL). A0's RTL is frozen at the RTL of commit 8c1c3a4; every revision and grade uses it, B0, A1 and the derivative through their patches in `eco/`.
+Closed: specification, reference model, RTL at P = 4, testbench, coverage and mutants (every survivor of sign-off's draws proved equal to the RTL: A0's 15, 90 and 110 and B0's 93 in `make proofs`, B0's 90 by a run outside it, and the derivative's 16, 90, 110 and 93 in `make proofs DERIVATIVE=lp`), constraints for both modes, the flow to GDS with the spare set, the whole sign-off of A0, revisions B0 and A1 by ECO with their own sign-off, equivalence and disturbance counts, the 0.9 ns grade of A0 and B0, the low-power derivative of A0 and B0 with its gate check and cycle-for-cycle comparison, the compact derivative of A0 and B0 on 74.4% of the die (`runs/compact.rst`), the reviews of each plan (R, S, B, C, G, P, L and K rows in `doc/design_review.rst`), the cause of B0's loop and bound loss on the spare base, and the hand-off views of every revision. The RTL that first passed the testbench is that of commit 37788f8 (the frozen-spec RTL). A0's RTL is frozen at the RTL of commit 8c1c3a4; every revision and grade uses it, B0, A1 and the derivative through their patches in `eco/`.
 
 Open, and weaknesses that we know of:
 
@@ -168,7 +168,9 @@ Open, and weaknesses that we know of:
 - DRC: sign-off's `drc` runs the deck on 52 of the die's 260 windows per draw and records no window places. The windows covered by the seed runs are derived from each clip's shapes and given in `runs/drc-cover.rst`; 46 draws on A0's 1.0 GHz GDS placed 195 of the 260 windows and found no marker, and each other GDS went through the default draw of its release run only. Seeds do not reach the rest: after the sixth a draw added 0 to 3 windows, and windows over the macros and on the east edge come up rarely or never.
 - Hold at FF has 4.6 ps in hand at 1.0 GHz (the register port's write data) and 8.0 ps at 0.9 ns. The timing models carry no port driver: there `reg_wdata[17]` has −2.1 ps of hold at FF at 1.0 GHz and the 0.9 ns grade's worst input (`patch_data[63]`) −2.8 ps, while sign-off, with the BUFx4 driver of the limits, gives the figures above. The top must keep that margin with its own driver (`doc/integration.rst`).
 - The shares of the 0.9 ns grade's time that the plan gives to SLVT and to the synthesis target come from one build each and are good to about 10 ps.
-- The derivative's hold at FF is +2.3 ps (A0, `scan_in[2]` in shift mode) and +2.9 ps (B0), against the base's +4.6 ps; its worst func-mode end is `reg_wdata[5]` at +3.3 ps. Both are input paths set by the ports' zero minimum delay, which the flow's hold repair did not bring to its 5 ps margin.
+- The derivative's hold at FF is +2.3 ps (A0, `scan_in[2]` in shift mode) and +2.9 ps (B0), against the base's +4.6 ps; its worst func-mode end is `reg_wdata[5]` at +3.3 ps. The cause is traced (`runs/compact.rst`): the flow repairs hold on estimated wires, which make an input port's path slower than extraction does, and counts the port budgets from a reference register picked before any wire is known, 7.8 ps later than sign-off's. The compact derivative repairs hold once more on its routed extraction and gets +6.9 ps; the released layouts keep their repairs and figures.
+- The compact B0's worst setup is +11.3 ps, on the path from the compare through A0's held pick net (19 loads, 179 ps of slew) into B0's new center-cost mux, which the ECO's repair may not size. Its loop keeps +65.0 ps.
+- The compact A0's worst setup path launches `filter_sums` from the filter gate's subtree 41 ps after the free clock that captures `pred_pixels`. Balancing it would gain at most 3.4 ps before the paths into `filter_sums` limit it, less than one tree level (about 35 ps), so it was left as built.
 - The idle power is our own figure from a two-state simulation from a random start. Started from unknowns, the registers without a reset stay unknown and still, and the idle figure is about 4 mW lower in both the base and the derivative.
 - Sign-off's `equiv` on A1 left 303 registers undecided once, in a run beside other jobs on the machine, and proved them all again alone in 595 s. A1's configuration now gives the tools twice their time.
 - The tags of earlier releases were local to the machine that made them; the documents name their commits (v1.0 is 91978c6, v1.1 c1ed2c3, v1.2 77bb01f, the frozen-spec RTL 37788f8, the RTL freeze 8c1c3a4).
