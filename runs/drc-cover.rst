@@ -49,3 +49,58 @@ Each run took 7 to 12 minutes beside other work. From seed 6 on a run added 0 to
 - No run found a marker that sign-off judges, and every run passed ``drc``. Each run reported 70,800 to 75,400 markers in the rules that stock blocks break too, which sign-off does not judge.
 - The union grew fast and then nearly stopped: 52 windows in the default draw, 122 after three more seeds, 168 after ten and 195 of 260 after 45. The draws are not uniform. Of the 65 windows never placed, 16 lie wholly over macros, 32 half or more over macros, 7 less than half and 10 free of macros (along the north edge, in the north-west corner and in the south-east), and 21 of the 65 lie in the two east columns. Windows over a macro came up rarely, always among the last clips of a run, and 17 such clips in 15 windows could not be placed by the strict margin rule and are counted as not covered, although 95 to 97% of their shapes match their one candidate window in the GDS. A window wholly over a macro holds only the macro's LEF pins and the grid's straps, which sign-off takes as a black box.
 - Seeds alone therefore do not cover every window, and a full cover was not reached on any GDS. The other handed-over GDS (B0 and A1 at 1.0 GHz, A0 and B0 at 0.9 ns, the derivative's A0 and B0) went through the default draw of their release sign-off runs only, 52 windows each, with no marker. We did not run the deck on the whole die outside sign-off.
+
+Compact derivative
+------------------
+
+The compact die, 167.184 x 105.300 um, has 187 windows, 17 columns of 9.834 um by 11 rows of 9.573 um, and sign-off's ``drc`` runs the deck on 38 of them per draw. We ran ``signoff run signoff/forktail_compact.toml --only drc --seed N -j 4 --out build/signoff/drc/compact_a0_seedN`` and the same for ``forktail_b0_compact`` for seeds 1 to 5, two at a time beside other work, on the GDS of runs ``signoff-compact-a0`` and ``signoff-compact-b0``, whose sha256 stayed the same from the first draw to the last. The default draw is that of each whole sign-off run. The clips were placed by a copy of the same script with the compact grid, seen to refuse a clip shifted by half a window, one removed, one copied over another, one trimmed to its cell and a run without its report, and the unchanged released script refused the compact draw.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - A0 windows placed
+     - A0 union
+     - B0 windows placed
+     - B0 union
+     - sign-off's drc
+   * - default
+     - 38
+     - 38
+     - 38
+     - 38
+     - pass, 0 markers judged, each GDS
+   * - seed 1
+     - 38
+     - 63
+     - 38
+     - 62
+     - pass, 0
+   * - seed 2
+     - 38
+     - 80
+     - 38
+     - 80
+     - pass, 0
+   * - seed 3
+     - 38
+     - 86
+     - 38
+     - 87
+     - pass, 0
+   * - seed 4
+     - 37
+     - 95
+     - 37
+     - 96
+     - pass, 0
+   * - seed 5
+     - 38
+     - 104
+     - 38
+     - 105
+     - pass, 0
+
+- No draw found a marker that sign-off judges. Each reported 75,000 to 78,700 markers in the rules that stock blocks break. Among them, in every draw that took window (11, 10), are 11 GATE.S.1 markers at x = 110.95 to 111.04 um, y = 103.93 to 104.24 um, on the west edge of the AO332x1 cell ``_49067_`` in the top row; GATE.S.1 is one of the rules that sign-off does not judge, and the layout was left as it is.
+- Seed 4's last clip fits one window (column 4, row 9, half or more over the window macros) with 92% of its shapes, but its shapes reach 0.556 um past that window's sides against the script's 0.560 um, so it is counted as not covered on both GDS.
+- After six draws 104 (A0) and 105 (B0) of the 187 windows had been through the deck. Of the 83 that A0's draws missed, 7 lie wholly over macros (column 12, rows 3 to 9), 64 half or more, 5 less than half and 7 are free of macros. B0's misses are nearly the same windows. As on the released die, seeds reach the windows over macros rarely, and the compact die is covered no further than that.
