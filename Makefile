@@ -205,6 +205,8 @@ PROOFS := mutant_15:nbr_motion mutant_110:search_ctrl mutant_93:nbr_pred mutant_
 PROOF_RTL := rtl
 endif
 PROOF_DIR := $(BUILD)/proofs
+# The derivative's proof jobs name its RTL copy as @RTL@, which each build's copy of the job replaces.
+proof_job = sed 's|^@RTL@/|$(PROOF_RTL)/|' tests/proofs/$(1).sby > $(PROOF_DIR)/$(1).sby
 
 .PHONY: proofs proofs-fault b0-test
 
@@ -217,7 +219,8 @@ proofs:
 	      | cmp -s - $(PROOF_RTL)/$$module.sv; then \
 	    echo "proofs: $$name: its sed script leaves $(PROOF_RTL)/$$module.sv unchanged"; status=1; continue; \
 	  fi; \
-	  if sby -f -d $(PROOF_DIR)/$$name tests/proofs/$$name.sby proof > $(PROOF_DIR)/$$name.log 2>&1 \
+	  $(call proof_job,$$name); \
+	  if sby -f -d $(PROOF_DIR)/$$name $(PROOF_DIR)/$$name.sby proof > $(PROOF_DIR)/$$name.log 2>&1 \
 	      && grep -q 'DONE (PASS' $(PROOF_DIR)/$$name.log; then \
 	    echo "proofs: $$name proved"; \
 	  else \
@@ -232,7 +235,8 @@ proofs-fault:
 	@status=0; \
 	for entry in $(PROOFS); do \
 	  name=$${entry%%:*}; \
-	  sby -f -d $(PROOF_DIR)/$$name-fault tests/proofs/$$name.sby fault > $(PROOF_DIR)/$$name-fault.log 2>&1; \
+	  $(call proof_job,$$name); \
+	  sby -f -d $(PROOF_DIR)/$$name-fault $(PROOF_DIR)/$$name.sby fault > $(PROOF_DIR)/$$name-fault.log 2>&1; \
 	  if grep -q 'DONE (FAIL' $(PROOF_DIR)/$$name-fault.log && grep -q 'failed assertion' $(PROOF_DIR)/$$name-fault.log; then \
 	    grep -h -m1 'failed assertion' $(PROOF_DIR)/$$name-fault.log; \
 	    echo "proofs-fault: $$name failed on its fault as it should"; \
@@ -1048,7 +1052,7 @@ lp-test: lp_src
 lp-compare: lp_src
 	tools/compare_rtl.sh $(LP_REFERENCE) $(BUILD)/compare $(CELL_MODELS) $(LP_SRC)
 
-synth check-pixels four-state test b0-compare b0-compare-fault: lp_src
+synth check-pixels four-state test b0-compare b0-compare-fault proofs proofs-fault: lp_src
 
 # The gate check reaches into the design, which sign-off refuses in the bench, so it runs here: each of the bench's
 # runs with the check bound in, which fails where a gate held back the clock edge of a cycle in which its macro is
