@@ -62,3 +62,4 @@ compact-4,cc0c3a0,fill,4,40355,6026.3,17020.6,73.3,0.014,0.000,,0,0,M5 at 1.8 um
 compact-5,0c51baa,fill,4,40674,6050.6,17020.6,73.4,0.014,0.000,,0,0,hold repaired again on the routed extraction: 319 hold buffers; the layout signed off as signoff-compact-a0
 signoff-compact-a0,0c51baa,signoff,4,40674,6050.6,17020.6,73.4,0.021,0.000,0.007,0,0,compact A0: SIGNOFF PASS (recorded); 17604.5 um2 die; 51.8 mW; drop 1.06%; loop +76.4 ps
 signoff-compact-b0,9b8ee5c,signoff,4,40949,6090.9,17020.6,73.7,0.011,0.000,0.007,0,0,compact B0: SIGNOFF PASS (recorded); 52.9 mW; 345 cells changed (310 added, 35 removed); loop +65.0 ps; bound +34.5 ps
+release-1.4,6c1f0d3,signoff,4,40674,6050.6,17020.6,73.4,0.021,0.000,0.007,0,0,signoff and signoff-900 in one lane and signoff-compact and signoff-lp in another from one clean clone with the release bars: all nine configurations SIGNOFF PASS (A1's sign-off and the derivative's proof of mutant 90 after a rerun in the same clone) and every own check; every earlier layout byte for byte; figures of the compact A0

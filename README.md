@@ -141,7 +141,7 @@ The project needs the sign-off command `signoff`, which is the project's sign-of
 
 ## Status
 
-Release 1.3 is commit 7d53329: `make signoff RELEASE=1` (A0, B0 and A1 at 1.0 GHz, 66 minutes), `make signoff-900 RELEASE=1` (A0 and B0 at 0.9 ns, 33 minutes) and `make signoff-lp RELEASE=1` (the derivative's A0 and B0, 34 minutes) from one clean clone beside the locked limits, with an empty HOME and sign-off's release bars, gave SIGNOFF PASS for all seven configurations with every record check passing and passed every own check, and `make handoff` wrote the views of every revision, grade and the derivative (run `release-1.3`, `runs/release-1.3.rst`). The commits after it change documents, records and pictures only.
+Release 1.4 is commit 6c1f0d3: from one clean clone beside the locked limits, with an empty HOME, sign-off's release bars and 4 threads per make, `make signoff RELEASE=1` then `make signoff-900 RELEASE=1` in one lane and `make signoff-compact RELEASE=1` then `make signoff-lp RELEASE=1` in another (run `release-1.4`, `runs/release-1.4.rst`). All nine configurations gave SIGNOFF PASS with every record check passing: A0, B0 and A1 at 1.0 GHz, A0 and B0 at 0.9 ns, and the low-power and compact derivatives' A0 and B0. Sign-off's `equiv` on A1 and the derivative's proof of mutant 90 could not decide in the loaded lanes and passed when run again in the same clone (see the weaknesses below). Every own check passed on every layout, and `make handoff` wrote the views of every revision, grade and derivative. The commits after it change documents, records and pictures only.
 
 By revision, grade and derivative:
 
@@ -151,7 +151,7 @@ By revision, grade and derivative:
 | B0, all-layer ECO | closed, signed off, clock nets held, new scan insertion | closed, signed off, new scan insertion | closed, signed off, 52.9 mW against 55 | closed, signed off, 52.9 mW, 345 cells |
 | A1, metal-only ECO on spares | closed, signed off, base layers frozen | not built: the grade has no A1, by plan | not built: the derivative has no A1, by plan | not built, by plan |
 
-No target is open, so there is no `tb/pending`. A0 and A1 at 1.0 GHz and A0 at 0.9 ns rebuild from stage inputs that this release left as they were, byte for byte the layouts of the runs quoted above, with sign-off figures equal to release 1.2's. B0 in both grades changed with the ECO stage's new scan insertion (`runs/b0-loop.rst`) and is signed off again. Releases 1.0 (commit 91978c6), 1.1 (commit c1ed2c3) and 1.2 (commit 77bb01f) are rebuilt from their own commits (see Building).
+No target is open, so there is no `tb/pending`. Every layout released before rebuilds byte for byte in release 1.4 (A0, B0 and A1 at 1.0 GHz, A0 and B0 at 0.9 ns, the low-power derivative's A0 and B0), and the compact A0 and B0 rebuild byte for byte those of runs `signoff-compact-a0` and `signoff-compact-b0`. Releases 1.0 (commit 91978c6), 1.1 (commit c1ed2c3) and 1.2 (commit 77bb01f) are rebuilt from their own commits (see Building).
 
 Closed: specification, reference model, RTL at P = 4, testbench, coverage and mutants (every survivor of sign-off's draws proved equal to the RTL: A0's 15, 90 and 110 and B0's 93 in `make proofs`, B0's 90 by a run outside it, and the derivative's 16, 90, 110 and 93 in `make proofs DERIVATIVE=lp`), constraints for both modes, the flow to GDS with the spare set, the whole sign-off of A0, revisions B0 and A1 by ECO with their own sign-off, equivalence and disturbance counts, the 0.9 ns grade of A0 and B0, the low-power derivative of A0 and B0 with its gate check and cycle-for-cycle comparison, the compact derivative of A0 and B0 on 74.4% of the die (`runs/compact.rst`), the reviews of each plan (R, S, B, C, G, P, L and K rows in `doc/design_review.rst`), the cause of B0's loop and bound loss on the spare base, and the hand-off views of every revision. The RTL that first passed the testbench is that of commit 37788f8 (the frozen-spec RTL). A0's RTL is frozen at the RTL of commit 8c1c3a4; every revision and grade uses it, B0, A1 and the derivative through their patches in `eco/`.
 
@@ -172,8 +172,8 @@ Open, and weaknesses that we know of:
 - The compact B0's worst setup is +11.3 ps, on the path from the compare through A0's held pick net (19 loads, 179 ps of slew) into B0's new center-cost mux, which the ECO's repair may not size. Its loop keeps +65.0 ps.
 - The compact A0's worst setup path launches `filter_sums` from the filter gate's subtree 41 ps after the free clock that captures `pred_pixels`. Balancing it would gain at most 3.4 ps before the paths into `filter_sums` limit it, less than one tree level (about 35 ps), so it was left as built.
 - The idle power is our own figure from a two-state simulation from a random start. Started from unknowns, the registers without a reset stay unknown and still, and the idle figure is about 4 mW lower in both the base and the derivative.
-- Sign-off's `equiv` on A1 left 303 registers undecided once, in a run beside other jobs on the machine, and proved them all again alone in 595 s. A1's configuration now gives the tools twice their time.
+- Sign-off's `equiv` on A1 leaves 303 of the cost array's registers undecided when the machine is loaded: once in release 1.3's session and again in release 1.4's first lane, where two sign-offs ran side by side. Alone it proves them (595 s in release 1.3's session). A1's configuration gives the tools twice their time. The derivative's proof of mutant 90 likewise reached its 600 s timeout in release 1.4's loaded lane and proved in 404 s when run again in the same clone.
 - The tags of earlier releases were local to the machine that made them; the documents name their commits (v1.0 is 91978c6, v1.1 c1ed2c3, v1.2 77bb01f, the frozen-spec RTL 37788f8, the RTL freeze 8c1c3a4).
-- CI (`.ci/run`, 20 steps, all passing) took 23 minutes on a clean clone of b8d90eb while the release run and the DRC seed runs loaded the machine, over the 20 minutes we aim at; it was not timed alone.
+- CI (`.ci/run`, now 25 steps with the compact derivative's flow, floorplan and scan check with its fault run, equivalence and early sign-off) was not timed alone in release 1.4's session: the release's sign-off lanes and their reruns took the time that a quiet run needed. Its last timing was 23 minutes for 20 steps beside the release 1.3 run.
 - A register write that the core performs just before `rst_n` reaches it is lost although acknowledged; the specification tells software to write the registers again after a core reset.
 - A0's bench judges the first result after a core reset before its register read-back has shown whether such a write was lost. It passes only because an A0 block always runs all its steps; B0's and A1's bench holds that result until the read-back, and A0's frozen bench was left as it is.
