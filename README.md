@@ -174,6 +174,6 @@ Open, and weaknesses that we know of:
 - The idle power is our own figure from a two-state simulation from a random start. Started from unknowns, the registers without a reset stay unknown and still, and the idle figure is about 4 mW lower in both the base and the derivative.
 - Sign-off's `equiv` on A1 leaves 303 of the cost array's registers undecided when the machine is loaded: once in release 1.3's session and again in release 1.4's first lane, where two sign-offs ran side by side. Alone it proves them (595 s in release 1.3's session). A1's configuration gives the tools twice their time. The derivative's proof of mutant 90 likewise reached its 600 s timeout in release 1.4's loaded lane and proved in 404 s when run again in the same clone.
 - The tags of earlier releases were local to the machine that made them; the documents name their commits (v1.0 is 91978c6, v1.1 c1ed2c3, v1.2 77bb01f, the frozen-spec RTL 37788f8, the RTL freeze 8c1c3a4).
-- CI (`.ci/run`, now 25 steps with the compact derivative's flow, floorplan and scan check with its fault run, equivalence and early sign-off) passed in 1,090 s (18 minutes) alone on a clean clone of commit 945e2c0, under the 20 minutes we aim at. It grows with each derivative: the compact's five steps took about 3 minutes of it.
+- CI (`.ci/run`, now 25 steps with the compact derivative's flow, floorplan and scan check with its fault run, equivalence and early sign-off) passed in 1,090 s (18 minutes) alone on a clean clone of commit 945e2c0, under the 20 minutes we aim at.
 - A register write that the core performs just before `rst_n` reaches it is lost although acknowledged; the specification tells software to write the registers again after a core reset.
 - A0's bench judges the first result after a core reset before its register read-back has shown whether such a write was lost. It passes only because an A0 block always runs all its steps; B0's and A1's bench holds that result until the read-back, and A0's frozen bench was left as it is.
