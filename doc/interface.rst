@@ -201,6 +201,26 @@ Window segment
 
 A segment is the 64x64 reference area of one block, sent as beats of 16 pixels. ``win_addr`` names the row (0 to 63) and the pair (0 to 7) of the 128-pixel window line; pairs 0 to 3 belong to context 0 and pairs 4 to 7 to context 1, so the context of a beat is bit 8 of its address. Byte k of ``win_data`` is the pixel of column 16·pair + k, which is column 16·(pair mod 4) + k of that context's segment. Beats may come in any order and may leave pixels unwritten; pixels of a candidate that were never written give an undefined cost. The beat with ``win_last`` ends the segment and sets the context's loaded flag. While the flag of a beat's context is set, ``win_ready`` stays low for it.
 
+Wide-window derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+In the wide-window derivative (``forktail_wide``, ``forktail_b0_wide``) a segment is 64 rows by 128 pixels and the window line 256 pixels. Two fields change, and every other port, field and register stays as above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits
+     - meaning
+   * - ``win_addr``
+     - 10
+     - bits 5 to 0 row (0 to 63), bits 9 to 6 pair (0 to 15); pairs 0 to 7 belong to context 0 and pairs 8 to 15 to context 1, so bit 9 is the context
+   * - header beat 0, PX
+     - 57, 30:25
+     - column of the block's top-left pixel in its segment at the start vector, 0 to 127; bit 57 is PX bit 6
+
+Byte k of ``win_data`` is the pixel of column 16·pair + k of the line, which is column 16·(pair mod 8) + k of that context's segment. A candidate is costed only where the whole block lies inside its context's 64x128 segment, so a block whose right edge is column 127 has no right neighbor costed, and the fetch side places the start inside the segment as before. A full segment is 512 beats. Beats may still come in any order, but the unit takes a full segment within one 16x16 block's search only when no more than four beats of one row come in a row: in half-line order (pairs 0 to 3 of the segment for rows 0 to 63, then pairs 4 to 7) a full segment needs 512 beats per block interval, 0.88 beat a cycle at the goal's 584 cycles, while in row order the interval grows to about 840 cycles (``doc/plan.rst``, section "Wide window").
+
 Reference patches
 -----------------
 

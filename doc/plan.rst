@@ -1084,3 +1084,76 @@ Expected figures
      - 351
      - 340 to 380
      - added and removed; no A0 cell moves
+
+Wide window
+-----------
+
+After release 1.4 a derivative with a wider search area is built for content with fast horizontal motion. Each context's window segment grows from 64x64 to 64 rows by 128 pixels, so the window holds a 64-row by 256-pixel line: context 0 owns columns 0 to 127 and context 1 columns 128 to 255. Everything else is the low-power derivative's: its clock gates, the target and mask macros (2 x 256x128), the line motion macros (2 x 256x34), the spare set, the 1.0 GHz limits, the 55 mW power goal and the throughput goal. Its configurations are ``forktail_wide`` (A0) and ``forktail_b0_wide`` (B0 by the same ECO stage) on the locked limits ``forktail_wide.limits.toml``. It is built by ``make DERIVATIVE=wide`` in ``build/wide`` and signed off by ``make signoff-wide``. There is no 0.9 ns build, no A1 and no compact outline of it. The nine released configurations stay as they are.
+
+Segment and addressing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The window moves from eight ``fakeram7_128x64`` to eight ``fakeram_256x64`` macros (16.72 x 42.0 um). The banking stays: a pixel row goes to bank (row mod 4), and its 8-pixel words alternate between the bank's even and odd macro. A row of the window line is now 32 words, 16 in each macro of its bank, so each macro holds 16 rows of 16 words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - released and low-power derivative
+     - wide window
+   * - window line
+     - 128 pixels, 8 pairs of words
+     - 256 pixels, 16 pairs of words
+   * - segment of a context
+     - 64 x 64, pairs 4·CTX to 4·CTX + 3
+     - 64 x 128, pairs 8·CTX to 8·CTX + 7
+   * - macro of a pixel
+     - 2 x (row mod 4) + (word mod 2)
+     - same
+   * - word address in the macro
+     - 8 x (row div 4) + pair, 7 bits
+     - 16 x (row div 4) + pair, 8 bits
+   * - ``win_addr``
+     - 9 bits: row in 5 to 0, pair in 8 to 6
+     - 10 bits: row in 5 to 0, pair in 9 to 6
+   * - context of a fill beat
+     - ``win_addr[8]``
+     - ``win_addr[9]``
+   * - header column PX
+     - 0 to 63
+     - 0 to 127
+
+Here a word is 8 pixels of a row, word w holding columns 8w to 8w + 7 of the line, and pair p the words 2p and 2p + 1. A fill beat carries one pair (16 pixels), so it writes the even word to the even macro and the odd word to the odd macro of the row's bank, both at address 16 x (row div 4) + pair. The context is the top bit of the pair, as before.
+
+The segment width is the RTL parameter ``SEGMENT_WIDTH`` of ``forktail``, 64 or 128, and an elaboration check rejects any other value. It sets the window macro (``fakeram7_128x64`` or ``fakeram_256x64``), the width of ``win_addr`` (9 or 10 bits), the width of the header's column and of the search's column registers (6 or 7 bits), and the segment bound of the candidate rule. Built with 64 the RTL is the low-power derivative's, cycle for cycle.
+
+The header carries PX in bits 30 to 25 as before, and its seventh bit in bit 57, which the released header leaves zero. A build with a 64-pixel segment ignores bit 57.
+
+Candidates at the segment's edges
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A candidate is costed only if the whole block at that position lies inside its context's segment: 0 <= x, x + w <= 128, 0 <= y and y + h <= 64, with (x, y) the candidate's top-left pixel in the segment. A candidate outside gets the maximum cost and never wins, as before. Columns 63 and 64 of a segment are ordinary columns now, since the segment continues across the released boundary. A 16-wide block at x = 112 has its right neighbor at x = 113, whose last column would be 128, the first column of the other context, so it is not costed. At x = 0 the left neighbor would start at column -1 and is not costed either. The search never reads across a context's boundary: the column part of every read address carries the block's context in its top bit, and the column arithmetic wraps inside the segment, so a read for a candidate that is not costed stays in the block's own segment and its cost is discarded.
+
+What the loop gains
+~~~~~~~~~~~~~~~~~~~
+
+The compare-select loop is unchanged in depth. The search computes the first and second group addresses of all five possible next centers during the step and registers them, and compare-select only picks one set. Widening the segment adds one bit to the column registers (``center_left``, the next block's PX) and to their adders, all of which are registered ahead of compare-select, and one bit to each parity's column part of an address set, which grows from {context, 2-bit pair} to {context, 3-bit pair}. A set is then 24 bits (four 4-bit row parts and two 4-bit column parts) where it was 22, and each macro's address is 8 bits where it was 7. The pick mux is two bits wider and the select nets fan out to 24 AND-OR bits instead of 22. What grows in the loop is the wire: the eight taller macros put the address pins 42 um apart within a column, against 21.6 um, and the cluster is twice as wide (section "Wide floorplan" below).
+
+Fill bandwidth
+~~~~~~~~~~~~~~
+
+A full segment is 64 rows by 8 pairs, 512 beats, where a 64x64 segment was 256. A beat is granted only in a cycle in which its row's bank is free of search reads, never in a compare-select cycle or the cycle after it. During the search of a 16x16 block at P = 4, each group row takes 4 cycles, the three banks of rows R - 1 to R + 1 are read and the fourth is free, so the free bank moves on every 4 cycles and returns every 16. In the 8 cycles of a step's turnaround no bank is read, and 6 of them can take a beat.
+
+- In half-line order (pairs 0 to 3 of the context's segment for rows 0 to 63, then pairs 4 to 7 for rows 0 to 63), a row's four beats fill its bank's four free cycles and the next row's bank is free next. Once in phase with the search the fill takes a beat every cycle, 64 + 6 = 70 beats a step, so 512 beats take about 7.3 steps, 530 cycles, within a block's 576. The block interval stays at the search's 576 cycles plus the boundary.
+- In row order (all 8 pairs of a row before the next row), the fifth beat of a row finds its bank busy and the row's last four beats wait 12 cycles for the bank's next turn. A row then takes 20 cycles for 8 beats, 0.4 beat a cycle, and a step about 64 x 0.4 + 6 = 31.6 beats, so the search of block k + 1 takes about 250 of the 512 beats of block k + 2's segment. The rest come at one a cycle while the search waits for the segment, about 260 cycles, and the block interval grows to about 840 cycles.
+
+The segment of block k + 2 can only start when block k's search has ended and cleared its context's loaded flag, so the whole segment must arrive within one block interval. With full segments in half-line order at the goal's interval of 584 cycles, the unit asks the neighbor for 512 beats of 16 bytes per 584 cycles, 0.88 beat or 14.0 bytes a cycle, 14.0 GB/s at 1 GHz, where the released window needs at most half of it. The bench measures the interval with full segments in both orders (``+test=full_window``) and the workload's interval with the released workload's fill.
+
+The throughput goal is judged on the released workload's blocks. Each segment is filled over the area that the released workload fills (the block and its reach, at most 256 beats) and placed in the wider segment, so the workload's interval stays at 576 cycles and the goal at 584.
+
+Verification of the wide window
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The derivative's RTL is the low-power derivative's with ``eco/wide.patch``, applied by make after ``eco/lp.patch`` to a copy in ``build/wide``. Built with ``SEGMENT_WIDTH`` 64 and the 128x64 macros, its outputs are compared cycle for cycle with the low-power derivative's on the workload and random runs (``make wide-compare``), which ties it through that derivative to the frozen-spec RTL.
+- The derivative's bench and reference model are the locked bench and model with ``eco/wide_bench.patch``, which gives the model the same segment width and adds the cases that the wider segment brings: candidates beyond column 63 and at column 127, blocks at the edges of both contexts, blocks of every size anywhere in the segment, fill beats on pairs 8 to 15 and in any order, fill against search reads on the same macro, and full 512-beat segments.
+- Coverage and sign-off's mutants run on the derivative's RTL in its sign-off, and ``make lp-gates DERIVATIVE=wide`` runs the gate check with the larger macros.
