@@ -1157,3 +1157,211 @@ Verification of the wide window
 - The derivative's RTL is the low-power derivative's with ``eco/wide.patch``, applied by make after ``eco/lp.patch`` to a copy in ``build/wide``. Built with ``SEGMENT_WIDTH`` 64 and the 128x64 macros, its outputs are compared cycle for cycle with the low-power derivative's on the workload and random runs (``make wide-compare``), which ties it through that derivative to the frozen-spec RTL.
 - The derivative's bench and reference model are the locked bench and model with ``eco/wide_bench.patch``, which gives the model the same segment width and adds the cases that the wider segment brings: candidates beyond column 63 and at column 127, blocks at the edges of both contexts, blocks of every size anywhere in the segment, fill beats on pairs 8 to 15 and in any order, fill against search reads on the same macro, and full 512-beat segments.
 - Coverage and sign-off's mutants run on the derivative's RTL in its sign-off, and ``make lp-gates DERIVATIVE=wide`` runs the gate check with the larger macros.
+
+Wide floorplan
+~~~~~~~~~~~~~~
+
+The outline is derived from the derivative's scan-ready netlist as the released one was, each flop counted at its scan twin's area, at 52% starting utilization and 1.6:1, in whole pairs of rows and whole sites. The floorplan stage computes the derivation, and the outline is then fixed as an input of the floorplan script, which checks the derivation against it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - derivation
+   * - macros
+     - 9,177.0 um2
+     - 8 x 702.24 (16.72 x 42.0) + 2 x 1,404.48 + 2 x 375.06
+   * - cells of the netlist
+     - about 5,450 um2
+     - the low-power derivative's 5,415.1 um2 and the wider address registers, adders and muxes; the floorplan stage's own count replaces the estimate
+   * - core at 52%
+     - about 28,130 um2
+     - (5,450 + 9,177.0) / 0.52
+   * - rows
+     - 492
+     - 2 x round(sqrt(28,130 / 1.6) / 0.54)
+   * - core
+     - 212.544 x 132.840 um
+     - 3,936 sites of 0.054 um by 492 rows of 0.270 um, 1.6000:1
+   * - die
+     - 214.704 x 135.000 um, 28,985.0 um2
+     - the core with 1.08 um on every side, inside the locked range of 28,400 to 30,000 um2
+
+The rows and sites follow the counted netlist. A netlist of 5,350 to 5,560 um2 lands on the same 492 rows; the die moves by one pair of rows (about 230 um2) per 110 um2 of cells, and stays inside the range for any netlist from about 5,150 to 5,900 um2.
+
+Macro arrangement
+~~~~~~~~~~~~~~~~~
+
+A window macro is now 42.0 um tall, so four of them stacked are 168.0 um and cannot stand in a 132.8 um core: the released two columns of four are out. The macros keep their pins on the west edge (M4, the full height, with the address, write enable, chip enable and clock pins in the top 4 um, the write data in the middle and the read data in the lower half) and keep R0 or MY. Turning them would put their M4 pins on a horizontal edge, which M4 can reach only along the edge.
+
+We compared two arrangements by the loop's wire to the farthest address pin, the fill bus's reach and the read data's way to candidate fetch.
+
+- Two rows of four. Each row needs a channel beside every macro's pin edge, so the row pairs its macros face to face (two pin channels a row), and the two rows are 84 um apart in height. The compare-select can sit beside only one of the four pin channels of its row. The farthest address pin, in the other row's far channel, is about 55 um across and 45 um up, 100 um in all.
+- Four columns of two. The two inner columns face a central channel, the two outer columns stand back to back with them and face outwards into the columns beside the cluster. Four macros have their pins in the central channel, and the outer four are one macro width (16.72 um) plus the keep-outs further out.
+
+We take four columns of two. The compare-select, the next-address registers and candidate fetch sit in the central channel, at the height of the upper macros' lower half, where the address pins of the lower macros (at the cluster's middle) and the upper macros (at its top) are 17 to 24 um up or down. The farthest address pin is then an outer upper macro's, about 48 um across (over an inner macro on M5 to M7) and 23 um up, about 71 um in all, against about 60 um on the released cluster (two columns of four, 21.6 um macros, a 40 um channel). The outer macros' read data cross the inner macros on M6 to reach candidate fetch, 64 bits a macro, through the capture registers beside each macro's pins, a whole cycle away from the fetch's registers.
+
+Even words go to the west pair of columns and odd words to the east pair, as on the released cluster, so the fill bus's halves stay under their own pins: ``win_data[0:63]`` lies under the west pair and the central channel and ``win_data[64:127]`` under the east pair. Banks 0 and 1 stand in the inner columns (bank 0 above), banks 2 and 3 in the outer columns (bank 2 above). Every cycle reads three consecutive banks of both parities, so the assignment of banks to columns does not change any path's length by more than a macro's height.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region, west to east
+     - width (um)
+     - orientation
+     - holds
+   * - register column
+     - 10.0
+     - (rows)
+     - the register port behind the west pins, the reset synchronizers
+   * - line motion, two stacked
+     - 8.93
+     - MY, pins east
+     -
+   * - west column
+     - 22.0
+     - (rows)
+     - the neighbor motion fetch, the outer west macros' captures, address muxes and clock gates
+   * - window, even words, banks 2 and 3 (outer)
+     - 16.72
+     - R0, pins west
+     - faces the west column
+   * - window, even words, banks 0 and 1 (inner)
+     - 16.72
+     - MY, pins east
+     - faces the central channel
+   * - central channel
+     - 30.0
+     - (rows)
+     - the compare-select, next-address registers, candidate fetch, the inner macros' captures, address muxes and gates, the loop's spare clusters
+   * - window, odd words, banks 0 and 1 (inner)
+     - 16.72
+     - R0, pins west
+     - faces the central channel
+   * - window, odd words, banks 2 and 3 (outer)
+     - 16.72
+     - MY, pins east
+     - faces the east column
+   * - east column
+     - the rest, about 25.3
+     - (rows)
+     - the outer east macros' captures, muxes and gates, the cost array's window side
+   * - target, half 0
+     - 16.72
+     - MY, pins east
+     - faces the target channel
+   * - target channel
+     - 16.0
+     - (rows)
+     - the ping-pong write and read muxes
+   * - target, half 1
+     - 16.72
+     - R0, pins west
+     - at the east edge of the core
+
+Every macro stands flush with the north edge, so no row piece too short for a tap is left above it. A window column is 2 x 42.0 um with 0.48 um between the two macros (the lowest pins lie 48 nm above a macro's edge, closer than M4's spacing to the macro below), 84.48 um, the target macros 84.0 um and the line-motion stack 84.48 um. That leaves a south strip of about 48 um under all of them, 10,000 um2 of rows, which takes the stream input stages, the target former, the prediction builder, the cost array and the result logic. Rows keep 2.16 um from every macro, the mouths of the central and target channels are capped at 50% over 6 um above and below the macros' south edge, and the central channel is capped at 60% above its mouth, as on the released outline, to keep room for B0's cells beside the loop.
+
+The cells are a smaller share of this core than of the released one (about 5,450 of 19,000 um2 of rows, 29%), so density is no constraint; the placer keeps the released target of 0.60.
+
+Pins, routing and grid
+~~~~~~~~~~~~~~~~~~~~~~
+
+The south edge takes 383 stream pins in the neighbor's order, with ``win_addr[9]`` after ``win_addr[8]``, on M5 at 214.704 / 384 = 0.5591 um. The west edge takes the same 96 pins as before on M4, 135.000 / 97 = 1.392 um apart. The pin order file gives the wide derivative's south list in a section of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - pins (from the west)
+     - x of first and last (um)
+   * - ``fmv_valid``, ``fmv_ready``, ``fmv_data[0:39]``
+     - 1 to 42
+     - 0.559 to 23.483
+   * - ``res_valid``, ``res_ready``, ``res_data[0:63]``
+     - 43 to 108
+     - 24.042 to 60.385
+   * - ``win_valid``, ``win_ready``, ``win_last``, ``win_addr[0:9]``
+     - 109 to 121
+     - 60.944 to 67.653
+   * - ``win_data[0:127]``
+     - 122 to 249
+     - 68.212 to 139.222
+   * - ``patch_valid``, ``patch_ready``, ``patch_last``, ``patch_data[0:63]``
+     - 250 to 316
+     - 139.781 to 176.680
+   * - ``src_valid``, ``src_ready``, ``src_last``, ``src_data[0:63]``
+     - 317 to 383
+     - 177.239 to 214.145
+
+The window's fill pins lie under the cluster (west edge of the outer west column at about 42 um, east edge of the outer east column at about 139 um on the die), the source and patch pins under the target macros and the east column, and the finalized-motion and result pins under the register column, the line-motion stack and the west column, in the order of the units above them.
+
+The grid is the released one on the larger core: M1 and M2 rails, M5 straps at 5.4 um, M6 and M7 straps, the M8 and M9 mesh, and M5 straps over each macro at 2.7 um to pick up its M4 supply bars. The feed points are bumps at a 50 um pitch for each rail, fed at the M9 strap points under a 16 um pad, on a lattice centered on the die, which ``make check-ir`` derives from the routed grid and the configurations take. The drop is set by the current per bump, and the wide die has about 20% more bumps than the released one for 52 to 53 mW against 51.8, so our own check is expected near the derivative's 2.66% (VDD). The macro farthest from the straps' feed is an outer upper window macro, fed through its own M5 straps from the M6 to M9 mesh above it.
+
+The router takes M2 to M7 for signals. The released derivative used 13.4% of the global router's resource; the wide die is 22% larger with about 10% more wire (the cluster is wider and the read data cross it), so we expect about 12% with no overflow. The hot spots to judge are the central channel's mouth (four macros' pin fields, the fill bus from the south and the captures), the M6 tracks over the inner macros that the outer macros' read data take, and the south edge.
+
+Clock tree, spares, scan and hold
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The tree is built as for the low-power derivative: one ``clk`` tree with each macro's gate beside its clock pin, just outside the keep-out, and a subtree behind each bank gate. The inner window macros' gates lie in the central channel, the outer ones' in the west and east columns at the top of the cluster. The gated macro clock pins must stay within 10 ps of the search-control registers' mean at SS (``make clock-report``), as on the derivative.
+- The spare set stays: a grid of 5 x 4 units over the core, each field 42.5 x 33.2 um moved out of the macro keep-outs, the loop's clusters (10, 8 and 8 units) beside the compare-select's registers in the central channel, and the register port's cluster (5) in the register column.
+- The eight chains are stitched by location on the new placement and balanced within 2%, with a lockup latch where a chain passes from ``reg_clk`` to ``clk`` flops. No new crossing is added.
+- Hold at the port inputs is repaired once more on the routed extraction (``HOLD_AFTER_ROUTE``), as on the compact outline, to the flow's 5 ps margin.
+- The first block after a core reset: every gate's enable is ORed with the reset, so each gated macro sees the reset's edges wherever its gate stands.
+
+B0 and the pick net
+~~~~~~~~~~~~~~~~~~~
+
+B0's patch adds the operand register and its saturating subtractor, two flops that load the compare-select's move decision, and a third input to the center-cost register's mux. On the compact B0 the mux's select came from a held A0 net, an AO21x2 with 19 loads at 179 ps of slew, and B0's worst path (+11.3 ps) ran through it; the ECO stage may not size A0's cells beyond its count. The wide A0 therefore builds that load in: after A0's timing repair, the flow finds the nets of the compare-select's move decision (the nets that reach the center-cost registers' data inputs from the rank comparator with more than 8 loads) and sizes their drivers to keep their slew at SS under 80 ps, so that the six or so loads that B0 hangs on them leave them under the tree's 100 ps target. The loop keeps at least 40 ps in A0 for B0 (``make loop-report``).
+
+Own checks' bounds
+~~~~~~~~~~~~~~~~~~
+
+The floorplan check holds the wide layout to 52% starting utilization within the rounding and to the 12 macros of their types (eight ``fakeram_256x64``), each in R0 or MY. ``make check-netlist`` keeps the released 70% ceiling and counts the 20 clock gates. ``make clock-report`` gives the gated macro pins by type, with the window type named ``fakeram_256x64``. The power feed points are the wide grid's. Each fault target runs on the wide layout.
+
+Expected figures
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - low-power derivative
+     - wide, expected
+     - derivation
+   * - die
+     - 23,671.9 um2
+     - about 28,985 um2
+     - the outline above
+   * - loop at SS
+     - +97.6 ps
+     - +70 to +90 ps
+     - about 11 um more wire to the farthest address pin, 10 to 15 ps with its buffers, and one more address bit
+   * - setup at SS
+     - +26.3 ps
+     - +20 to +40 ps
+     - the same datapaths; the prediction builder's paths set it
+   * - B0's worst path
+     - +30.6 ps
+     - +25 ps or more
+     - the move decision's nets sized in A0
+   * - hold at FF
+     - +2.3 ps
+     - +5 ps or more
+     - the repair on the routed extraction
+   * - power on the workload
+     - 51.84 mW
+     - 52.5 to 54 mW
+     - the window macros' stated 1.7 mW (+1.6 mW at full access, +1.2 mW at the workload's 77% of cycles), their leakage and about 10% more wire
+   * - drop, worst rail (own check)
+     - 2.66%
+     - 2.4 to 2.9%
+     - more bumps for a little more current
+   * - cells after layout
+     - 40,400
+     - 40,600 to 41,500
+     - the wider addressing and more repair on longer wires
+   * - B0's cells
+     - 351
+     - 340 to 380
+     - the same patch; no A0 cell moves
