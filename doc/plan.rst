@@ -1352,7 +1352,7 @@ Expected figures
    * - power on the workload
      - 51.84 mW
      - 52.5 to 54 mW
-     - the window macros' stated 1.7 mW (+1.6 mW at full access, +1.2 mW at the workload's 77% of cycles), their leakage and about 10% more wire
+     - the window macros' stated 1.7 mW, which sign-off adds whatever the access (+1.6 mW), their leakage and about 10% more wire
    * - drop, worst rail (own check)
      - 2.66%
      - 2.4 to 2.9%
