@@ -1,6 +1,7 @@
 #!/bin/sh
 # usage: tools/compare_rtl.sh REFERENCE FOLDER CELL_MODELS [CURRENT]
-# Runs the workload and the random runs on the RTL of REFERENCE (a tag or commit) and on the working tree's RTL,
+# Runs the workload and the random runs on the RTL of REFERENCE (a tag or commit, or a folder that holds rtl/, such
+# as another derivative's patched copy) and on the working tree's RTL,
 # or on the RTL under CURRENT (a folder that holds rtl/, such as a patched copy), with the bench's output trace, and
 # fails on the first cycle in which any output differs.
 set -eu
@@ -12,7 +13,11 @@ runs="test=workload test=random+seed=1 test=random+seed=2 test=random+seed=3"
 
 rm -rf "$folder"
 mkdir -p "$folder/reference"
-git archive "$reference" rtl macros | tar -x -C "$folder/reference"
+if [ -d "$reference" ]; then
+  cp -r "$reference/rtl" macros "$folder/reference/"
+else
+  git archive "$reference" rtl macros | tar -x -C "$folder/reference"
+fi
 
 # Both sides take the file list of the working tree's design description.
 files() {
