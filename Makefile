@@ -67,11 +67,35 @@ M5_PITCH := 1.8
 # A0's cells before its repairs, whose legalization moved three of them by a site in the first compact B0.
 export HOLD_AFTER_ROUTE := 1
 export LOCK_BEFORE_REPAIR := 1
-else ifneq ($(DERIVATIVE),)
-$(error DERIVATIVE must be empty, lp or compact)
+# WIDE-WINDOW DERIVATIVE
+# DERIVATIVE=wide builds the derivative's RTL with eco/wide.patch, a 64 x 128 window segment a context in eight
+# 256x64 macros, in build/wide on an outline of its own, derived at 52% with the larger macros.
+else ifeq ($(DERIVATIVE),wide)
+ifneq ($(GRADE),1000)
+$(error the wide-window derivative is built at GRADE=1000 only)
 endif
-# Both derivatives read the released RTL with eco/lp.patch applied to a copy.
-LP_RTL := $(filter lp compact,$(DERIVATIVE))
+BUILD := build/wide
+CONFIG_SUFFIX := _wide
+export WIDE_OUTLINE := 1
+# The wide die has as many bumps as the released one for more current, and the derivative's own drop check left
+# 0.34 points at 5.4 um, so the core's straps start at the 0.9 ns grade's pitch.
+M5_PITCH := 2.7
+WINDOW_MACRO := fakeram_256x64
+# Hold at the port inputs is repaired once more on the routed extraction, and B0's stage locks A0's cells before its
+# repairs, as on the compact outline.
+export HOLD_AFTER_ROUTE := 1
+export LOCK_BEFORE_REPAIR := 1
+# The compare-select's move nets are driven to 80 ps of slew at SS in A0, so that B0's new mux can load them.
+export PICK_SLEW := 80
+else ifneq ($(DERIVATIVE),)
+$(error DERIVATIVE must be empty, lp, compact or wide)
+endif
+# Every derivative reads the released RTL with eco/lp.patch applied to a copy.
+LP_RTL := $(filter lp compact wide,$(DERIVATIVE))
+WINDOW_MACRO ?= fakeram7_128x64
+export WINDOW_MACRO
+# The wide-window derivative's south pins have a list of their own, with the wider win_addr.
+export SOUTH_PIN_ORDER := $(if $(filter wide,$(DERIVATIVE)),Wide-window south edge pin order,South edge pin order)
 # The floorplan check's starting utilization and the placed and final ceilings follow the outline.
 ifeq ($(DERIVATIVE),compact)
 export START_UTILIZATION := 0.70
@@ -118,7 +142,7 @@ CONSTRAINTS := $(wildcard constraints/*.sdc)
 
 # LIBRARIES
 # Synthesis maps at the slow corner; the macros' views come last because the first library sets the units.
-MACROS := fakeram7_128x64 fakeram_256x128 fakeram7_256x34
+MACROS := $(WINDOW_MACRO) fakeram_256x128 fakeram7_256x34
 slow_libs = $(foreach vt,$(1),\
   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
@@ -324,7 +348,8 @@ RELOCATE := import json, sys; root = sys.argv[1]; path = root + "/design.json"; 
 # LOW-POWER DERIVATIVE SOURCES
 # The derivative's copy is the released RTL and bench with eco/lp.patch, and its B0's copy takes B0's patches after
 # it. Each patch must apply without fuzz.
-LP_PATCH := eco/lp.patch
+# The wide-window derivative takes its RTL and bench patches after eco/lp.patch.
+LP_PATCH := eco/lp.patch $(if $(filter wide,$(DERIVATIVE)),eco/wide.patch eco/wide_bench.patch)
 # $(call lp_copy,FOLDER,PATCHES)
 lp_copy = sh -c 'rm -rf $(1)/rtl $(1)/tb && mkdir -p $(1) && cp -r rtl tb design.json $(1)/ \
     && for patch in $(2); do patch -d $(1) -p1 --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; done \
@@ -784,6 +809,7 @@ ifneq ($(filter a1,$(REVISIONS)),)
 	@$(MAKE) --no-print-directory handoff GRADE=900
 	@$(MAKE) --no-print-directory handoff DERIVATIVE=lp
 	@$(MAKE) --no-print-directory handoff DERIVATIVE=compact
+	@$(MAKE) --no-print-directory handoff DERIVATIVE=wide
 endif
 
 handoff-view:
@@ -881,6 +907,8 @@ power-table:
 # The table must fail on a copy of the run whose instance table has lost its switching column, and on one in which
 # a window macro's internal power is doubled, so that the kinds no longer add up to power_mw.
 POWER_FAULT ?= $(BUILD)/power/fault
+# The wide-window derivative's wrapper picks its macro in a generate block.
+WINDOW_MACRO_PATH := u_window_store.g_bank[0].u_ram.$(if $(filter wide,$(DERIVATIVE)),g_macro.)u_macro
 
 power-table-fault:
 	@for file in $(POWER_RUN)/power/instances.tsv $(POWER_RUN)/report.json $(POWER_RUN)/layout/final.v; do \
@@ -892,7 +920,7 @@ power-table-fault:
 	  ln -s $(abspath $(POWER_RUN))/layout $(POWER_FAULT)/$$case/layout; \
 	done
 	cut -f 4 --complement $(POWER_RUN)/power/instances.tsv > $(POWER_FAULT)/column/power/instances.tsv
-	awk -F '\t' -v OFS='\t' '$$1 == "u_window_store.g_bank[0].u_ram.u_macro" { $$3 *= 2; $$6 += $$3 / 2 } 1' \
+	awk -F '\t' -v OFS='\t' '$$1 == "$(WINDOW_MACRO_PATH)" { $$3 *= 2; $$6 += $$3 / 2 } 1' \
 	  $(POWER_RUN)/power/instances.tsv > $(POWER_FAULT)/macro/power/instances.tsv
 	@if cmp -s $(POWER_RUN)/power/instances.tsv $(POWER_FAULT)/macro/power/instances.tsv; then \
 	  echo "power-table-fault: the macro's row was not changed"; exit 1; fi
@@ -1010,7 +1038,8 @@ endif
 	  $(MAKE) --no-print-directory power-table POWER_RUN=build/signoff/$${run}$(CONFIG_SUFFIX) || status=1; done; \
 	$(MAKE) --no-print-directory idle-power || status=1; \
 	$(MAKE) --no-print-directory idle-power IDLE_DIR=$(B0)/fill || status=1; \
-	for check in $(if $(DERIVATIVE),lp-gates lp-compare proofs); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	for check in $(if $(DERIVATIVE),lp-gates $(if $(filter wide,$(DERIVATIVE)),wide-compare,lp-compare) proofs); do \
+	  $(MAKE) --no-print-directory $$check || status=1; done; \
 	if [ "$(filter a1,$(REVISIONS))" = a1 ]; then \
 	  for check in $(OWN_CHECKS); do \
 	    [ $$check = equivalence-final ] && check=a1-equivalence; \
@@ -1039,6 +1068,31 @@ signoff-lp:
 
 signoff-compact:
 	$(MAKE) --no-print-directory signoff DERIVATIVE=compact
+
+# WIDE-WINDOW DERIVATIVE
+.PHONY: signoff-wide wide-compare
+
+signoff-wide:
+	$(MAKE) --no-print-directory signoff DERIVATIVE=wide
+
+# The derivative's RTL built with a 64-pixel segment, by its one default changed, against the low-power derivative's
+# RTL, cycle for cycle with the locked bench on the workload and the random runs.
+WIDE_64 := $(BUILD)/segment64
+LP_REFERENCE_COPY := $(BUILD)/lp_reference
+
+ifeq ($(DERIVATIVE),wide)
+wide-compare: lp_src
+	@rm -rf $(WIDE_64) && mkdir -p $(WIDE_64)
+	cp -r $(LP_SRC)/rtl $(WIDE_64)/
+	sed -i 's/^\( *parameter int SEGMENT_WIDTH = \)128/\164/' $(WIDE_64)/rtl/forktail.sv
+	@if cmp -s $(LP_SRC)/rtl/forktail.sv $(WIDE_64)/rtl/forktail.sv; then \
+	  echo "wide-compare: the segment width was not set to 64"; exit 1; fi
+	$(call lp_copy,$(LP_REFERENCE_COPY),eco/lp.patch)
+	tools/compare_rtl.sh $(LP_REFERENCE_COPY) $(BUILD)/wide_compare $(CELL_MODELS) $(WIDE_64)
+else
+wide-compare:
+	$(MAKE) --no-print-directory $@ DERIVATIVE=wide
+endif
 
 # Lock, design and bench on the derivative's RTL, and its outputs cycle for cycle against the frozen-specification
 # RTL or another LP_REFERENCE, such as HEAD for the released RTL.

@@ -12,8 +12,6 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The three SRAM types have only a typical Liberty view, so they carry 10% in place of 5%.
-foreach macro {fakeram7_128x64 fakeram_256x128 fakeram7_256x34} {
-  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
-  set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
-}
+# The SRAM types have only a typical Liberty view, so they carry 10% in place of 5%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]

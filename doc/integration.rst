@@ -355,6 +355,38 @@ The compact derivative is the low-power derivative on a smaller die, for a floor
 
 Each revision's ``pin_order.txt`` gives every pin's edge, rank, layer and place as laid out. The neighbor's pins must be placed against them: the stream pins keep their order, but every place differs from the released outline's. The power budget is the derivative's (logic about 10.4 mW on A0's workload, the macros' Liberty views 21.4 mW and their stated 20 mW), drawn from a smaller area, and the drop was judged with 8 VDD and 6 VSS bumps of a 50 um lattice centered on the die; a top whose bumps fall elsewhere over the block must judge the drop with its own. The clock latencies in the compact views are ``clk`` 202.0 and 237.4 ps at SS, 152.2 and 177.7 ps at TT and 124.0 and 143.9 ps at FF in A0, and ``reg_clk`` 206.3 and 235.6 ps at SS. The worst input hold in the models, with no driver, is +2.5 ps at FF (``reg_addr[1]``), since the compact flow repairs hold once more on its routed extraction; sign-off, with the BUFx4 of the limits, gives +6.9 ps (A0) and +6.6 ps (B0).
 
+Wide-window derivative
+----------------------
+
+The wide-window derivative is the low-power derivative with a 64-row by 256-pixel window, so that each context searches a 64x128 segment. Its registers, port timing and stream formats are the derivative's, except that ``win_addr`` has 10 bits and the header's PX has a seventh bit in bit 57 (``doc/interface.rst``, section "Wide-window derivative"). Its views are written by ``make handoff`` into ``build/wide/handoff/a0`` and ``build/wide/handoff/b0``.
+
+Wide-window south edge pin order
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The neighbor's port list with the one new pin, ``win_addr[9]``, after ``win_addr[8]``:
+
+- fmv_valid
+- fmv_ready
+- fmv_data[0:39]
+- res_valid
+- res_ready
+- res_data[0:63]
+- win_valid
+- win_ready
+- win_last
+- win_addr[0:9]
+- win_data[0:127]
+- patch_valid
+- patch_ready
+- patch_last
+- patch_data[0:63]
+- src_valid
+- src_ready
+- src_last
+- src_data[0:63]
+
+That is 383 pins. The west edge keeps the list above.
+
 Spare cells
 -----------
 

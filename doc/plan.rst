@@ -1144,10 +1144,11 @@ Fill bandwidth
 
 A full segment is 64 rows by 8 pairs, 512 beats, where a 64x64 segment was 256. A beat is granted only in a cycle in which its row's bank is free of search reads, never in a compare-select cycle or the cycle after it. During the search of a 16x16 block at P = 4, each group row takes 4 cycles, the three banks of rows R - 1 to R + 1 are read and the fourth is free, so the free bank moves on every 4 cycles and returns every 16. In the 8 cycles of a step's turnaround no bank is read, and 6 of them can take a beat.
 
-- In half-line order (pairs 0 to 3 of the context's segment for rows 0 to 63, then pairs 4 to 7 for rows 0 to 63), a row's four beats fill its bank's four free cycles and the next row's bank is free next. Once in phase with the search the fill takes a beat every cycle, 64 + 6 = 70 beats a step, so 512 beats take about 7.3 steps, 530 cycles, within a block's 576. The block interval stays at the search's 576 cycles plus the boundary.
-- In row order (all 8 pairs of a row before the next row), the fifth beat of a row finds its bank busy and the row's last four beats wait 12 cycles for the bank's next turn. A row then takes 20 cycles for 8 beats, 0.4 beat a cycle, and a step about 64 x 0.4 + 6 = 31.6 beats, so the search of block k + 1 takes about 250 of the 512 beats of block k + 2's segment. The rest come at one a cycle while the search waits for the segment, about 260 cycles, and the block interval grows to about 840 cycles.
+- In half-line order (pairs 0 to 3 of the context's segment for rows 0 to 63, then pairs 4 to 7 for rows 0 to 63), a row's four beats fill its bank's four free cycles and the next row's bank is free next, so the fill takes a beat every read cycle once it is in phase with the search. The beats that the turnaround takes are lost again at the next step's first group, whose free bank (that of center row + 2) is not the bank of the fill's next row, and the two-entry input buffer grants in order. A step therefore takes 64 beats, and 512 beats need all eight steps with no slack. Any cycle lost while the fill comes into phase at the start of a segment pushes the interval past 576: a cycle model of the search's sequencing and the fill path gives 586 cycles for a center that never moves with PY = 2 (mod 4), and 576 to 606 cycles (mean 581) over random searches.
+- In row order (all 8 pairs of a row before the next row), the fifth beat of a row finds its bank busy and the row's last four beats wait 12 cycles for the bank's next turn. A row then takes 20 cycles for 8 beats, 0.4 beat a cycle, and a step about 64 x 0.4 + 6 = 31.6 beats, so the search of block k + 1 takes about 250 of the 512 beats of block k + 2's segment. The rest come at one a cycle while the search waits for the segment, about 260 cycles, and the block interval grows to about 840 cycles (834 to 838 in the cycle model).
+- Orders with fewer than four consecutive beats of a row are slower than row order, because each beat then waits for its own bank: two beats a row gives 772 to 806 cycles and one beat a row 899 to 916 in the cycle model.
 
-The segment of block k + 2 can only start when block k's search has ended and cleared its context's loaded flag, so the whole segment must arrive within one block interval. With full segments in half-line order at the goal's interval of 584 cycles, the unit asks the neighbor for 512 beats of 16 bytes per 584 cycles, 0.88 beat or 14.0 bytes a cycle, 14.0 GB/s at 1 GHz, where the released window needs at most half of it. The bench measures the interval with full segments in both orders (``+test=full_window``) and the workload's interval with the released workload's fill.
+The segment of block k + 2 can only start when block k's search has ended and cleared its context's loaded flag, so the whole segment must arrive within one block interval. With full segments in half-line order, at about 580 to 606 cycles, the unit asks the neighbor for 512 beats of 16 bytes a block, 0.85 to 0.88 beat or 13.5 to 14.1 bytes a cycle, about 14 GB/s at 1 GHz, where the released window needs at most half of it. The goal's 584 cycles do not hold for every block with full segments; a fill buffer that grants any waiting beat whose bank is free would recover it, but it would reorder writes and is not built. The interval with full segments is a recorded figure: the bench measures it in both orders (``+test=full_window``), and the workload's interval with the released workload's fill.
 
 The throughput goal is judged on the released workload's blocks. Each segment is filled over the area that the released workload fills (the block and its reach, at most 256 beats) and placed in the wider segment, so the workload's interval stays at 576 cycles and the goal at 584.
 
@@ -1197,12 +1198,12 @@ A window macro is now 42.0 um tall, so four of them stacked are 168.0 um and can
 
 We compared two arrangements by the loop's wire to the farthest address pin, the fill bus's reach and the read data's way to candidate fetch.
 
-- Two rows of four. Each row needs a channel beside every macro's pin edge, so the row pairs its macros face to face (two pin channels a row), and the two rows are 84 um apart in height. The compare-select can sit beside only one of the four pin channels of its row. The farthest address pin, in the other row's far channel, is about 55 um across and 45 um up, 100 um in all.
+- Two rows of four. Each row needs a channel beside every macro's pin edge, so the row pairs its macros face to face (two pin channels a row), and the two rows stand 42.48 um apart, center to center. The compare-select can sit beside only one of the four pin channels of its row. The farthest address pin, in the other row's far channel, is about 55 um across and 45 um up, 100 um in all.
 - Four columns of two. The two inner columns face a central channel, the two outer columns stand back to back with them and face outwards into the columns beside the cluster. Four macros have their pins in the central channel, and the outer four are one macro width (16.72 um) plus the keep-outs further out.
 
-We take four columns of two. The compare-select, the next-address registers and candidate fetch sit in the central channel, at the height of the upper macros' lower half, where the address pins of the lower macros (at the cluster's middle) and the upper macros (at its top) are 17 to 24 um up or down. The farthest address pin is then an outer upper macro's, about 48 um across (over an inner macro on M5 to M7) and 23 um up, about 71 um in all, against about 60 um on the released cluster (two columns of four, 21.6 um macros, a 40 um channel). The outer macros' read data cross the inner macros on M6 to reach candidate fetch, 64 bits a macro, through the capture registers beside each macro's pins, a whole cycle away from the fetch's registers.
+We take four columns of two. The compare-select, the next-address registers and candidate fetch sit in the central channel, at the height of the upper macros' lower half, where the address pins of the lower macros (at the cluster's middle) and the upper macros (at its top) are 17 to 24 um up or down. The farthest address pin is then an outer upper macro's, about 48 um across (over both macros of its side, 33.4 um, on M5 to M7) and 23 um up, about 71 um in all. The address nets are longer than that path alone shows: the row part of an outer bank drives the even macro's mux in the west column and the odd macro's in the east column, a net of about 120 um, where the two macros of a bank faced each other across 40 um on the released cluster, and each pick bit gates both the first and the second group's set, 48 AND-OR bits. The outer macros' read data cross the inner macros on M6 to reach candidate fetch, 64 bits a macro, through the capture registers beside each macro's pins, a whole cycle away from the fetch's registers.
 
-Even words go to the west pair of columns and odd words to the east pair, as on the released cluster, so the fill bus's halves stay under their own pins: ``win_data[0:63]`` lies under the west pair and the central channel and ``win_data[64:127]`` under the east pair. Banks 0 and 1 stand in the inner columns (bank 0 above), banks 2 and 3 in the outer columns (bank 2 above). Every cycle reads three consecutive banks of both parities, so the assignment of banks to columns does not change any path's length by more than a macro's height.
+Even words go to the west pair of columns and odd words to the east pair, as on the released cluster. ``win_data[0:63]`` lies under the inner even column's east edge and the central channel, 26 to 61 um east of the outer even macros' pins, and ``win_data[64:127]`` under the east pair; the fill data are registered at the input buffer and again behind the fill gate, so these wires have a whole cycle. Banks 0 and 1 stand in the inner columns (bank 0 above), banks 2 and 3 in the outer columns (bank 2 above). Every cycle reads three consecutive banks of both parities, so the assignment of banks to columns does not change any path's length by more than a macro's height.
 
 .. list-table::
    :header-rows: 1
@@ -1260,9 +1261,11 @@ Even words go to the west pair of columns and odd words to the east pair, as on 
      - R0, pins west
      - at the east edge of the core
 
-Every macro stands flush with the north edge, so no row piece too short for a tap is left above it. A window column is 2 x 42.0 um with 0.48 um between the two macros (the lowest pins lie 48 nm above a macro's edge, closer than M4's spacing to the macro below), 84.48 um, the target macros 84.0 um and the line-motion stack 84.48 um. That leaves a south strip of about 48 um under all of them, 10,000 um2 of rows, which takes the stream input stages, the target former, the prediction builder, the cost array and the result logic. Rows keep 2.16 um from every macro, the mouths of the central and target channels are capped at 50% over 6 um above and below the macros' south edge, and the central channel is capped at 60% above its mouth, as on the released outline, to keep room for B0's cells beside the loop.
+Every macro stands flush with the north edge, so no row piece too short for a tap is left above it. A window column is 2 x 42.0 um with 0.48 um between the two macros (the lowest pins lie 48 nm above a macro's edge, closer than M4's spacing to the macro below), 84.48 um, the target macros 84.0 um and the line-motion stack 84.48 um. That leaves a south strip of about 48 um under all of them, 10,000 um2 of rows, which takes the stream input stages, the target former, the prediction builder, the cost array and the result logic. Rows keep 2.16 um from every macro, and the mouths of the central and target channels are capped at 50% over 6 um above and below the macros' south edge.
 
-The cells are a smaller share of this core than of the released one (about 5,450 of 19,000 um2 of rows, 29%), so density is no constraint; the placer keeps the released target of 0.60.
+The central channel has no density cap. Its rows are 25.68 x 84.48 um, 2,169 um2, and on the compact layout a channel of the same width held 1,683 um2 of the same kinds of logic; a 60% cap would allow 1,302 um2 and push the loop's registers out, as it did on the released outline, where ``center_cost`` was placed south-east of the cluster with 143 um of wire on the worst loop path. B0's room is beside the loop's spare clusters in the channel. The placement of the loop's registers (``center_cost``, ``best_cost``, the address sets) is read at global placement of each attempt.
+
+The cells are a smaller share of this core than of the released one (about 5,420 of 17,100 um2 of rows outside the keep-outs, 32%), so density is no constraint; the placer keeps the released target of 0.60.
 
 Pins, routing and grid
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1296,14 +1299,14 @@ The south edge takes 383 stream pins in the neighbor's order, with ``win_addr[9]
 
 The window's fill pins lie under the cluster (west edge of the outer west column at about 42 um, east edge of the outer east column at about 139 um on the die), the source and patch pins under the target macros and the east column, and the finalized-motion and result pins under the register column, the line-motion stack and the west column, in the order of the units above them.
 
-The grid is the released one on the larger core: M1 and M2 rails, M5 straps at 5.4 um, M6 and M7 straps, the M8 and M9 mesh, and M5 straps over each macro at 2.7 um to pick up its M4 supply bars. The feed points are bumps at a 50 um pitch for each rail, fed at the M9 strap points under a 16 um pad, on a lattice centered on the die, which ``make check-ir`` derives from the routed grid and the configurations take. The drop is set by the current per bump, and the wide die has about 20% more bumps than the released one for 52 to 53 mW against 51.8, so our own check is expected near the derivative's 2.66% (VDD). The macro farthest from the straps' feed is an outer upper window macro, fed through its own M5 straps from the M6 to M9 mesh above it.
+The grid is the released one on the larger core with the core's M5 straps at 2.7 um: M1 and M2 rails, M5 straps at 2.7 um, M6 and M7 straps, the M8 and M9 mesh, and M5 straps over each macro at 2.7 um to pick up its M4 supply bars. The feed points are bumps at a 50 um pitch for each rail, fed at the M9 strap points under a 16 um pad, on a lattice centered on the die, which ``make check-ir`` derives from the routed grid and the configurations take. On the wide die that lattice gives 12 VDD and 8 VSS bumps, as many as on the released die, for more current (the stated macro power rises from 20.0 to 21.6 mW) over a larger area. The VDD columns leave 44.9 um of die east of the last one, so the point farthest from a VDD bump is 50 um away (42 um on the released die), in target half 1 and the target channel, and the point farthest from a VSS bump, 60 um, is at the south-west corner beside the line-motion stack. The derivative's own check gave 2.66% (VDD) with straps at 5.4 um, 0.34 points under the limit, so the wide grid starts at 2.7 um, which the 0.9 ns grade uses for its tenth more current; the compact outline showed that rail ends fed from one strap decide the drop, and closer straps shorten them.
 
 The router takes M2 to M7 for signals. The released derivative used 13.4% of the global router's resource; the wide die is 22% larger with about 10% more wire (the cluster is wider and the read data cross it), so we expect about 12% with no overflow. The hot spots to judge are the central channel's mouth (four macros' pin fields, the fill bus from the south and the captures), the M6 tracks over the inner macros that the outer macros' read data take, and the south edge.
 
 Clock tree, spares, scan and hold
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The tree is built as for the low-power derivative: one ``clk`` tree with each macro's gate beside its clock pin, just outside the keep-out, and a subtree behind each bank gate. The inner window macros' gates lie in the central channel, the outer ones' in the west and east columns at the top of the cluster. The gated macro clock pins must stay within 10 ps of the search-control registers' mean at SS (``make clock-report``), as on the derivative.
+- The tree is built as for the low-power derivative: one ``clk`` tree with each macro's gate beside its clock pin, just outside the keep-out, and a subtree behind each bank gate. The inner window macros' gates lie in the central channel, the outer ones' in the west and east columns, the upper macros' at the top of the cluster and the lower macros' at its middle. The gated macro clock pins must stay within 10 ps of the search-control registers' mean at SS (``make clock-report``), as on the derivative.
 - The spare set stays: a grid of 5 x 4 units over the core, each field 42.5 x 33.2 um moved out of the macro keep-outs, the loop's clusters (10, 8 and 8 units) beside the compare-select's registers in the central channel, and the register port's cluster (5) in the register column.
 - The eight chains are stitched by location on the new placement and balanced within 2%, with a lockup latch where a chain passes from ``reg_clk`` to ``clk`` flops. No new crossing is added.
 - Hold at the port inputs is repaired once more on the routed extraction (``HOLD_AFTER_ROUTE``), as on the compact outline, to the flow's 5 ps margin.
@@ -1312,12 +1315,12 @@ Clock tree, spares, scan and hold
 B0 and the pick net
 ~~~~~~~~~~~~~~~~~~~
 
-B0's patch adds the operand register and its saturating subtractor, two flops that load the compare-select's move decision, and a third input to the center-cost register's mux. On the compact B0 the mux's select came from a held A0 net, an AO21x2 with 19 loads at 179 ps of slew, and B0's worst path (+11.3 ps) ran through it; the ECO stage may not size A0's cells beyond its count. The wide A0 therefore builds that load in: after A0's timing repair, the flow finds the nets of the compare-select's move decision (the nets that reach the center-cost registers' data inputs from the rank comparator with more than 8 loads) and sizes their drivers to keep their slew at SS under 80 ps, so that the six or so loads that B0 hangs on them leave them under the tree's 100 ps target. The loop keeps at least 40 ps in A0 for B0 (``make loop-report``).
+B0's patch adds the operand register and its saturating subtractor, two flops that load the compare-select's move decision, and a third input to the center-cost register's mux. On the compact B0 the mux's select came from an A0 net driven by an AO21x2 (the kit's largest AO21), with 14 loads in A0 and 19 in B0 at 179 ps of slew, and B0's worst path (+11.3 ps) ran through it. The ECO stage holds A0's cells as they are, so it cannot strengthen that driver. The wide A0 therefore builds the load in: after A0's timing repair, the flow finds the nets of more than 8 loads that feed the center-cost registers' input muxes (the compare-select comparator's move decision, ``best_cost < center_cost``, and its buffers) and sizes their drivers up until their slew at SS is under 80 ps (``PICK_SLEW``). Where the largest size of a driver's type does not reach it, the flow splits the net with a buffer that takes the half of its loads farthest from the driver. These nets feed the center registers only, not the address AND-OR, so the loop loses nothing. B0's worst path through them is judged in B0's sign-off, and the loop keeps at least 40 ps in A0 for B0 (``make loop-report``).
 
 Own checks' bounds
 ~~~~~~~~~~~~~~~~~~
 
-The floorplan check holds the wide layout to 52% starting utilization within the rounding and to the 12 macros of their types (eight ``fakeram_256x64``), each in R0 or MY. ``make check-netlist`` keeps the released 70% ceiling and counts the 20 clock gates. ``make clock-report`` gives the gated macro pins by type, with the window type named ``fakeram_256x64``. The power feed points are the wide grid's. Each fault target runs on the wide layout.
+The floorplan check holds the wide layout to 52% starting utilization within the rounding and to the 12 macros of their types (eight ``fakeram_256x64``, two ``fakeram_256x128``, two ``fakeram7_256x34``), each in the orientation of the table above. ``make check-netlist`` keeps the released 70% ceiling and counts the 20 clock gates. ``make clock-report`` gives the gated macro pins by type, with the window type named ``fakeram_256x64``. The power feed points are the wide grid's. Each fault target runs on the wide layout.
 
 Expected figures
 ~~~~~~~~~~~~~~~~
@@ -1335,8 +1338,8 @@ Expected figures
      - the outline above
    * - loop at SS
      - +97.6 ps
-     - +70 to +90 ps
-     - about 11 um more wire to the farthest address pin, 10 to 15 ps with its buffers, and one more address bit
+     - +65 to +90 ps
+     - the low-power derivative's +97.6 ps (its worst loop path had 143 um of wire) and the compact's +76.4 ps bound it; the outer banks' 120 um row nets and one more address bit
    * - setup at SS
      - +26.3 ps
      - +20 to +40 ps
@@ -1351,12 +1354,12 @@ Expected figures
      - the repair on the routed extraction
    * - power on the workload
      - 51.84 mW
-     - 52.5 to 54 mW
-     - the window macros' stated 1.7 mW, which sign-off adds whatever the access (+1.6 mW), their leakage and about 10% more wire
+     - 53.5 to 54.5 mW
+     - the window macros' stated 1.7 mW, which sign-off adds whatever the access (+1.6 mW, a floor of 53.44 mW, since the 256x64 macro's Liberty power equals the 128x64's), and about 10% more wire; 0.5 to 1.5 mW are left to the 55 mW goal
    * - drop, worst rail (own check)
      - 2.66%
-     - 2.4 to 2.9%
-     - more bumps for a little more current
+     - under 2.5%
+     - M5 straps at 2.7 um, as many bumps for 8% more macro power, judged on the first routed layout
    * - cells after layout
      - 40,400
      - 40,600 to 41,500

@@ -35,20 +35,35 @@ verdict density [expr {$used <= $ceiling}] [format "placed utilization %.3f, at 
 
 # MACROS
 # Orientation follows the plan: pins of the even-word window column, the west target half and the motion column
-# face east (MY), the others west (R0). No placement row comes within the 2 um keep-out of a macro.
+# face east (MY), the others west (R0). In the wide cluster the inner even column and the outer odd column face east.
+# No placement row comes within the 2 um keep-out of a macro.
 set halo [ord::microns_to_dbu 2.0]
 set macros {}
+set macro_count {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock]} continue
   set name [$inst getName]
   set wanted R0
-  if {([regexp {g_bank\\?\[(\d+)} $name -> index] && $index % 2 == 0) || [regexp {g_half\\?\[0|g_line} $name]} {
+  if {[regexp {g_bank\\?\[(\d+)} $name -> index]} {
+    set even [expr {$index % 2 == 0}]
+    if {[info exists env(WIDE_OUTLINE)]} {
+      set east [expr {$even == ($index / 2 < 2)}]
+    } else {
+      set east $even
+    }
+    if {$east} {
+      set wanted MY
+    }
+  } elseif {[regexp {g_half\\?\[0|g_line} $name]} {
     set wanted MY
   }
   verdict orientation [expr {[$inst getOrient] eq $wanted}] "$name [$inst getOrient], plan $wanted"
   lappend macros [$inst getBBox]
+  dict incr macro_count [$master getName]
 }
+set macro_plan [dict create $env(WINDOW_MACRO) 8 fakeram_256x128 2 fakeram7_256x34 2]
+verdict macros [expr {[lsort -stride 2 $macro_count] eq [lsort -stride 2 $macro_plan]}] "placed $macro_count, plan $macro_plan"
 set intruders 0
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -77,7 +92,7 @@ foreach {density region} [dict get $outline blockages] {
 # PINS
 # Streams on the south edge in the listed order, everything else on the west edge.
 source [file join [file dirname [info script]] pins_order.tcl]
-set south [read_pin_order $env(PIN_ORDER) "South edge pin order"]
+set south [read_pin_order $env(PIN_ORDER) $env(SOUTH_PIN_ORDER)]
 set die [$block getDieArea]
 set wrong {}
 set south_x {}

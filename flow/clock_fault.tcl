@@ -18,7 +18,7 @@ puts "clock_fault: [$worst getName] with [expr {$most - 1}] sinks is now a BUFx2
 # Where a gate clocks a window macro, the first such macro's clock driver becomes the weakest of its kind, which
 # delays its pin far beyond the search control's, and the gate moves 30 um away from the pin.
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "fakeram7_128x64"} continue
+  if {[[$inst getMaster] getName] ne $env(WINDOW_MACRO)} continue
   set chain {}
   set output [[[$inst findITerm clk] getNet] getFirstOutput]
   while {$output ne "NULL"} {

@@ -128,7 +128,7 @@ if {[dict size $gates]} {
   if {$header} {
     puts $channel "mode corner macros gated pins earliest_ps mean_ps latest_ps skew_ps search_control_ps farthest_gate_um"
   }
-  foreach {kind master} {window fakeram7_128x64 target fakeram_256x128 motion fakeram7_256x34} {
+  foreach {kind master} [list window $env(WINDOW_MACRO) target fakeram_256x128 motion fakeram7_256x34] {
     set pins [get_pins -of_objects [get_cells -filter "ref_name == $master" *] -filter "name == clk"]
     set arrivals {}
     set gated 0

@@ -1,6 +1,6 @@
 # The compare-select loop: the ranked and center costs through the comparator and the pick to the window macros.
 proc report_loop {file} {
-  set macros [get_cells -filter "ref_name == fakeram7_128x64" *]
+  set macros [get_cells -filter "ref_name == $::env(WINDOW_MACRO)" *]
   set address [get_pins -of_objects $macros -filter "direction == input && name =~ addr_in*"]
   set starts [get_cells {u_search_ctrl.best_cost* u_search_ctrl.center_cost*}]
   report_checks -path_delay max -corner ss -from $starts -to $address -format full_clock_expanded > $file

@@ -7,6 +7,7 @@ set out $env(STAGE_DIR)
 # The outline was fixed at RTL freeze and the chip reserves its place, so it is an input here: 3,552 sites by 444
 # rows. A rebuild from another netlist keeps the die, the macros, the pins and the grid where they are.
 # The compact derivative's outline came from the derivative's netlist at 70%: 3,056 sites by 382 rows.
+# The wide-window derivative's came from its own netlist at 52% with the 256x64 window macros.
 set aspect 1.6
 set site_width 0.054
 set row_height 0.270
@@ -14,6 +15,10 @@ if {[info exists env(COMPACT_OUTLINE)]} {
   set utilization 0.70
   set sites 3056
   set rows 382
+} elseif {[info exists env(WIDE_OUTLINE)]} {
+  set utilization 0.52
+  set sites 3920
+  set rows 490
 } else {
   set utilization 0.52
   set sites 3552
@@ -89,7 +94,7 @@ set motion {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   set name [$inst getName]
-  if {$master eq "fakeram7_128x64" && [regexp {g_bank\\?\[(\d+)\\?\]} $name -> index]} {
+  if {$master eq $env(WINDOW_MACRO) && [regexp {g_bank\\?\[(\d+)\\?\]} $name -> index]} {
     dict set window $index $inst
   } elseif {$master eq "fakeram_256x128" && [regexp {g_half\\?\[(\d+)\\?\]} $name -> index]} {
     dict set target $index $inst
@@ -121,7 +126,12 @@ lassign [macro_size [dict get $window 0]] window_width window_height
 lassign [macro_size [dict get $target 0]] target_width target_height
 lassign [macro_size [dict get $motion 0]] motion_width motion_height
 # The compact outline narrows the register side and both channels to what their logic and pins need.
-if {[info exists env(COMPACT_OUTLINE)]} {
+if {[info exists env(WIDE_OUTLINE)]} {
+  set window_channel 30.0
+  set target_channel 16.0
+  set register_side 10.0
+  set west_column 22.0
+} elseif {[info exists env(COMPACT_OUTLINE)]} {
   set window_channel 30.0
   set target_channel 16.0
   set register_side 8.0
@@ -134,6 +144,10 @@ if {[info exists env(COMPACT_OUTLINE)]} {
 # M4 needs to the obstruction of a macro right below.
 set stack_gap [expr {10 * $track}]
 set free [expr {$core_width - $register_side - $motion_width - 2 * $window_width - $window_channel - 2 * $target_width - $target_channel}]
+# The wide cluster is four columns wide, and what the west column leaves is the east column.
+if {[info exists env(WIDE_OUTLINE)]} {
+  set free [expr {$free - $west_column - 2 * $window_width}]
+}
 if {$free < 20.0} {
   error "floorplan: the core is too narrow for the macro plan ($free um left for logic)"
 }
@@ -146,13 +160,31 @@ foreach line {0 1} {
 }
 
 # Window cluster, stacked by row bank; even words in the west column, odd words in the east
-set cluster_x [expr {$motion_x + $motion_width + 0.4 * $free}]
-dict for {index inst} $window {
-  set bank [expr {$index / 2}]
-  set parity [expr {$index % 2}]
-  set x [expr {$cluster_x + $parity * ($window_width + $window_channel)}]
-  set y [expr {floor(($top - ($bank + 1) * $window_height - $bank * $stack_gap) / $track) * $track}]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [expr {$parity ? "R0" : "MY"}]
+if {[info exists env(WIDE_OUTLINE)]} {
+  # Four columns of two 42 um macros: the inner columns face the central channel and hold banks 0 and 1, the outer
+  # columns stand back to back with them, face outwards and hold banks 2 and 3. Even words are in the west pair.
+  set cluster_x [expr {$motion_x + $motion_width + $west_column}]
+  set columns [list $cluster_x [expr {$cluster_x + $window_width}] [expr {$cluster_x + 2 * $window_width + $window_channel}] \
+    [expr {$cluster_x + 3 * $window_width + $window_channel}]]
+  dict for {index inst} $window {
+    set bank [expr {$index / 2}]
+    set parity [expr {$index % 2}]
+    set inner [expr {$bank < 2}]
+    set column [expr {$parity ? ($inner ? 2 : 3) : ($inner ? 1 : 0)}]
+    set level [expr {$bank % 2}]
+    set y [expr {floor(($top - ($level + 1) * $window_height - $level * $stack_gap) / $track) * $track}]
+    place_macro -macro_name [$inst getName] -location [list [lindex $columns $column] $y] \
+      -orientation [expr {$column % 2 ? "MY" : "R0"}]
+  }
+} else {
+  set cluster_x [expr {$motion_x + $motion_width + 0.4 * $free}]
+  dict for {index inst} $window {
+    set bank [expr {$index / 2}]
+    set parity [expr {$index % 2}]
+    set x [expr {$cluster_x + $parity * ($window_width + $window_channel)}]
+    set y [expr {floor(($top - ($bank + 1) * $window_height - $bank * $stack_gap) / $track) * $track}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [expr {$parity ? "R0" : "MY"}]
+  }
 }
 
 # Target pair at the east edge, facing each other across the ping-pong channel
@@ -179,13 +211,18 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 set cluster_bottom [expr {floor(($top - 4 * $window_height - 3 * $stack_gap) / $track) * $track}]
 set mouth 6.0
 set even_east [expr {$cluster_x + $window_width}]
+if {[info exists env(WIDE_OUTLINE)]} {
+  set cluster_bottom [expr {floor(($top - 2 * $window_height - $stack_gap) / $track) * $track}]
+  set even_east [expr {$cluster_x + 2 * $window_width}]
+}
 set target_west_east [expr {$target_x + $target_width}]
 set blockages [list \
   50 [list $even_east [expr {$cluster_bottom - $mouth}] [expr {$even_east + $window_channel}] [expr {$cluster_bottom + $mouth}]] \
   50 [list $target_west_east [expr {$top - $target_height - $mouth}] [expr {$target_west_east + $target_channel}] [expr {$top - $target_height + $mouth}]]]
 # On the compact outline the window channel's rows are needed for logic, and the ECO's cells land beside the loop's
-# registers south of the cluster rather than in the channel, so the channel has no cap there.
-if {![info exists env(COMPACT_OUTLINE)]} {
+# registers south of the cluster rather than in the channel, so the channel has no cap there. The wide cluster's
+# central channel holds about as much and has none either, so that the loop's registers stay in it.
+if {![info exists env(COMPACT_OUTLINE)] && ![info exists env(WIDE_OUTLINE)]} {
   lappend blockages 60 [list $even_east [expr {$cluster_bottom + $mouth}] [expr {$even_east + $window_channel}] $top]
 }
 foreach {density region} $blockages {

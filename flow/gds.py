@@ -5,7 +5,7 @@ import klayout.db as db
 
 platform = os.environ["PLATFORM_DIR"]
 threshold_tags = [vt.replace("VT", "") for vt in os.environ["VT"].split()]
-macro_types = ["fakeram7_128x64", "fakeram_256x128", "fakeram7_256x34"]
+macro_types = [os.environ["WINDOW_MACRO"], "fakeram_256x128", "fakeram7_256x34"]
 
 # LAYER MAP AND VIEWS
 # The platform's technology file gives the layer map. Its LEF paths count from the DEF's folder, so every LEF is

@@ -18,6 +18,73 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $env(HOLD_MARGIN)
 
+# PICK NETS
+# Where PICK_SLEW is set, the nets of more than 8 loads that feed the center-cost registers' input muxes (the
+# compare-select's move decision) get drivers strong enough to keep their slew under it at SS. B0 hangs its new mux
+# on these nets and may not size A0's cells, so the drive that its loads need is built in here. Where the largest
+# cell of the driver's type still leaves the net over the limit, a buffer takes the half of its loads farthest from
+# the driver.
+if {[info exists env(PICK_SLEW)]} {
+  set block [ord::get_db_block]
+  set pick_nets {}
+  foreach inst [$block getInsts] {
+    if {![string match {u_search_ctrl.center_cost*} [$inst getName]]} continue
+    set driver [[[$inst findITerm D] getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    foreach iterm [[$driver getInst] getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && $net ne "NULL" && [llength [$net getITerms]] > 9} {
+        dict set pick_nets [$net getName] $net
+      }
+    }
+  }
+  if {![dict size $pick_nets]} {
+    error "global_route: FAIL no pick net found at the center-cost registers"
+  }
+  foreach net [dict values $pick_nets] {
+    set driver [$net getFirstOutput]
+    set inst [$driver getInst]
+    set pin [get_pins [$inst getName]/[[$driver getMTerm] getName]]
+    set slew [get_property $pin slew_max]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^([A-Z0-9]+)x(\d+)f?_(ASAP7_75t_\w+)$} $master -> family size kind]} {
+      set sizes [lsort -integer -unique [lmap cell [get_lib_cells */${family}x*_$kind] {
+        if {![regexp "^${family}x(\\d+)f?_" [get_name $cell] -> other] || $other <= $size} continue
+        set other
+      }]]
+      foreach other $sizes {
+        if {$slew <= $env(PICK_SLEW)} break
+        foreach name [list ${family}x${other}_$kind ${family}x${other}f_$kind] {
+          if {[[ord::get_db] findMaster $name] ne "NULL"} {
+            $inst swapMaster [[ord::get_db] findMaster $name]
+            break
+          }
+        }
+        estimate_parasitics -global_routing
+        set slew [get_property $pin slew_max]
+      }
+    }
+    set split ""
+    if {$slew > $env(PICK_SLEW)} {
+      lassign [$inst getLocation] x0 y0
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        lappend loads [list [expr {abs($x - $x0) + abs($y - $y0)}] [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+      set far [lrange [lsort -integer -index 0 -decreasing $loads] 0 [expr {[llength $loads] / 2 - 1}]]
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$net getName] -load_pins [get_pins [lmap load $far { lindex $load 1 }]] \
+        -buffer_name pick_split_[$inst getName] -net_name pick_split_[$net getName]
+      estimate_parasitics -global_routing
+      set slew [get_property $pin slew_max]
+      set split ", [llength $far] loads split off"
+    }
+    puts [format "global_route: pick net %s, %d loads, %s to %s%s, slew %.1f ps" [$net getName] \
+      [expr {[llength [$net getITerms]] - 1}] $master [[$inst getMaster] getName] $split $slew]
+  }
+}
+
 # The cells that the repairs moved and added are legalized and their nets routed again.
 global_route -start_incremental
 detailed_placement

@@ -28,7 +28,7 @@ write_abstract_lef -bloat_occupied_layers $out/forktail.lef
 set lef [written $out/forktail.lef]
 
 # PINS AND OBSTRUCTIONS
-set south_count [llength [read_pin_order $env(PIN_ORDER) "South edge pin order"]]
+set south_count [llength [read_pin_order $env(PIN_ORDER) $env(SOUTH_PIN_ORDER)]]
 set ports {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ni {POWER GROUND}} {

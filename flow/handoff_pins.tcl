@@ -47,7 +47,7 @@ close $channel
 
 # AGAINST THE DOCUMENTED ORDER
 set failures 0
-foreach {edge heading} {south "South edge pin order" west "West edge pin order"} {
+foreach {edge heading} [list south $env(SOUTH_PIN_ORDER) west "West edge pin order"] {
   set documented [read_pin_order $env(PIN_ORDER) $heading]
   set placed [dict get $order $edge]
   if {![llength $documented]} {

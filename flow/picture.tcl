@@ -3,7 +3,7 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach tag {L R SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
 }
-foreach macro {fakeram7_128x64 fakeram_256x128 fakeram7_256x34} {
+foreach macro [list $env(WINDOW_MACRO) fakeram_256x128 fakeram7_256x34] {
   read_lef $platform/lef/$macro.lef
 }
 read_def $env(DEF)

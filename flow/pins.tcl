@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] pins_order.tcl]
 # EDGE LISTS
 # Every stream port must be listed for the south edge, once; the west edge takes the rest, in its listed order
 # where the file gives one.
-set south [read_pin_order $env(PIN_ORDER) "South edge pin order"]
+set south [read_pin_order $env(PIN_ORDER) $env(SOUTH_PIN_ORDER)]
 set west [read_pin_order $env(PIN_ORDER) "West edge pin order"]
 set south_groups {fmv_ res_ win_ patch_ src_}
 set ports {}

@@ -1,7 +1,7 @@
 set platform $env(PLATFORM_DIR)
 set lib_dir $platform/lib/NLDM
 set threshold_tags [lmap vt $env(VT) { string map {VT ""} $vt }]
-set macro_types {fakeram7_128x64 fakeram_256x128 fakeram7_256x34}
+set macro_types [list $env(WINDOW_MACRO) fakeram_256x128 fakeram7_256x34]
 
 set_thread_count $env(THREADS)
 

@@ -3,7 +3,7 @@ import argparse
 import re
 import sys
 
-WINDOW_MACRO = re.compile(r"^u_window_store\.g_bank\[\d\]\.u_ram\.u_macro/")
+WINDOW_MACRO = re.compile(r"^u_window_store\.g_bank\[\d\]\.u_ram\.(g_macro\.)?u_macro/")
 MACRO_PIN = re.compile(r"\.u_macro/")
 LOOP_START = re.compile(r"^u_search_ctrl\.(best_cost|center_cost)")
 PORT = re.compile(r"^[a-z_]+(\[\d+\])?$")
