@@ -1,7 +1,7 @@
 Forktail-OMS design review
 ==========================
 
-The plan was reviewed twice against the requirements before design work, by working concrete cases through it. The first review (R1 to R10) covered ordinary operation, limits and mode changes, and budgets. The second (S1 to S5) read the plan's ordering, reset and interface rules again. The B0 change and its ECO stage were reviewed the same way before the patch was written (B1 to B5), the closure of A0 added the faults that its records found (C1 onward), the plan of the 0.9 ns grade was reviewed by working its loop, SLVT share, hold, drop, ECO count and port paths through (G1 to G6), and the plan of the spare cells and revision A1 by mapping the early-termination change onto the spare set and working its loop, chains, hold, drop and a fix elsewhere through (P1 to P10), to which the runs of that work added the faults they found (E1 to E3). The plan of the low-power derivative was reviewed by working fill grants, bank moves, the target swap, read data after a closed gate, the first block after reset, scan, a rate-table write during a block and B0's ECO on the derivative through it, and by recomputing its savings and the loop's budget (L1 to L4). The plan of the compact outline was reviewed by working a fill beat, the loop, a target write and read, the stream pins with their first flops, the first block after reset, scan shift, the drop at the farthest point, hold at a port input and B0's ECO through it, and by recomputing the outline, the regions' areas and the placement density (K1 to K7). Each finding below holds for the plan as it then stood. The fix is now in the specification, and the last column names the testbench run (``+test=NAME``) or flow run that covers it.
+The plan was reviewed twice against the requirements before design work, by working concrete cases through it. The first review (R1 to R10) covered ordinary operation, limits and mode changes, and budgets. The second (S1 to S5) read the plan's ordering, reset and interface rules again. The B0 change and its ECO stage were reviewed the same way before the patch was written (B1 to B5), the closure of A0 added the faults that its records found (C1 onward), the plan of the 0.9 ns grade was reviewed by working its loop, SLVT share, hold, drop, ECO count and port paths through (G1 to G6), and the plan of the spare cells and revision A1 by mapping the early-termination change onto the spare set and working its loop, chains, hold, drop and a fix elsewhere through (P1 to P10), to which the runs of that work added the faults they found (E1 to E3). The plan of the low-power derivative was reviewed by working fill grants, bank moves, the target swap, read data after a closed gate, the first block after reset, scan, a rate-table write during a block and B0's ECO on the derivative through it, and by recomputing its savings and the loop's budget (L1 to L4). The plan of the compact outline was reviewed by working a fill beat, the loop, a target write and read, the stream pins with their first flops, the first block after reset, scan shift, the drop at the farthest point, hold at a port input and B0's ECO through it, and by recomputing the outline, the regions' areas and the placement density (K1 to K7). The plan of the wide window was reviewed by working candidates at columns 63, 64 and 127, blocks at both contexts' edges, a fill beat for pair 15 against a search read, full 512-beat segments in several orders (with a cycle model of the search's sequencing and the fill path), the loop to the farthest address pin, the first block after reset, scan shift, the drop at the points farthest from the bumps and B0's new mux on the pick net through it, and by recomputing the outline and the channels (W1 to W8). Each finding below holds for the plan as it then stood. The fix is now in the specification, and the last column names the testbench run (``+test=NAME``) or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -285,6 +285,46 @@ The plan was reviewed twice against the requirements before design work, by work
      - The plan's figures were corrected from the script and the records.
      - ``make check-floorplan DERIVATIVE=compact`` (pins on their edges and in order)
 
+   * - W1
+     - Full 512-beat segments in half-line order do not keep the block interval at 584: a step takes 64 beats, not 70, because the beats that the turnaround takes are lost at the next step's first group and the input buffer grants in order. A center that never moves with PY = 2 (mod 4) gives 586 cycles, random searches 576 to 606. Orders with two or one beat a row are slower than row order.
+     - medium
+     - The plan and the interface give the intervals of each order as the cycle model found them and state the bandwidth for 580 to 606 cycles. The goal is judged on the released workload's fill; the interval with full segments is a recorded figure. A fill buffer that grants out of order is not built.
+     - ``+test=full_window`` of the derivative's bench (both orders)
+   * - W2
+     - The outline was fixed at 492 rows, which the derivation gives only for 5,445 to 5,565 um2 of cells, and the floorplan check fails below 5,441 um2. The derivative's netlist is about 5,430 um2. The range for which the die stays inside the locked 28,400 to 30,000 um2 was wrong at its low end.
+     - medium
+     - The outline is fixed from the counted netlist of the derivative.
+     - the floorplan stage's derivation and ``make check-floorplan DERIVATIVE=wide``
+   * - W3
+     - The bump lattice gives 12 VDD and 8 VSS bumps on the wide die, as on the released one, not 20% more. The farthest points are 50 um from a VDD bump (target half 1) and 60 um from a VSS bump (beside the line-motion stack), against 42 and 48 um, for 8% more macro power, while the derivative's own check left 0.34 points of margin at 5.4 um straps.
+     - medium
+     - The core's M5 straps start at 2.7 um. The plan names the farthest points.
+     - ``make check-ir DERIVATIVE=wide``; sign-off ``ir`` of ``forktail_wide``
+   * - W4
+     - A 60% cap on the central channel allows 1,302 um2, where a channel of the same width held 1,683 um2 of the same logic on the compact layout. On the released outline the same cap pushed ``center_cost`` out of the channel, with 143 um of wire on the worst loop path.
+     - medium
+     - The central channel has no cap; the mouths keep theirs. The loop registers' places are read at global placement.
+     - ``make loop-report DERIVATIVE=wide``; the layout records of ``runs/wide.rst``
+   * - W5
+     - The net behind the compact B0's worst path is driven by an AO21x2, the largest AO21, so sizing its driver changes nothing; the "100 ps target" is no limit anywhere, and the named comparator is the registered rank stage.
+     - medium
+     - After A0's repair the flow sizes up the drivers of the nets of more than 8 loads that feed the center-cost registers' muxes until their slew at SS is under 80 ps, and splits a net with a buffer where the largest size of its type does not reach it. The comparator is named as the compare-select's.
+     - the global-route log of the wide A0 (``pick net`` lines); sign-off ``slack`` of ``forktail_b0_wide``
+   * - W6
+     - The expected power started below its own floor: the 256x64 macro's Liberty power equals the 128x64's, so only the stated figure changes (+1.6 mW) and the floor is 53.44 mW.
+     - low
+     - Expected 53.5 to 54.5 mW.
+     - sign-off ``power`` of both wide configurations
+   * - W7
+     - The loop estimate compared with a 60 um released path, but the derivative's worst loop path had 143 um of wire; the outer banks' row nets reach both outer columns (about 120 um) and each pick bit gates 48 AND-OR bits.
+     - low
+     - The estimate is bounded by the derivative's and the compact's measured loops, and the plan names the long nets.
+     - ``make loop-report DERIVATIVE=wide``
+   * - W8
+     - The two-row alternative's rows are 42.48 um apart, not 84; ``win_data[0:63]`` does not lie under the outer even macros' pins; the lower outer macros' clock gates are at the cluster's middle.
+     - low
+     - Corrected in the plan.
+     - ``make check-floorplan DERIVATIVE=wide`` (macro places and orientations)
 
 Checked and held
 ----------------
@@ -308,3 +348,5 @@ For the low-power derivative these held:
 - The savings, which sign-off later gave within 0.1 mW of the plan.
 
 For the compact outline these held: the outline's arithmetic (382 rows by 3,056 sites, a 17,604.5 um2 die at 69.70%, and 69% rounding to a die over the ceiling), the macros' heights, channels and the absence of overlaps, the south pin pitch and every group's first and last pin, a fill beat's path from its pins through the input buffer and ``fill_data`` to bank 0 in one cycle, a target macro's write and its read across the channel and over half 0 into the cost array, the first block after a core reset with every gate's enable ORed with the reset and each gate beside its moved macro, scan shift with the chains stitched on the new placement and no new crossing, the spare grid's fields and clusters, the average routing demand and the power expectation.
+
+For the wide window these held: candidates at columns 63, 64 and 127 for 8, 16 and 32 pixel wide blocks, blocks at the right edge of context 0 and the left edge of context 1 (no read crosses a context, the candidate outside is not costed), a fill beat for pair 15 (context bit, 8-bit address, grant against the bank's reads), row-order fill at about 838 cycles and the bandwidth arithmetic, the 71 um path to the farthest address pin, the first block after a core reset with the gates in their new places, scan shift, the outline arithmetic at 5,450 um2, the macro columns and their widths, the channels' pin loads, the pin table, the address widths, header bit 57 and the 1.7 mW fit.
