@@ -65,8 +65,10 @@ four-state:
 	done
 
 # GATE CHECK
-# $(call gate_check,RTL FILES,BENCH FILES,PLUSARGS) runs one bench run with tests/lp_gates.sv bound into the design.
-gate_check = poppy sim --top forktail_tb $(1) macros/*.sv $(2) tests/lp_gates.sv -v $(CELL_MODELS) $(3) +period_ns=1
+# $(call gate_check,RTL FILES,BENCH FILES,PLUSARGS) runs one bench run with the gate check (GATE_CHECK_SOURCE)
+# bound into the design.
+GATE_CHECK_SOURCE ?= tests/lp_gates.sv
+gate_check = poppy sim --top forktail_tb $(1) macros/*.sv $(2) $(GATE_CHECK_SOURCE) -v $(CELL_MODELS) $(3) +period_ns=1
 
 # IDLE SIMULATION
 # The final netlist idle after both resets, two-state from a random start, since registers without a reset (the
