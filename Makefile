@@ -335,6 +335,17 @@ B0 := $(BUILD)/b0
 B0_SRC := $(B0)/src
 B0_RTL_FILES := $(addprefix $(B0_SRC)/,$(RTL_SOURCES))
 ECO_PATCHES := eco/rtl.patch $(wildcard eco/bench.patch)
+# The wide-window derivative widens a register declaration that B0's RTL patch has as context. Its B0 takes the same
+# patch with that one context line as the derivative has it, made here from eco/rtl.patch.
+ifeq ($(DERIVATIVE),wide)
+WIDE_B0_PATCH := $(BUILD)/b0_rtl.patch
+ECO_PATCHES := $(WIDE_B0_PATCH) $(wildcard eco/bench.patch)
+$(WIDE_B0_PATCH): eco/rtl.patch
+	@mkdir -p $(dir $@)
+	sed 's/^   logic \[5:0\]  best_left;$$/   logic [COLUMN_BITS-1:0] best_left;/' eco/rtl.patch > $@.new
+	@if cmp -s eco/rtl.patch $@.new; then echo "b0: the context line of best_left was not found in eco/rtl.patch"; exit 1; fi
+	mv $@.new $@
+endif
 
 .PHONY: b0_src b0_synth b0-compare b0-compare-fault
 
@@ -362,7 +373,7 @@ lp_src:
 	  $(call lp_copy,$(LP_SRC),$(LP_PATCH)))
 
 ifneq ($(LP_RTL),)
-b0_src:
+b0_src: $(WIDE_B0_PATCH)
 	$(call stage,b0/src,$(RTL_SOURCES) $(wildcard tb/*.sv) design.json $(LP_PATCH) $(ECO_PATCHES),\
 	  $(call lp_copy,$(B0_SRC),$(LP_PATCH) $(ECO_PATCHES)))
 else
@@ -1114,7 +1125,18 @@ synth check-pixels four-state test b0-compare b0-compare-fault proofs proofs-fau
 LP_GATES_DIR := $(BUILD)/lp_gates
 LP_BENCH_FILES = $(LP_SRC)/tb/forktail_model.sv $(LP_SRC)/tb/forktail_tb.sv
 
-lp-gates: lp_src
+# The wide-window derivative's wrapper holds its macro in the generate block g_macro, so its copy of the check binds
+# there.
+ifeq ($(DERIVATIVE),wide)
+GATE_CHECK_SOURCE := $(LP_GATES_DIR)/lp_gates.sv
+$(GATE_CHECK_SOURCE): tests/lp_gates.sv
+	@mkdir -p $(dir $@)
+	sed '/^bind window_ram /,/);/ s/u_macro\./g_macro.u_macro./' tests/lp_gates.sv > $@.new
+	@if cmp -s tests/lp_gates.sv $@.new; then echo "lp-gates: the window binding was not moved"; exit 1; fi
+	mv $@.new $@
+endif
+
+lp-gates: lp_src $(filter-out tests/%,$(GATE_CHECK_SOURCE))
 	@mkdir -p $(LP_GATES_DIR)
 	@python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(LP_SRC)/design.json \
 	  > $(LP_GATES_DIR)/runs
@@ -1131,7 +1153,7 @@ lp-gates: lp_src
 	exit $$status
 
 # The check must fail on the workload with the window macros' gates closed in their read cycles.
-lp-gates-fault: lp_src
+lp-gates-fault: lp_src $(filter-out tests/%,$(GATE_CHECK_SOURCE))
 	@rm -rf $(LP_GATES_DIR)/fault && mkdir -p $(LP_GATES_DIR)/fault
 	cp -r $(LP_SRC)/rtl $(LP_GATES_DIR)/fault/
 	sed -i 's/(ce || reset)/(ce \&\& we || reset)/' $(LP_GATES_DIR)/fault/rtl/window_ram.sv
