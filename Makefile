@@ -87,6 +87,8 @@ export HOLD_AFTER_ROUTE := 1
 export LOCK_BEFORE_REPAIR := 1
 # The compare-select's move nets are driven to 80 ps of slew at SS in A0, so that B0's new mux can load them.
 export PICK_SLEW := 80
+# Hold buffers on the loop before the window address pins that the extracted wires show are not needed go again.
+export LOOP_HOLD_RECOVERY := 1
 else ifneq ($(DERIVATIVE),)
 $(error DERIVATIVE must be empty, lp, compact or wide)
 endif
@@ -337,13 +339,20 @@ B0_RTL_FILES := $(addprefix $(B0_SRC)/,$(RTL_SOURCES))
 ECO_PATCHES := eco/rtl.patch $(wildcard eco/bench.patch)
 # The wide-window derivative widens a register declaration that B0's RTL patch has as context. Its B0 takes the same
 # patch with that one context line as the derivative has it, made here from eco/rtl.patch.
+# Its bench already holds the twelve runs that sign-off allows, so B0's bench patch is taken without its run list,
+# and eco/wide_b0_bench.patch gives the merged list and B0's tests on the wider segment.
 ifeq ($(DERIVATIVE),wide)
-WIDE_B0_PATCH := $(BUILD)/b0_rtl.patch
-ECO_PATCHES := $(WIDE_B0_PATCH) $(wildcard eco/bench.patch)
-$(WIDE_B0_PATCH): eco/rtl.patch
+WIDE_B0_PATCH := $(BUILD)/b0_rtl.patch $(BUILD)/b0_bench.patch
+ECO_PATCHES := $(WIDE_B0_PATCH) eco/wide_b0_bench.patch
+$(BUILD)/b0_rtl.patch: eco/rtl.patch
 	@mkdir -p $(dir $@)
 	sed 's/^   logic \[5:0\]  best_left;$$/   logic [COLUMN_BITS-1:0] best_left;/' eco/rtl.patch > $@.new
 	@if cmp -s eco/rtl.patch $@.new; then echo "b0: the context line of best_left was not found in eco/rtl.patch"; exit 1; fi
+	mv $@.new $@
+$(BUILD)/b0_bench.patch: eco/bench.patch
+	@mkdir -p $(dir $@)
+	awk '/^diff / { skip = ($$NF == "b/design.json") } !skip' eco/bench.patch > $@.new
+	@if cmp -s eco/bench.patch $@.new || grep -q design.json $@.new; then echo "b0: the run list was not taken out of eco/bench.patch"; exit 1; fi
 	mv $@.new $@
 endif
 
