@@ -89,6 +89,9 @@ export LOCK_BEFORE_REPAIR := 1
 export PICK_SLEW := 80
 # Hold buffers on the loop before the window address pins that the extracted wires show are not needed go again.
 export LOOP_HOLD_RECOVERY := 1
+# The tree builder spends its 30 ps of skew on the loop, whose capture is at the window macros' clock pins, and
+# brings the gated macro pins up to 30 ps after the search control's mean (doc/plan.rst, section "Wide window").
+export MACRO_CLOCK_SPREAD := 30
 else ifneq ($(DERIVATIVE),)
 $(error DERIVATIVE must be empty, lp, compact or wide)
 endif
@@ -223,7 +226,11 @@ test: grade_design
 # that script no longer changes the RTL, since it would then prove the RTL against itself.
 # The derivative's proofs read its RTL copy and model each clock gate as a clock enable, since a gate decides when
 # the registers behind it load.
-ifneq ($(LP_RTL),)
+# The wide-window derivative's search control is proved with its own 128-pixel segment.
+ifeq ($(DERIVATIVE),wide)
+PROOFS := lp_mutant_16:nbr_motion lp_mutant_90:nbr_motion wide_mutant_110:search_ctrl
+PROOF_RTL := $(LP_SRC)/rtl
+else ifneq ($(LP_RTL),)
 PROOFS := lp_mutant_16:nbr_motion lp_mutant_90:nbr_motion lp_mutant_110:search_ctrl lp_mutant_93:nbr_pred
 PROOF_RTL := $(LP_SRC)/rtl
 else

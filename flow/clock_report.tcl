@@ -98,8 +98,9 @@ close $channel
 
 # GATED MACRO CLOCKS
 # Where clock gates drive the macros' clock pins, each macro type's pins are measured behind their gates. A gate
-# must stand within 10 um of its macro's clock pin, and at ss each gated pin must arrive within 10 ps of the
-# search control's mean, as the bare pins did.
+# must stand within 10 um of its macro's clock pin, and at ss each gated pin must arrive within MACRO_CLOCK_SPREAD
+# (10 ps unless the build sets it) of the search control's mean, as the bare pins did.
+set spread [expr {[info exists env(MACRO_CLOCK_SPREAD)] ? $env(MACRO_CLOCK_SPREAD) : 10.0}]
 proc clock_gate_of {iterm} {
   set net [$iterm getNet]
   while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
@@ -148,7 +149,7 @@ if {[dict size $gates]} {
         incr misplaced
         puts [format "clock_report: FAIL %s stands %.1f um from %s/clk, more than 10 um" [$gate getName] $distance [$inst getName]]
       }
-      if {$corner eq "ss" && abs($arrival - $search_control) > 10.0} {
+      if {$corner eq "ss" && abs($arrival - $search_control) > $spread} {
         incr misplaced
         puts [format "clock_report: FAIL %s/clk at %.1f ps, %.1f ps from the search control's mean" [$inst getName] \
           $arrival [expr {$arrival - $search_control}]]

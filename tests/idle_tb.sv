@@ -14,7 +14,6 @@ module idle_tb;
   logic         win_valid = 0;
   logic         win_ready;
   logic         win_last = 0;
-  logic [8:0]   win_addr = 0;
   logic [127:0] win_data = 0;
   logic         patch_valid = 0;
   logic         patch_ready;
@@ -36,7 +35,8 @@ module idle_tb;
   logic [7:0]   scan_in = 0;
   logic [7:0]   scan_out;
 
-  forktail dut (.*);
+  // The fill address is held at zero, at whatever width the netlist has.
+  forktail dut (.*, .win_addr('0));
 
   localparam real REG_PERIOD_NS = 10.0;
   localparam real RESET_NS = 40.0;               // minimum low time of either reset

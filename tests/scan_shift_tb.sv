@@ -14,7 +14,6 @@ module scan_shift_tb;
   logic         win_valid = 0;
   logic         win_ready;
   logic         win_last = 0;
-  logic [8:0]   win_addr = 0;
   logic [127:0] win_data = 0;
   logic         patch_valid = 0;
   logic         patch_ready;
@@ -36,7 +35,8 @@ module scan_shift_tb;
   logic [7:0]   scan_in = 0;
   logic [7:0]   scan_out;
 
-  forktail dut (.*);
+  // The fill address is held at zero, at whatever width the netlist has.
+  forktail dut (.*, .win_addr('0));
 
   localparam int        CHAINS = $bits(scan_in);
   localparam int        PERIOD_NS = 10;
