@@ -1174,22 +1174,25 @@ The outline is derived from the derivative's scan-ready netlist as the released 
      - 9,177.0 um2
      - 8 x 702.24 (16.72 x 42.0) + 2 x 1,404.48 + 2 x 375.06
    * - cells of the netlist
-     - about 5,450 um2
-     - the low-power derivative's 5,415.1 um2 and the wider address registers, adders and muxes; the floorplan stage's own count replaces the estimate
+     - 5,433.5 um2
+     - the floorplan stage's own count on the derivative's netlist (``build/wide/floorplan/outline.txt``), 18.4 um2 over the low-power derivative's for the wider address registers, adders and muxes
    * - core at 52%
-     - about 28,130 um2
-     - (5,450 + 9,177.0) / 0.52
+     - 28,089 um2
+     - (5,433.5 + 9,177.0) / 0.52
    * - rows
-     - 492
-     - 2 x round(sqrt(28,130 / 1.6) / 0.54)
+     - 490
+     - 2 x round(sqrt(28,089 / 1.6) / 0.54), from 245.1 pairs
    * - core
-     - 212.544 x 132.840 um
-     - 3,936 sites of 0.054 um by 492 rows of 0.270 um, 1.6000:1
+     - 211.680 x 132.300 um
+     - 3,920 sites of 0.054 um by 490 rows of 0.270 um, 1.6000:1
    * - die
-     - 214.704 x 135.000 um, 28,985.0 um2
+     - 213.840 x 134.460 um, 28,752.9 um2
      - the core with 1.08 um on every side, inside the locked range of 28,400 to 30,000 um2
+   * - starting utilization
+     - 52.17%
+     - (5,433.5 + 9,177.0) / 28,005.3, within the 0.23 points that one pair of rows and one site of rounding give
 
-The rows and sites follow the counted netlist. A netlist of 5,350 to 5,560 um2 lands on the same 492 rows; the die moves by one pair of rows (about 230 um2) per 110 um2 of cells, and stays inside the range for any netlist from about 5,150 to 5,900 um2.
+492 rows would need 5,445 to 5,565 um2 of cells, so the netlist is counted before the outline is fixed; the floorplan check fails any netlist that lands further from 52% than the rounding. The die stays inside the locked range for netlists from about 5,210 to 6,050 um2 (488 to 500 rows).
 
 Macro arrangement
 ~~~~~~~~~~~~~~~~~
@@ -1201,7 +1204,7 @@ We compared two arrangements by the loop's wire to the farthest address pin, the
 - Two rows of four. Each row needs a channel beside every macro's pin edge, so the row pairs its macros face to face (two pin channels a row), and the two rows stand 42.48 um apart, center to center. The compare-select can sit beside only one of the four pin channels of its row. The farthest address pin, in the other row's far channel, is about 55 um across and 45 um up, 100 um in all.
 - Four columns of two. The two inner columns face a central channel, the two outer columns stand back to back with them and face outwards into the columns beside the cluster. Four macros have their pins in the central channel, and the outer four are one macro width (16.72 um) plus the keep-outs further out.
 
-We take four columns of two. The compare-select, the next-address registers and candidate fetch sit in the central channel, at the height of the upper macros' lower half, where the address pins of the lower macros (at the cluster's middle) and the upper macros (at its top) are 17 to 24 um up or down. The farthest address pin is then an outer upper macro's, about 48 um across (over both macros of its side, 33.4 um, on M5 to M7) and 23 um up, about 71 um in all. The address nets are longer than that path alone shows: the row part of an outer bank drives the even macro's mux in the west column and the odd macro's in the east column, a net of about 120 um, where the two macros of a bank faced each other across 40 um on the released cluster, and each pick bit gates both the first and the second group's set, 48 AND-OR bits. The outer macros' read data cross the inner macros on M6 to reach candidate fetch, 64 bits a macro, through the capture registers beside each macro's pins, a whole cycle away from the fetch's registers.
+We take four columns of two. The next-address registers and the pick's AND-OR sit in the central channel, at the height of the upper macros' lower half, where the address pins of the lower macros (at the cluster's middle) and the upper macros (at its top) are 17 to 24 um up or down; where the comparator lands is a result of placement (section "What the layouts showed" below). The farthest address pin is then an outer upper macro's, about 48 um across (over both macros of its side, 33.4 um, on M5 to M7) and 23 um up, about 71 um in all. The address nets are longer than that path alone shows: the row part of an outer bank drives the even macro's mux in the west column and the odd macro's in the east column, a net of about 120 um, where the two macros of a bank faced each other across 40 um on the released cluster, and each pick bit gates both the first and the second group's set, 48 AND-OR bits. The outer macros' read data cross the inner macros on M6 to reach candidate fetch, 64 bits a macro, through the capture registers beside each macro's pins, a whole cycle away from the fetch's registers.
 
 Even words go to the west pair of columns and odd words to the east pair, as on the released cluster. ``win_data[0:63]`` lies under the inner even column's east edge and the central channel, 26 to 61 um east of the outer even macros' pins, and ``win_data[64:127]`` under the east pair; the fill data are registered at the input buffer and again behind the fill gate, so these wires have a whole cycle. Banks 0 and 1 stand in the inner columns (bank 0 above), banks 2 and 3 in the outer columns (bank 2 above). Every cycle reads three consecutive banks of both parities, so the assignment of banks to columns does not change any path's length by more than a macro's height.
 
@@ -1245,7 +1248,7 @@ Even words go to the west pair of columns and odd words to the east pair, as on 
      - MY, pins east
      - faces the east column
    * - east column
-     - the rest, about 25.3
+     - the rest, 24.43
      - (rows)
      - the outer east macros' captures, muxes and gates, the cost array's window side
    * - target, half 0
@@ -1261,7 +1264,7 @@ Even words go to the west pair of columns and odd words to the east pair, as on 
      - R0, pins west
      - at the east edge of the core
 
-Every macro stands flush with the north edge, so no row piece too short for a tap is left above it. A window column is 2 x 42.0 um with 0.48 um between the two macros (the lowest pins lie 48 nm above a macro's edge, closer than M4's spacing to the macro below), 84.48 um, the target macros 84.0 um and the line-motion stack 84.48 um. That leaves a south strip of about 48 um under all of them, 10,000 um2 of rows, which takes the stream input stages, the target former, the prediction builder, the cost array and the result logic. Rows keep 2.16 um from every macro, and the mouths of the central and target channels are capped at 50% over 6 um above and below the macros' south edge.
+Every macro stands flush with the north edge, so no row piece too short for a tap is left above it. A window column is 2 x 42.0 um with 0.48 um between the two macros (the lowest pins lie 48 nm above a macro's edge, closer than M4's spacing to the macro below), 84.48 um, the target macros 84.0 um and the line-motion stack 84.48 um. That leaves a south strip of about 48 um under all of them, 9,900 um2 of rows, which takes the stream input stages, the target former, the prediction builder, the cost array and the result logic. Rows keep 2.16 um from every macro, and the mouths of the central and target channels are capped at 50% over 6 um above and below the macros' south edge.
 
 The central channel has no density cap. Its rows are 25.68 x 84.48 um, 2,169 um2, and on the compact layout a channel of the same width held 1,683 um2 of the same kinds of logic; a 60% cap would allow 1,302 um2 and push the loop's registers out, as it did on the released outline, where ``center_cost`` was placed south-east of the cluster with 143 um of wire on the worst loop path. B0's room is beside the loop's spare clusters in the channel. The placement of the loop's registers (``center_cost``, ``best_cost``, the address sets) is read at global placement of each attempt.
 
@@ -1270,7 +1273,7 @@ The cells are a smaller share of this core than of the released one (about 5,420
 Pins, routing and grid
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The south edge takes 383 stream pins in the neighbor's order, with ``win_addr[9]`` after ``win_addr[8]``, on M5 at 214.704 / 384 = 0.5591 um. The west edge takes the same 96 pins as before on M4, 135.000 / 97 = 1.392 um apart. The pin order file gives the wide derivative's south list in a section of its own.
+The south edge takes 383 stream pins in the neighbor's order, with ``win_addr[9]`` after ``win_addr[8]``, on M5 at 213.840 / 384 = 0.5569 um. The west edge takes the same 96 pins as before on M4, 134.460 / 97 = 1.386 um apart. The pin order file (``doc/integration.rst``) gives the wide derivative's south list in a section of its own.
 
 .. list-table::
    :header-rows: 1
@@ -1280,26 +1283,26 @@ The south edge takes 383 stream pins in the neighbor's order, with ``win_addr[9]
      - x of first and last (um)
    * - ``fmv_valid``, ``fmv_ready``, ``fmv_data[0:39]``
      - 1 to 42
-     - 0.559 to 23.483
+     - 0.557 to 23.389
    * - ``res_valid``, ``res_ready``, ``res_data[0:63]``
      - 43 to 108
-     - 24.042 to 60.385
+     - 23.946 to 60.143
    * - ``win_valid``, ``win_ready``, ``win_last``, ``win_addr[0:9]``
      - 109 to 121
-     - 60.944 to 67.653
+     - 60.699 to 67.382
    * - ``win_data[0:127]``
      - 122 to 249
-     - 68.212 to 139.222
+     - 67.939 to 138.662
    * - ``patch_valid``, ``patch_ready``, ``patch_last``, ``patch_data[0:63]``
      - 250 to 316
-     - 139.781 to 176.680
+     - 139.219 to 175.973
    * - ``src_valid``, ``src_ready``, ``src_last``, ``src_data[0:63]``
      - 317 to 383
-     - 177.239 to 214.145
+     - 176.529 to 213.283
 
-The window's fill pins lie under the cluster (west edge of the outer west column at about 42 um, east edge of the outer east column at about 139 um on the die), the source and patch pins under the target macros and the east column, and the finalized-motion and result pins under the register column, the line-motion stack and the west column, in the order of the units above them.
+The window's fill pins lie under the cluster (west edge of the outer even column at 42.0 um, east edge of the outer odd column at 138.9 um on the die), the source and patch pins under the target macros and the east column, and the finalized-motion and result pins under the register column, the line-motion stack and the west column, in the order of the units above them.
 
-The grid is the released one on the larger core with the core's M5 straps at 2.7 um: M1 and M2 rails, M5 straps at 2.7 um, M6 and M7 straps, the M8 and M9 mesh, and M5 straps over each macro at 2.7 um to pick up its M4 supply bars. The feed points are bumps at a 50 um pitch for each rail, fed at the M9 strap points under a 16 um pad, on a lattice centered on the die, which ``make check-ir`` derives from the routed grid and the configurations take. On the wide die that lattice gives 12 VDD and 8 VSS bumps, as many as on the released die, for more current (the stated macro power rises from 20.0 to 21.6 mW) over a larger area. The VDD columns leave 44.9 um of die east of the last one, so the point farthest from a VDD bump is 50 um away (42 um on the released die), in target half 1 and the target channel, and the point farthest from a VSS bump, 60 um, is at the south-west corner beside the line-motion stack. The derivative's own check gave 2.66% (VDD) with straps at 5.4 um, 0.34 points under the limit, so the wide grid starts at 2.7 um, which the 0.9 ns grade uses for its tenth more current; the compact outline showed that rail ends fed from one strap decide the drop, and closer straps shorten them.
+The grid is the released one on the larger core with the core's M5 straps at 2.7 um: M1 and M2 rails, M5 straps at 2.7 um, M6 and M7 straps, the M8 and M9 mesh, and M5 straps over each macro at 2.7 um to pick up its M4 supply bars. The feed points are bumps at a 50 um pitch for each rail, fed at the M9 strap points under a 16 um pad, on a lattice centered on the die, which ``make check-ir`` derives from the routed grid and the configurations take. On the wide die that lattice gives 12 VDD and 8 VSS bumps, as many as on the released die, for more current (the stated macro power rises from 20.0 to 21.6 mW) over a larger area. The VDD columns leave about 44 um of die east of the last one, so the point farthest from a VDD bump is about 50 um away (42 um on the released die), in target half 1 and the target channel, and the point farthest from a VSS bump, about 60 um, is at the south-west corner beside the line-motion stack. The derivative's own check gave 2.66% (VDD) with straps at 5.4 um, 0.34 points under the limit, so the wide grid starts at 2.7 um, which the 0.9 ns grade uses for its tenth more current; the compact outline showed that rail ends fed from one strap decide the drop, and closer straps shorten them. On the first wide layouts our own check gave 1.25% (VDD) and 1.72% (VSS), both worst in the south strip under the east column, where the cost array and the target former draw most (``wide-4``).
 
 The router takes M2 to M7 for signals. The released derivative used 13.4% of the global router's resource; the wide die is 22% larger with about 10% more wire (the cluster is wider and the read data cross it), so we expect about 12% with no overflow. The hot spots to judge are the central channel's mouth (four macros' pin fields, the fill bus from the south and the captures), the M6 tracks over the inner macros that the outer macros' read data take, and the south edge.
 
@@ -1317,10 +1320,20 @@ B0 and the pick net
 
 B0's patch adds the operand register and its saturating subtractor, two flops that load the compare-select's move decision, and a third input to the center-cost register's mux. On the compact B0 the mux's select came from an A0 net driven by an AO21x2 (the kit's largest AO21), with 14 loads in A0 and 19 in B0 at 179 ps of slew, and B0's worst path (+11.3 ps) ran through it. The ECO stage holds A0's cells as they are, so it cannot strengthen that driver. The wide A0 therefore builds the load in: after A0's timing repair, the flow finds the nets of more than 8 loads that feed the center-cost registers' input muxes (the compare-select comparator's move decision, ``best_cost < center_cost``, and its buffers) and sizes their drivers up until their slew at SS is under 80 ps (``PICK_SLEW``). Where the largest size of a driver's type does not reach it, the flow splits the net with a buffer that takes the half of its loads farthest from the driver. These nets feed the center registers only, not the address AND-OR, so the loop loses nothing. B0's worst path through them is judged in B0's sign-off, and the loop keeps at least 40 ps in A0 for B0 (``make loop-report``).
 
+What the layouts showed
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The attempts are the rows ``wide-*`` of ``runs/runs.csv``, and ``runs/wide.rst`` keeps their record.
+
+- The comparator's registers. The timing-driven placer puts ``best_cost`` and ``center_cost`` in the south strip beside the cost array, whose totals feed the rank stage, while the address sets and the pick's AND-OR stay in the central channel. The worst loop path then runs from ``best_cost`` at (112, 11) um through the comparator to the channel and on to an outer macro's address pin, 203 um of wire from pin to pin, and keeps +54.5 ps in sign-off's extraction. Holding the compare-select's registers in the channel by an inclusive region (``wide-2``) pulled the cost array north after them, added 16% of wire, raised the global route's tightest area from 105% to 119% and left the loop at +27.7 ps, so the registers are left to the placer.
+- Hold pads on the loop. The repairs pad every end that meets hold narrowly, and at the window address pins the pads stand between the pick's AND-OR and the pins, so on the loop. On the routed extraction 24 of them had 26 to 47 ps of hold slack at FF (``wide-3``). After the last hold repair the flow extracts the layout and takes out each such buffer whose hold slack, less its delay and that of the buffers already taken from the same pins, still keeps the 5 ps margin and 5 ps more (``LOOP_HOLD_RECOVERY``, ``flow/fill.tcl``). That took 23 of 25 and brought the loop from +39.7 to +46.3 ps on the flow's extraction, with the address pins' hold at FF +9.8 ps.
+- The gated macro clocks. The tree builder spends up to its 30 ps skew bound on setup, and on this cluster it brings the gated window macro pins 14 to 28 ps after the search control's mean at SS (target 21 ps, line motion 17 ps), which the loop, captured at those pins, takes as margin. Holding the bound to 12 ps (``wide-5``) put the pins within 6.4 ps, but every register's insertion rose from 247 to 322 ps and the loop fell to +37.9 ps. The wide build keeps the bound of 30 ps, and ``make clock-report`` holds its gated macro pins to within 30 ps of the search control's mean (``MACRO_CLOCK_SPREAD``). The paths that the later macro clock costs, a macro's read data into the capture registers and hold at the macros' inputs, are timed by sign-off and pass.
+- The pick nets. On the wide A0 (``wide-4``) the flow found four nets of more than 8 loads at the center-cost muxes: three drivers were sized up one step (two BUFx3 to BUFx4 and an INVx2 to INVx3), to 69 to 79 ps, and an INVx11 with 40 loads met the limit at 76.8 ps as it stood. The split with a buffer was not needed there; it was seen to act on ``wide-2``, whose netlist gave an AO21x2 with 10 loads, an AND2x6 with 23 and an INVx13 with 25.
+
 Own checks' bounds
 ~~~~~~~~~~~~~~~~~~
 
-The floorplan check holds the wide layout to 52% starting utilization within the rounding and to the 12 macros of their types (eight ``fakeram_256x64``, two ``fakeram_256x128``, two ``fakeram7_256x34``), each in the orientation of the table above. ``make check-netlist`` keeps the released 70% ceiling and counts the 20 clock gates. ``make clock-report`` gives the gated macro pins by type, with the window type named ``fakeram_256x64``. The power feed points are the wide grid's. Each fault target runs on the wide layout.
+The floorplan check holds the wide layout to 52% starting utilization within the rounding and to the 12 macros of their types (eight ``fakeram_256x64``, two ``fakeram_256x128``, two ``fakeram7_256x34``), each in the orientation of the table above. ``make check-netlist`` keeps the released 70% ceiling and counts the 20 clock gates. ``make clock-report`` gives the gated macro pins by type, with the window type named ``fakeram_256x64``, and holds each within 30 ps of the search control's mean at SS, the tree's skew bound, where the released derivative holds 10 ps (above). The power feed points are the wide grid's. Each fault target runs on the wide layout.
 
 Expected figures
 ~~~~~~~~~~~~~~~~

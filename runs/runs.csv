@@ -63,3 +63,8 @@ compact-5,0c51baa,fill,4,40674,6050.6,17020.6,73.4,0.014,0.000,,0,0,hold repaire
 signoff-compact-a0,0c51baa,signoff,4,40674,6050.6,17020.6,73.4,0.021,0.000,0.007,0,0,compact A0: SIGNOFF PASS (recorded); 17604.5 um2 die; 51.8 mW; drop 1.06%; loop +76.4 ps
 signoff-compact-b0,9b8ee5c,signoff,4,40949,6090.9,17020.6,73.7,0.011,0.000,0.007,0,0,compact B0: SIGNOFF PASS (recorded); 52.9 mW; 345 cells changed (310 added, 35 removed); loop +65.0 ps; bound +34.5 ps
 release-1.4,6c1f0d3,signoff,4,40674,6050.6,17020.6,73.4,0.021,0.000,0.007,0,0,signoff and signoff-900 in one lane and signoff-compact and signoff-lp in another from one clean clone with the release bars: all nine configurations SIGNOFF PASS (A1's sign-off and the derivative's proof of mutant 90 after a rerun in the same clone) and every own check; every earlier layout byte for byte; figures of the compact A0
+wide-1,9a959d7,global_route,4,,5433.5,28005.3,,0.0315,0.000,0.0055,0,,first wide floorplan (four columns of two 256x64 macros about an uncapped 30 um central channel; 490 rows x 3920 sites from the counted netlist): global route 12.4% (M3 17.6% M4 16.3% M6 15.5%) with no overflow and its tightest area at 105%; loop +31.5 ps at global route with best_cost and center_cost in the south strip beside the cost array; pick nets sized to 69 to 79 ps
+wide-2,9a959d7,fill,4,,5433.5,28005.3,,,,,0,0,compare-select registers held in an inclusive region in the central channel: global route 14.7% with 2.2% of the die above 100% and 16% more wire as the cost array followed them north; loop +22.8 ps at global route and +27.7 ps on the flow's extraction; dropped
+wide-3,9a959d7,fill,4,,5433.5,28005.3,,,,,0,0,registers free again: loop +39.7 ps on the flow's extraction; 24 hold buffers on the loop before the window address pins with 26 to 47 ps of extracted hold slack at FF (the repairs pad every narrowly met end)
+wide-4,439b1b0,fill,4,41145,6081.4,28005.3,54.5,,,,0,0,buffers before the address pins taken out after the last hold repair where the extracted slack allows (23 of 25): loop +46.3 ps on the flow's extraction and +54.5 ps with sign-off's; address hold at FF +9.8 ps; detailed routing 3070 to 0 violations in 6 iterations
+wide-5,439b1b0,fill,4,,,28005.3,,,,,0,0,clock tree skew bound 12 ps in place of 30 to balance the gated macro pins: pins within 6.4 ps of the search control but the clk insertion 322 ps in place of 247 and the loop +37.9 ps; not taken

@@ -92,9 +92,9 @@ keep = ["clock_tree", "placement", "pins", "pin_order", "outline", "ports"]
 except = [
   "u_reg_port.cfg_margin*", "u_search_ctrl.block_margin*", "u_search_ctrl.bound_due*", "u_search_ctrl.bound_low*",
   "u_search_ctrl.bound_ready*", "u_search_ctrl.center_moved*", "u_search_ctrl.center_stayed*", "u_search_ctrl.center_true_cost*",
-  "_39901_", "_39918_", "_39919_", "_39921_", "_39922_", "_39923_", "_39925_", "_39926_", "_39929_", "_39930_",
-  "_39931_", "_39933_", "_39934_", "_39937_", "_39938_", "_39940_", "_39941_", "_39944_", "_39945_", "_39946_",
-  "_40866_", "_40872_", "_40878_", "_40884_", "_40887_", "_40888_", "_40891_", "_40894_", "_40900_", "_40903_",
-  "_40906_", "_40909_", "_41551_", "_41553_", "_41555_",
+  "_40400_", "_40420_", "_40421_", "_40425_", "_40426_", "_40428_", "_40429_", "_40432_", "_40433_", "_40434_",
+  "_40436_", "_40438_", "_40440_", "_40441_", "_40502_", "_40503_", "_40506_", "_40507_", "_40508_", "_41502_",
+  "_41508_", "_41514_", "_41520_", "_41529_", "_41532_", "_41541_", "_41544_", "_41547_", "_42094_", "_42096_",
+  "_42098_",
 ]
 reason = "the B0 registers that the ECO adds, on existing clk leaves, and the A0 gates of the changed registers' next state that the patch replaced and removed"
