@@ -1,0 +1,2 @@
+s/^module search_ctrl #(/module search_ctrl_mutant #(/
+/^      result_plain_cost <= block_plain_cost;$/d
