@@ -92,6 +92,13 @@ export LOOP_HOLD_RECOVERY := 1
 # The tree builder spends its 30 ps of skew on the loop, whose capture is at the window macros' clock pins, and
 # brings the gated macro pins up to 30 ps after the search control's mean (doc/plan.rst, section "Wide window").
 export MACRO_CLOCK_SPREAD := 30
+# B0's new mux adds about 160 ps to the paths into the center-cost registers, which had 110 ps in the first wide A0
+# and left B0 at -49 ps in sign-off. A0 repairs those paths to a 700 ps budget, and B0's stage repairs its own cells
+# to 40 ps of estimated slack.
+export CENTER_COST_BUDGET := 700
+export ECO_SETUP_MARGIN := 40
+WIDE_SETTINGS = PICK_SLEW=$(PICK_SLEW) LOOP_HOLD_RECOVERY=$(LOOP_HOLD_RECOVERY) CENTER_COST_BUDGET=$(CENTER_COST_BUDGET) \
+  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
 else ifneq ($(DERIVATIVE),)
 $(error DERIVATIVE must be empty, lp, compact or wide)
 endif
@@ -171,7 +178,8 @@ export SHIFT_SDC := constraints/shift.sdc
 export RUNS_FILE := $(BUILD)/runs.tsv
 export DONT_USE_LAYOUT := $(LAYOUT_DONT_USE)
 
-SETTINGS = P=$(P) VT=$(VT) SYNTH_VT=$(SYNTH_VT) M5_PITCH=$(M5_PITCH) HOLD_MARGIN=$(HOLD_MARGIN) SEED=$(SEED) THREADS=$(THREADS) DENSITY=$(PLACE_DENSITY) DONT_USE=$(DONT_USE) LAYOUT_DONT_USE=$(LAYOUT_DONT_USE)
+# The wide derivative's own layout settings join the key; other builds' keys stay as they were.
+SETTINGS = P=$(P) VT=$(VT) SYNTH_VT=$(SYNTH_VT) M5_PITCH=$(M5_PITCH) HOLD_MARGIN=$(HOLD_MARGIN) SEED=$(SEED) THREADS=$(THREADS) DENSITY=$(PLACE_DENSITY) DONT_USE=$(DONT_USE) LAYOUT_DONT_USE=$(LAYOUT_DONT_USE)$(if $(WIDE_SETTINGS), $(WIDE_SETTINGS))
 FLOW_COMMON := tools/layout.tcl flow/setup.tcl flow/pins_order.tcl flow/report.tcl flow/checks.tcl $(CONSTRAINTS)
 
 # A stage runs again only when the content of its inputs or its settings change.
@@ -1040,8 +1048,9 @@ A1_CHECKS := CLOCK_DIR=$(A1)/fill NETLIST_CHECKED=$(A1)/fill/forktail.v CHECK_NE
   IR_DIR=$(A1)/fill SCAN_NETLIST=$(A1)/fill/forktail.v SCAN_DIR=$(A1)/scan_shift FOUR_STATE_DIR=$(A1)/four_state \
   FOUR_STATE_SOURCES="$(A1_RTL_FILES) $(A1_SRC)/tb/forktail_model.sv $(A1_SRC)/tb/forktail_tb.sv"
 
-# RELEASE=1 applies the release bars to each whole run.
-SIGNOFF_FLAGS := $(if $(RELEASE),--release)
+# RELEASE=1 applies the release bars to each whole run, and SIGNOFF_JOBS pins the cores that each run takes, so
+# that runs side by side do not take more cores than the machine has.
+SIGNOFF_FLAGS := $(if $(RELEASE),--release) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 
 signoff: grade_design gds route_picture
 	@signoff run $(A0_CONFIG) $(SIGNOFF_FLAGS); echo $$? > $(BUILD)/signoff.status

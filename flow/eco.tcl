@@ -619,8 +619,11 @@ if {[info exists env(LOCK_BEFORE_REPAIR)]} {
     }
   }
 }
+# Where ECO_SETUP_MARGIN is set, the patch's cells are repaired to that much setup slack on estimated wires, since
+# routing takes some of it back and only those cells can change.
+set setup_margin [expr {[info exists env(ECO_SETUP_MARGIN)] ? [list -setup_margin $env(ECO_SETUP_MARGIN)] : {}}]
 repair_design -slew_margin 10
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 {*}$setup_margin
 repair_timing -hold -hold_margin $env(HOLD_MARGIN)
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {

@@ -85,6 +85,21 @@ if {[info exists env(PICK_SLEW)]} {
   }
 }
 
+# CENTER-COST BUDGET
+# Where CENTER_COST_BUDGET is set, the paths from the compare-select's cost registers into the center-cost registers
+# are repaired to that budget in place of the period, and the budget is taken away again. B0's new mux adds its depth
+# to these paths after A0's cells are fixed, so A0 keeps that depth in hand; the comparator on them is the loop's too.
+if {[info exists env(CENTER_COST_BUDGET)]} {
+  set cost_clocks [get_pins -of_objects [get_cells {u_search_ctrl.best_cost* u_search_ctrl.center_cost*}] -filter "name == CLK"]
+  set center_inputs [get_pins -of_objects [get_cells u_search_ctrl.center_cost*] -filter "name == D"]
+  set_max_delay $env(CENTER_COST_BUDGET) -from $cost_clocks -to $center_inputs
+  repair_timing -setup -repair_tns 100
+  unset_path_exceptions -setup -from $cost_clocks -to $center_inputs
+  set path [lindex [find_timing_paths -sort_by_slack -path_delay max -from $cost_clocks -to $center_inputs] 0]
+  puts [format "global_route: center-cost paths repaired to %s ps, now %.1f ps of slack in the period" \
+    $env(CENTER_COST_BUDGET) [get_property $path slack]]
+}
+
 # The cells that the repairs moved and added are legalized and their nets routed again.
 global_route -start_incremental
 detailed_placement
