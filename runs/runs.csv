@@ -68,3 +68,5 @@ wide-2,9a959d7,fill,4,,5433.5,28005.3,,,,,0,0,compare-select registers held in a
 wide-3,9a959d7,fill,4,,5433.5,28005.3,,,,,0,0,registers free again: loop +39.7 ps on the flow's extraction; 24 hold buffers on the loop before the window address pins with 26 to 47 ps of extracted hold slack at FF (the repairs pad every narrowly met end)
 wide-4,439b1b0,fill,4,41145,6081.4,28005.3,54.5,,,,0,0,buffers before the address pins taken out after the last hold repair where the extracted slack allows (23 of 25): loop +46.3 ps on the flow's extraction and +54.5 ps with sign-off's; address hold at FF +9.8 ps; detailed routing 3070 to 0 violations in 6 iterations
 wide-5,439b1b0,fill,4,,,28005.3,,,,,0,0,clock tree skew bound 12 ps in place of 30 to balance the gated macro pins: pins within 6.4 ps of the search control but the clk insertion 322 ps in place of 247 and the loop +37.9 ps; not taken
+signoff-b0-wide-1,737f313,signoff,4,,6123.4,28005.3,,-0.0493,,0.0088,0,0,B0 on the wide-4 A0: sign-off setup -49.3 ps from best_cost through A0's move nets and B0's new mux (isolation buffer BUFx2 with 9 loads and 91 ps of slew and an RVT OA331x1) into center_cost[15]; A0 kept only 110 ps on these paths and B0's mux adds about 160 ps; the ECO's repair stopped at -73 ps with A0's cells held (FAIL)
+wide-6,8101c03,fill,4,,,28005.3,,,,,0,0,A0 repairs the paths into the center-cost registers to a 700 ps budget (348.5 ps of slack in the period after global route; 780 ps gave 245.5 ps and B0 +1.6 ps) and B0's stage repairs its cells to 40 ps of estimated slack: B0's center-cost paths +33.2 ps on the flow's extraction; A0 loop +44.2 ps on the flow's extraction

@@ -111,6 +111,22 @@ forktail_b0_lp,setup_slack_ns,0.030608
 forktail_b0_lp,synth_cells,34311
 forktail_b0_lp,timed_endpoints,29474
 forktail_b0_lp,wire_length_um,290734
+forktail_b0_wide,bench_block_cycles,578
+forktail_b0_wide,bench_pixels_per_cycle,4
+forktail_b0_wide,block_cycles_over_budget,-6
+forktail_b0_wide,cell_area_um2,6139.87
+forktail_b0_wide,core_area_um2,28005.3
+forktail_b0_wide,die_area_um2,28752.9
+forktail_b0_wide,excepted_endpoints,540
+forktail_b0_wide,exceptions,14
+forktail_b0_wide,hold_slack_ns,0.009363
+forktail_b0_wide,max_delays_ns,1
+forktail_b0_wide,period_ns,1
+forktail_b0_wide,power_mw,54.4136
+forktail_b0_wide,setup_slack_ns,0.024074
+forktail_b0_wide,synth_cells,34590
+forktail_b0_wide,timed_endpoints,29626
+forktail_b0_wide,wire_length_um,301496
 forktail_compact,bench_block_cycles,576
 forktail_compact,bench_pixels_per_cycle,4
 forktail_compact,block_cycles_over_budget,-8
@@ -143,3 +159,19 @@ forktail_lp,setup_slack_ns,0.026347
 forktail_lp,synth_cells,34106
 forktail_lp,timed_endpoints,29278
 forktail_lp,wire_length_um,283594
+forktail_wide,bench_block_cycles,576
+forktail_wide,bench_pixels_per_cycle,4
+forktail_wide,block_cycles_over_budget,-8
+forktail_wide,cell_area_um2,6099.47
+forktail_wide,core_area_um2,28005.3
+forktail_wide,die_area_um2,28752.9
+forktail_wide,excepted_endpoints,524
+forktail_wide,exceptions,14
+forktail_wide,hold_slack_ns,0.009339
+forktail_wide,max_delays_ns,1
+forktail_wide,period_ns,1
+forktail_wide,power_mw,53.416
+forktail_wide,setup_slack_ns,0.024937
+forktail_wide,synth_cells,34259
+forktail_wide,timed_endpoints,29430
+forktail_wide,wire_length_um,295795

@@ -93,8 +93,8 @@ except = [
   "u_reg_port.cfg_margin*", "u_search_ctrl.block_margin*", "u_search_ctrl.bound_due*", "u_search_ctrl.bound_low*",
   "u_search_ctrl.bound_ready*", "u_search_ctrl.center_moved*", "u_search_ctrl.center_stayed*", "u_search_ctrl.center_true_cost*",
   "_40400_", "_40420_", "_40421_", "_40425_", "_40426_", "_40428_", "_40429_", "_40432_", "_40433_", "_40434_",
-  "_40436_", "_40438_", "_40440_", "_40441_", "_40502_", "_40503_", "_40506_", "_40507_", "_40508_", "_41502_",
-  "_41508_", "_41514_", "_41520_", "_41529_", "_41532_", "_41541_", "_41544_", "_41547_", "_42094_", "_42096_",
-  "_42098_",
+  "_40436_", "_40438_", "_40440_", "_40441_", "_40502_", "_40503_", "_40506_", "_40507_", "_40508_", "_41499_",
+  "_41502_", "_41508_", "_41514_", "_41520_", "_41529_", "_41532_", "_41541_", "_41544_", "_41547_", "_42094_",
+  "_42096_", "_42098_", "rebuffer6684", "rebuffer6686",
 ]
 reason = "the B0 registers that the ECO adds, on existing clk leaves, and the A0 gates of the changed registers' next state that the patch replaced and removed"
