@@ -1,7 +1,7 @@
 Forktail-OMS design review
 ==========================
 
-The plan was reviewed twice against the requirements before design work, by working concrete cases through it. The first review (R1 to R10) covered ordinary operation, limits and mode changes, and budgets. The second (S1 to S5) read the plan's ordering, reset and interface rules again. The B0 change and its ECO stage were reviewed the same way before the patch was written (B1 to B5), the closure of A0 added the faults that its records found (C1 onward), the plan of the 0.9 ns grade was reviewed by working its loop, SLVT share, hold, drop, ECO count and port paths through (G1 to G6), and the plan of the spare cells and revision A1 by mapping the early-termination change onto the spare set and working its loop, chains, hold, drop and a fix elsewhere through (P1 to P10), to which the runs of that work added the faults they found (E1 to E3). The plan of the low-power derivative was reviewed by working fill grants, bank moves, the target swap, read data after a closed gate, the first block after reset, scan, a rate-table write during a block and B0's ECO on the derivative through it, and by recomputing its savings and the loop's budget (L1 to L4). The plan of the compact outline was reviewed by working a fill beat, the loop, a target write and read, the stream pins with their first flops, the first block after reset, scan shift, the drop at the farthest point, hold at a port input and B0's ECO through it, and by recomputing the outline, the regions' areas and the placement density (K1 to K7). The plan of the wide window was reviewed by working candidates at columns 63, 64 and 127, blocks at both contexts' edges, a fill beat for pair 15 against a search read, full 512-beat segments in several orders (with a cycle model of the search's sequencing and the fill path), the loop to the farthest address pin, the first block after reset, scan shift, the drop at the points farthest from the bumps and B0's new mux on the pick net through it, and by recomputing the outline and the channels (W1 to W8). Each finding below holds for the plan as it then stood. The fix is now in the specification, and the last column names the testbench run (``+test=NAME``) or flow run that covers it.
+The plan was reviewed twice against the requirements before design work, by working concrete cases through it. The first review (R1 to R10) covered ordinary operation, limits and mode changes, and budgets. The second (S1 to S5) read the plan's ordering, reset and interface rules again. The B0 change and its ECO stage were reviewed the same way before the patch was written (B1 to B5), the closure of A0 added the faults that its records found (C1 onward), the plan of the 0.9 ns grade was reviewed by working its loop, SLVT share, hold, drop, ECO count and port paths through (G1 to G6), and the plan of the spare cells and revision A1 by mapping the early-termination change onto the spare set and working its loop, chains, hold, drop and a fix elsewhere through (P1 to P10), to which the runs of that work added the faults they found (E1 to E3). The plan of the low-power derivative was reviewed by working fill grants, bank moves, the target swap, read data after a closed gate, the first block after reset, scan, a rate-table write during a block and B0's ECO on the derivative through it, and by recomputing its savings and the loop's budget (L1 to L4). The plan of the compact outline was reviewed by working a fill beat, the loop, a target write and read, the stream pins with their first flops, the first block after reset, scan shift, the drop at the farthest point, hold at a port input and B0's ECO through it, and by recomputing the outline, the regions' areas and the placement density (K1 to K7). The plan of the wide window was reviewed by working candidates at columns 63, 64 and 127, blocks at both contexts' edges, a fill beat for pair 15 against a search read, full 512-beat segments in several orders (with a cycle model of the search's sequencing and the fill path), the loop to the farthest address pin, the first block after reset, scan shift, the drop at the points farthest from the bumps and B0's new mux on the pick net through it, and by recomputing the outline and the channels (W1 to W8), to which the layouts of the derivative added W9 to W11. Each finding below holds for the plan as it then stood. The fix is now in the specification, and the last column names the testbench run (``+test=NAME``) or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -325,6 +325,21 @@ The plan was reviewed twice against the requirements before design work, by work
      - low
      - Corrected in the plan.
      - ``make check-floorplan DERIVATIVE=wide`` (macro places and orientations)
+   * - W9
+     - Found by the first wide B0's sign-off: the paths from ``best_cost`` into ``center_cost`` had 110 ps in A0 and B0's isolation buffer and new mux added about 160 ps, so B0 missed by 49.3 ps; B0's stage holds A0's cells and its repair stopped at -73 ps. Sizing the move nets did not help, because B0 taps them through isolation buffers.
+     - high
+     - A0 repairs the paths into the center-cost registers to a 700 ps budget after global routing, and B0's stage repairs its own cells to 40 ps of estimated slack.
+     - sign-off ``slack`` of ``forktail_b0_wide`` (+24.1 ps; center-cost paths +41.3 ps); runs ``signoff-b0-wide-1`` and ``wide-6``
+   * - W10
+     - Found on the first wide layout: the tree builder brings the gated window macro clock pins 13.5 to 28.0 ps after the search control's mean at SS, against the 10 ps that the low-power derivative's clock report holds; a 12 ps skew bound balanced them but raised every register's insertion by 75 ps and cost the loop 8 ps.
+     - medium
+     - The wide build keeps the 30 ps skew bound and its clock report holds the gated macro pins within 30 ps; the read and hold paths that the later macro clock costs are timed by sign-off.
+     - ``make clock-report DERIVATIVE=wide``; run ``wide-5``
+   * - W11
+     - Found on the first wide layout: the hold repairs pad the window address pins between the pick's AND-OR and the pins, on the loop, where the extracted hold slack at FF was 26 to 47 ps.
+     - medium
+     - After the last hold repair the flow takes out each such buffer whose extracted slack still keeps the margin and 5 ps more.
+     - ``make loop-report DERIVATIVE=wide`` (+52.5 ps with sign-off's parasitics); sign-off hold at FF (+9.3 ps); runs ``wide-3`` and ``wide-4``
 
 Checked and held
 ----------------

@@ -1310,7 +1310,7 @@ Clock tree, spares, scan and hold
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The tree is built as for the low-power derivative: one ``clk`` tree with each macro's gate beside its clock pin, just outside the keep-out, and a subtree behind each bank gate. The inner window macros' gates lie in the central channel, the outer ones' in the west and east columns, the upper macros' at the top of the cluster and the lower macros' at its middle. The gated macro clock pins must stay within 10 ps of the search-control registers' mean at SS (``make clock-report``), as on the derivative.
-- The spare set stays: a grid of 5 x 4 units over the core, each field 42.5 x 33.2 um moved out of the macro keep-outs, the loop's clusters (10, 8 and 8 units) beside the compare-select's registers in the central channel, and the register port's cluster (5) in the register column.
+- The spare set stays: a grid of 5 x 4 units over the core, each field 42.3 x 33.1 um moved out of the macro keep-outs, the loop's clusters (10, 8 and 8 units) beside the compare-select's registers, and the register port's cluster (5) in the register column. On the wide layout one loop cluster stands in the central channel beside the address sets and two in the south strip beside ``best_cost`` and ``center_cost`` (``runs/gates_wide.png``).
 - The eight chains are stitched by location on the new placement and balanced within 2%, with a lockup latch where a chain passes from ``reg_clk`` to ``clk`` flops. No new crossing is added.
 - Hold at the port inputs is repaired once more on the routed extraction (``HOLD_AFTER_ROUTE``), as on the compact outline, to the flow's 5 ps margin.
 - The first block after a core reset: every gate's enable is ORed with the reset, so each gated macro sees the reset's edges wherever its gate stands.
@@ -1327,7 +1327,8 @@ The attempts are the rows ``wide-*`` of ``runs/runs.csv``, and ``runs/wide.rst``
 
 - The comparator's registers. The timing-driven placer puts ``best_cost`` and ``center_cost`` in the south strip beside the cost array, whose totals feed the rank stage, while the address sets and the pick's AND-OR stay in the central channel. The worst loop path then runs from ``best_cost`` at (112, 11) um through the comparator to the channel and on to an outer macro's address pin, 203 um of wire from pin to pin, and keeps +54.5 ps in sign-off's extraction. Holding the compare-select's registers in the channel by an inclusive region (``wide-2``) pulled the cost array north after them, added 16% of wire, raised the global route's tightest area from 105% to 119% and left the loop at +27.7 ps, so the registers are left to the placer.
 - Hold pads on the loop. The repairs pad every end that meets hold narrowly, and at the window address pins the pads stand between the pick's AND-OR and the pins, so on the loop. On the routed extraction 24 of them had 26 to 47 ps of hold slack at FF (``wide-3``). After the last hold repair the flow extracts the layout and takes out each such buffer whose hold slack, less its delay and that of the buffers already taken from the same pins, still keeps the 5 ps margin and 5 ps more (``LOOP_HOLD_RECOVERY``, ``flow/fill.tcl``). That took 23 of 25 and brought the loop from +39.7 to +46.3 ps on the flow's extraction, with the address pins' hold at FF +9.8 ps.
-- The gated macro clocks. The tree builder spends up to its 30 ps skew bound on setup, and on this cluster it brings the gated window macro pins 14 to 28 ps after the search control's mean at SS (target 21 ps, line motion 17 ps), which the loop, captured at those pins, takes as margin. Holding the bound to 12 ps (``wide-5``) put the pins within 6.4 ps, but every register's insertion rose from 247 to 322 ps and the loop fell to +37.9 ps. The wide build keeps the bound of 30 ps, and ``make clock-report`` holds its gated macro pins to within 30 ps of the search control's mean (``MACRO_CLOCK_SPREAD``). The paths that the later macro clock costs, a macro's read data into the capture registers and hold at the macros' inputs, are timed by sign-off and pass.
+- The gated macro clocks. The tree builder spends up to its 30 ps skew bound on setup, and on this cluster it brings the gated window macro pins 13.5 to 28.0 ps after the search control's mean at SS (target 21 ps, line motion 17 ps), which the loop, captured at those pins, takes as margin. Holding the bound to 12 ps (``wide-5``) put the pins within 6.4 ps, but every register's insertion rose from 247 to 322 ps and the loop fell to +37.9 ps. The wide build keeps the bound of 30 ps, and ``make clock-report`` holds its gated macro pins to within 30 ps of the search control's mean (``MACRO_CLOCK_SPREAD``). The paths that the later macro clock costs, a macro's read data into the capture registers and hold at the macros' inputs, are timed by sign-off and pass.
+- B0's mux. On the ``wide-4`` A0 the paths from ``best_cost`` into the center-cost registers had 110 ps, and B0's isolation buffer and new mux (an OA21 with 14 loads, two inverters and an RVT OA331) added about 160 ps: B0 missed by 49.3 ps in sign-off (``signoff-b0-wide-1``), and its stage, which holds A0's cells, stopped at -73 ps on estimated wires. B0's stage taps the move nets through isolation buffers, so their slew did not decide it. The wide A0 therefore repairs the paths into the center-cost registers to a 700 ps budget after global routing and takes the budget away again (``CENTER_COST_BUDGET``, ``flow/global_route.tcl``), which left them 348.5 ps and made the comparator on the loop faster too, and B0's stage repairs its own cells to 40 ps of estimated slack (``ECO_SETUP_MARGIN``, ``flow/eco.tcl``). B0 then meets with +41.3 ps on those paths in sign-off and its loop keeps +47.4 ps (``wide-6``).
 - The pick nets. On the wide A0 (``wide-4``) the flow found four nets of more than 8 loads at the center-cost muxes: three drivers were sized up one step (two BUFx3 to BUFx4 and an INVx2 to INVx3), to 69 to 79 ps, and an INVx11 with 40 loads met the limit at 76.8 ps as it stood. The split with a buffer was not needed there; it was seen to act on ``wide-2``, whose netlist gave an AO21x2 with 10 loads, an AND2x6 with 23 and an INVx13 with 25.
 
 Own checks' bounds

@@ -300,3 +300,34 @@ Sign-off's draw on the low-power derivative (run ``signoff-lp-a0``) left survivo
      - 10 to 64 s
 
 The times come from a run beside other jobs on the machine (load 20 to 25). ``lp_mutant_90`` used 279 of its 600 s, where the released proof took 122 to 223 s. Sign-off still lists these survivors, since it does not read the proofs. B0 on the derivative changes neither ``nbr_motion.sv`` nor ``nbr_pred.sv``, so the derivative's 16, 90 and 93 stand for it as well.
+
+Wide-window derivative
+----------------------
+
+Sign-off's mutants on the wide-window derivative's RTL (``build/wide/src/rtl``, run ``signoff-wide-a0``) left 16 and 90 in ``nbr_motion.sv``, which the wide patch does not touch, and 110 in ``search_ctrl.sv``, which it widens. The derivative's proofs ``lp_mutant_16`` and ``lp_mutant_90`` apply to it unchanged. The proof of 110 reads a miter of its own (``tests/proofs/wide_search_ctrl_miter.sv``) that builds both copies of the search control with a 128-pixel segment, since the derivative's miter takes the module's default of 64, and compares all 121 output bits in every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - proof
+     - engine
+     - result
+     - time
+   * - ``lp_mutant_16``
+     - abc pdr
+     - PASS
+     - 8 s
+   * - ``lp_mutant_90``
+     - smtbmc z3, k-induction
+     - PASS
+     - 297 s
+   * - ``wide_mutant_110``
+     - abc scorr, pdr
+     - PASS
+     - 10 s
+   * - each fault task
+     - as above
+     - FAIL, a miter assertion at step 8 to 28
+     - 13 to 19 s
+
+``make proofs DERIVATIVE=wide`` took 5 min 17 s and ``make proofs-fault DERIVATIVE=wide`` 47 s, one proof at a time beside a sign-off run.

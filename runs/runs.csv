@@ -70,3 +70,5 @@ wide-4,439b1b0,fill,4,41145,6081.4,28005.3,54.5,,,,0,0,buffers before the addres
 wide-5,439b1b0,fill,4,,,28005.3,,,,,0,0,clock tree skew bound 12 ps in place of 30 to balance the gated macro pins: pins within 6.4 ps of the search control but the clk insertion 322 ps in place of 247 and the loop +37.9 ps; not taken
 signoff-b0-wide-1,737f313,signoff,4,,6123.4,28005.3,,-0.0493,,0.0088,0,0,B0 on the wide-4 A0: sign-off setup -49.3 ps from best_cost through A0's move nets and B0's new mux (isolation buffer BUFx2 with 9 loads and 91 ps of slew and an RVT OA331x1) into center_cost[15]; A0 kept only 110 ps on these paths and B0's mux adds about 160 ps; the ECO's repair stopped at -73 ps with A0's cells held (FAIL)
 wide-6,8101c03,fill,4,,,28005.3,,,,,0,0,A0 repairs the paths into the center-cost registers to a 700 ps budget (348.5 ps of slack in the period after global route; 780 ps gave 245.5 ps and B0 +1.6 ps) and B0's stage repairs its cells to 40 ps of estimated slack: B0's center-cost paths +33.2 ps on the flow's extraction; A0 loop +44.2 ps on the flow's extraction
+signoff-wide-a0,8101c03,signoff,4,41270,6099.5,28005.3,54.5,0.025,0.000,0.009,0,0,wide A0: SIGNOFF PASS (recorded); 28752.9 um2 die; 53.42 mW; drop 0.67%; loop +52.5 ps
+signoff-wide-b0,7105c5f,signoff,4,41553,6139.9,28005.3,54.7,0.024,0.000,0.009,0,0,wide B0 on the same A0: SIGNOFF PASS (recorded); 54.41 mW; 351 cells changed (317 added, 34 removed); loop +47.4 ps; center-cost paths +41.3 ps; bound +63.7 ps

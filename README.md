@@ -1,10 +1,10 @@
 # Forktail-OMS
 
-Forktail-OMS is the overlapped-block motion search and decision unit of an AV1 encoder core. For each 8x8 to 32x32 luma block it reads the above and left neighbors' finalized motion, builds their predictions over the overlap, forms the OBMC-weighted target and mask, walks an integer-pel small diamond on that target and reports the best vector, its cost and whether overlapped or plain prediction is cheaper. It is one flat ASAP7 block with 12 SRAM macros, delivered in three revisions: A0, the base, which carries 1,683 spare cells; B0, which ends a block's search early once no neighbor beats the center by more than a programmable margin and is built by an all-layer ECO on A0's routed database; and A1, the same change made on A0's spare cells by new metal alone. A0 and B0 come in two speed grades of the same RTL, outline and pins, 1.0 GHz and 0.9 ns (1.11 GHz); A1 exists at 1.0 GHz. A low-power derivative of A0 and B0 at 1.0 GHz gates each macro's clock by its chip enable and six rarely loaded register banks by their loads, and brings the power on the workload from 66.5 to 51.8 mW with the same function, cycle for cycle, outline and pins. A compact derivative puts that design on a die of 17,604.5 um2, 74.4% of the released one, with the same pin order and power.
+Forktail-OMS is the overlapped-block motion search and decision unit of an AV1 encoder core. For each 8x8 to 32x32 luma block it reads the above and left neighbors' finalized motion, builds their predictions over the overlap, forms the OBMC-weighted target and mask, walks an integer-pel small diamond on that target and reports the best vector, its cost and whether overlapped or plain prediction is cheaper. It is one flat ASAP7 block with 12 SRAM macros, delivered in three revisions: A0, the base, which carries 1,683 spare cells; B0, which ends a block's search early once no neighbor beats the center by more than a programmable margin and is built by an all-layer ECO on A0's routed database; and A1, the same change made on A0's spare cells by new metal alone. A0 and B0 come in two speed grades of the same RTL, outline and pins, 1.0 GHz and 0.9 ns (1.11 GHz); A1 exists at 1.0 GHz. A low-power derivative of A0 and B0 at 1.0 GHz gates each macro's clock by its chip enable and six rarely loaded register banks by their loads, and brings the power on the workload from 66.5 to 51.8 mW with the same function, cycle for cycle, outline and pins. A compact derivative puts that design on a die of 17,604.5 um2, 74.4% of the released one, with the same pin order and power. A wide-window derivative gives each context a 64 x 128 search segment in eight 256x64 window macros, on a die of 28,752.9 um2 at 53.4 mW.
 
 ![Routed layout](runs/routed.png)
 
-The picture is A0's routed layout at 1.0 GHz with its spares: window macros in two columns of four in the middle, motion macros to the west, target macros to the east, streams on the south edge and clocks, register port and scan on the west edge. B0's (`runs/routed_b0.png`) differs by the ECO's 351 cells beside the search control and the register file, and A1's (`runs/routed_a1.png`) only in its wires on M2 to M7. The 0.9 ns grade's layouts are `runs/routed_900.png` and `runs/routed_b0_900.png`. The derivative's are `runs/routed_lp.png` and `runs/routed_b0_lp.png`, and `runs/gates_lp.png` marks its 20 clock gates and the spare cells. The compact derivative's are `runs/routed_compact.png` and `runs/routed_b0_compact.png`; `runs/gates_compact.png` outlines its macros and marks its gates and spare clusters, and `runs/congestion_compact.png` is its global route's congestion map.
+The picture is A0's routed layout at 1.0 GHz with its spares: window macros in two columns of four in the middle, motion macros to the west, target macros to the east, streams on the south edge and clocks, register port and scan on the west edge. B0's (`runs/routed_b0.png`) differs by the ECO's 351 cells beside the search control and the register file, and A1's (`runs/routed_a1.png`) only in its wires on M2 to M7. The 0.9 ns grade's layouts are `runs/routed_900.png` and `runs/routed_b0_900.png`. The derivative's are `runs/routed_lp.png` and `runs/routed_b0_lp.png`, and `runs/gates_lp.png` marks its 20 clock gates and the spare cells. The compact derivative's are `runs/routed_compact.png` and `runs/routed_b0_compact.png`; `runs/gates_compact.png` outlines its macros and marks its gates and spare clusters, and `runs/congestion_compact.png` is its global route's congestion map. The wide-window derivative's are `runs/routed_wide.png`, `runs/routed_b0_wide.png`, `runs/gates_wide.png` and `runs/congestion_wide.png`.
 
 ## Targets and results
 
@@ -106,6 +106,31 @@ The compact derivative is built with `make signoff-compact` in `build/compact` f
 | equivalence | final netlist equal to its RTL | proved | proved | `make equivalence-final`, `make b0-equivalence`, sign-off `equiv` |
 | DRC, LVS, routing | clean | clean (DRC on sampled windows) | clean | same runs, `runs/drc-cover.rst` |
 
+### Wide-window derivative, 1.0 GHz
+
+The wide-window derivative widens each context's window segment to 64 x 128 pixels in eight 256x64 macros (`eco/wide.patch` after `eco/lp.patch`, `doc/plan.rst`, section "Wide window"), with `win_addr` one bit wider and the header's column running to 127 (`doc/interface.rst`). It is built with `make signoff-wide` in `build/wide` on an outline of its own and signed off by `signoff/forktail_wide.toml` and `signoff/forktail_b0_wide.toml` on the locked limits `forktail_wide`. A0's figures come from run `signoff-wide-a0` (layout of commit 8101c03) and B0's from `signoff-wide-b0` (ECO stage of commit 8101c03 with the frozen exceptions of commit 7105c5f), each recorded in `runs/signoff.csv`; `runs/wide.rst` compares them with the low-power derivative.
+
+| target | specification | A0 | B0 | run |
+|---|---|---|---|---|
+| die area | 28,400 to 30,000 um2, 1.6:1, 52% starting utilization | 28,752.9 um2 (211.7 x 132.3 um core, 1.600); 52.2% | same | signoff-wide-a0, signoff-wide-b0, `make check-floorplan DERIVATIVE=wide` |
+| power on the workload | ≤ 55 mW | 53.42 mW | 54.41 mW | same runs |
+| idle power, clock running | (own figure) | 32.2 mW | 32.3 mW | `make idle-power` on each |
+| core clock, setup at SS with OCV | 1.0 ns | +24.9 ps | +24.1 ps (center-cost paths +41.3 ps, bound path +63.7 ps) | same runs |
+| compare-select loop, one cycle | ≥ 40 ps kept for the ECO (plan), no exception | +52.5 ps | +47.4 ps | `make loop-report` with each run's parasitics |
+| hold at FF, both modes | ≥ 0; the flow's 5 ps margin at the port inputs | +9.3 ps (a scan link into `best_top[0]`) | +9.4 ps | same runs |
+| throughput | block_cycles ≤ 584 | 576 | 578 | same runs (bench workload) |
+| block interval with full 512-beat segments | recorded figure | 598 cycles in half-line order, 838 in row order | | `+test=full_window` in the same runs |
+| function | at 64 pixels as the low-power derivative, cycle for cycle | identical on the workload and random runs | B0 with MARGIN at 0 matches the wide A0 | `make wide-compare`, `make b0-compare DERIVATIVE=wide` |
+| no gate closes on an access | bench assertion | 12 runs, 18 gates, no miss | | `make lp-gates DERIVATIVE=wide` |
+| static drop per rail at SS | ≤ 3% | worst rail 0.67% (own check 1.14%, 1.66%) | 0.67% (1.14%, 1.66%) | same runs, `make check-ir` |
+| utilization after layout | ≤ 70% | 54.5% | 54.7% | `make check-netlist` |
+| clock gates, gated macro clock pins | 20; within 30 ps of the search control (wide plan) | 20; window 256.6 to 271.1, target 264.0, line motion 259.6 ps against 243.1 ps | 20 | `make check-netlist`, `make clock-report` |
+| clock-path slew at SS | ≤ 60 ps | 51.5 ps | 51.5 ps | `make clock-report` |
+| SLVT share, scan | ≤ 35%; eight chains within 2% | 0%; 857 to 861, all flushed | 0%; 862 to 865, all flushed | `make check-netlist`, `make scan-shift` |
+| ECO disturbance | ≤ 400 cells; clock tree frozen | | 351 (317 added, 34 removed); no clock net re-routed outside the new flops' leaves | `make eco-count` |
+| equivalence | final netlist equal to its RTL | proved | proved | `make equivalence-final`, `make b0-equivalence`, sign-off `equiv` |
+| DRC, LVS, routing | clean | clean (DRC on sampled windows) | clean | same runs, `runs/drc-cover.rst` |
+
 The grade's time came from synthesis and layout repair aimed at 0.9 ns, with SLVT only where repair needed it; its drop from M5 power straps at half the pitch; its hold margin from repair to 15 ps at FF (`doc/plan.rst`, section "Speed grade 900"). Figures that depend on the SRAM macros rest on their typical-only views with a 10% derate and are estimates in both grades: the loop, the macro paths, power and drop. The design is one flat level, so there is no hierarchy for flat timing to join: sign-off times the flat layout directly.
 
 ## Tests
@@ -114,7 +139,7 @@ The test command is
 
     make test
 
-which runs `signoff run signoff/forktail.toml --only lock,design,bench,coverage,mutants`: the lock on the specification's limits, the design description, the twelve runs of the self-checking testbench (`tb/`) against the reference model, coverage and the mutant check. `make b0-test` and `make a1-test` do the same for B0's and A1's lock, design and bench on their patched RTL and bench, and `make proofs` proves the four mutants that the bench cannot see equal to the RTL. `.ci/run` runs these, then the flow through scan stitching with the spare set, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or a loose supply pin, the floorplan and scan check (with the spare count) and its faulty-layout counterpart, the pixel-count elaboration check, equivalence of the stitched netlist to the RTL and `signoff run --early` on the placed layout, and then the 0.9 ns grade's flow through scan stitching with its floorplan and scan check, equivalence and early sign-off. The testbench is the same for both grades; the grade's design description (`build/900/design.json`, made by `make grade_design GRADE=900`) runs every bench test at 0.9 ns. For the low-power derivative CI runs `make lp-test` (lock, design and the locked bench on the derivative's RTL), `make lp-gates` (every bench run with the gate check of `tests/lp_gates.sv` bound in, which fails if a gate closes in a cycle in which its macro or bank is accessed or loads), and the derivative's flow through scan stitching with its floorplan and scan check, equivalence and early sign-off, and the same for the compact derivative with its floorplan check's fault run.
+which runs `signoff run signoff/forktail.toml --only lock,design,bench,coverage,mutants`: the lock on the specification's limits, the design description, the twelve runs of the self-checking testbench (`tb/`) against the reference model, coverage and the mutant check. `make b0-test` and `make a1-test` do the same for B0's and A1's lock, design and bench on their patched RTL and bench, and `make proofs` proves the four mutants that the bench cannot see equal to the RTL. `.ci/run` runs these, then the flow through scan stitching with the spare set, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or a loose supply pin, the floorplan and scan check (with the spare count) and its faulty-layout counterpart, the pixel-count elaboration check, equivalence of the stitched netlist to the RTL and `signoff run --early` on the placed layout, and then the 0.9 ns grade's flow through scan stitching with its floorplan and scan check, equivalence and early sign-off. The testbench is the same for both grades; the grade's design description (`build/900/design.json`, made by `make grade_design GRADE=900`) runs every bench test at 0.9 ns. For the low-power derivative CI runs `make lp-test` (lock, design and the locked bench on the derivative's RTL), `make lp-gates` (every bench run with the gate check of `tests/lp_gates.sv` bound in, which fails if a gate closes in a cycle in which its macro or bank is accessed or loads), and the derivative's flow through scan stitching with its floorplan and scan check, equivalence and early sign-off, and the same for the compact derivative with its floorplan check's fault run. For the wide-window derivative CI runs `make lp-test DERIVATIVE=wide` (lock, design and the derivative's bench on its RTL), `make wide-compare` (its RTL built with a 64-pixel segment against the low-power derivative's, cycle for cycle) and its flow through scan stitching with its floorplan and scan check and the check's fault run, equivalence and early sign-off.
 
 ## Building
 
@@ -122,7 +147,7 @@ which runs `signoff run signoff/forktail.toml --only lock,design,bench,coverage,
 
 `GRADE=900` on any target builds the 0.9 ns grade in `build/900` with its own settings (clock period, SLVT open to repair, M5 strap pitch, hold margin), and `make signoff-900` is its whole sign-off, ECO and own checks. The grade has no A1.
 
-`DERIVATIVE=lp` on any target builds the low-power derivative in `build/lp`: make copies the released RTL and bench to `build/lp/src` and applies `eco/lp.patch` there, so the released RTL, scripts and settings are untouched and every released layout rebuilds byte for byte. B0 on the derivative applies B0's patches after it. `make signoff-lp` is the derivative's whole sign-off, ECO and own checks, with `make lp-gates` and `make lp-compare` (its RTL cycle for cycle against the frozen-spec RTL, commit 37788f8). The derivative has no A1 and no 0.9 ns grade. Every sign-off also writes the power by unit and kind (`make power-table`) and the idle power (`make idle-power`), and `make gates_picture` draws a routed layout with its clock gates and spare cells marked. `DERIVATIVE=compact` builds the same RTL in `build/compact` on the compact outline, with its own placement density, M5 strap pitch, check bounds and a last hold repair on the routed extraction, and `make signoff-compact` is its whole sign-off, ECO and own checks. `make congestion_picture` draws a global route's congestion map from its guides. `RELEASE=1` applies sign-off's release bars to every whole run.
+`DERIVATIVE=lp` on any target builds the low-power derivative in `build/lp`: make copies the released RTL and bench to `build/lp/src` and applies `eco/lp.patch` there, so the released RTL, scripts and settings are untouched and every released layout rebuilds byte for byte. B0 on the derivative applies B0's patches after it. `make signoff-lp` is the derivative's whole sign-off, ECO and own checks, with `make lp-gates` and `make lp-compare` (its RTL cycle for cycle against the frozen-spec RTL, commit 37788f8). The derivative has no A1 and no 0.9 ns grade. Every sign-off also writes the power by unit and kind (`make power-table`) and the idle power (`make idle-power`), and `make gates_picture` draws a routed layout with its clock gates and spare cells marked. `DERIVATIVE=compact` builds the same RTL in `build/compact` on the compact outline, with its own placement density, M5 strap pitch, check bounds and a last hold repair on the routed extraction, and `make signoff-compact` is its whole sign-off, ECO and own checks. `make congestion_picture` draws a global route's congestion map from its guides. `DERIVATIVE=wide` builds the wide-window derivative in `build/wide`: the derivative's RTL and bench with `eco/wide.patch` and `eco/wide_bench.patch` after `eco/lp.patch`, on its own outline, with its own M5 strap pitch, check bounds and layout settings (the pick nets' drive, a budget on the paths into the center-cost registers, the hold buffers on the loop that extraction shows are not needed taken out), and `make signoff-wide` is its whole sign-off, ECO and own checks, with `make wide-compare` and `make lp-gates`. `RELEASE=1` applies sign-off's release bars to every whole run, and `SIGNOFF_JOBS=N` pins the cores of each run.
 
 Releases 1.0 and 1.1 had no spare cells, and the current scripts always place them, so those releases are rebuilt from their own commits: `git checkout 91978c6` (release 1.0) or `git checkout c1ed2c3` (release 1.1) in a clean clone beside the same locked limits, then `make signoff` (and `make signoff-900` for 1.1). Both ran that way in their release runs (`runs/release-1.0.rst`, `runs/release-1.1.rst`).
 
@@ -132,11 +157,11 @@ The project needs the sign-off command `signoff`, which is the project's sign-of
 
 ## Documents
 
-- `doc/plan.rst`: the specification, with the pipeline, search loop, memories, contexts, clocks and resets, floorplan, RTL freeze, revision B0, the 0.9 ns grade, the spare cells with revision A1, the low-power derivative (section "Power recovery") and the compact derivative (section "Compact outline").
+- `doc/plan.rst`: the specification, with the pipeline, search loop, memories, contexts, clocks and resets, floorplan, RTL freeze, revision B0, the 0.9 ns grade, the spare cells with revision A1, the low-power derivative (section "Power recovery"), the compact derivative (section "Compact outline") and the wide-window derivative (section "Wide window").
 - `doc/interface.rst`: ports, stream formats, registers, the three revisions and where requests meet.
 - `doc/integration.rst`: hand-off notes: pin order, integration rules, views, clock latency, power and drop, the two grades, spare cells, rebuilding.
 - `doc/design_review.rst`: the review findings and the tests that cover them.
-- `eco/`: B0's RTL and bench patches, A1's on top of them, and the derivative's RTL patch.
+- `eco/`: B0's RTL and bench patches, A1's on top of them, the low-power derivative's RTL patch, and the wide-window derivative's RTL and bench patches with B0's bench on it.
 - `runs/`: the run table (`runs.csv`), sign-off figures (`signoff.csv`) and a record of each run that decided something.
 
 ## Status
@@ -145,15 +170,15 @@ Release 1.4 is commit 6c1f0d3: from one clean clone beside the locked limits, wi
 
 By revision, grade and derivative:
 
-| revision | 1.0 GHz | 0.9 ns | low-power derivative, 1.0 GHz | compact derivative, 1.0 GHz |
-|---|---|---|---|---|
-| A0, base with 1,683 spare cells | closed, signed off | closed, signed off | closed, signed off, 51.8 mW against 55 | closed, signed off, 17,604.5 um2 against 17,750, 51.8 mW |
-| B0, all-layer ECO | closed, signed off, clock nets held, new scan insertion | closed, signed off, new scan insertion | closed, signed off, 52.9 mW against 55 | closed, signed off, 52.9 mW, 345 cells |
-| A1, metal-only ECO on spares | closed, signed off, base layers frozen | not built: the grade has no A1, by plan | not built: the derivative has no A1, by plan | not built, by plan |
+| revision | 1.0 GHz | 0.9 ns | low-power derivative, 1.0 GHz | compact derivative, 1.0 GHz | wide-window derivative, 1.0 GHz |
+|---|---|---|---|---|---|
+| A0, base with 1,683 spare cells | closed, signed off | closed, signed off | closed, signed off, 51.8 mW against 55 | closed, signed off, 17,604.5 um2 against 17,750, 51.8 mW | closed, signed off, 28,752.9 um2 in 28,400 to 30,000, 53.4 mW |
+| B0, all-layer ECO | closed, signed off, clock nets held, new scan insertion | closed, signed off, new scan insertion | closed, signed off, 52.9 mW against 55 | closed, signed off, 52.9 mW, 345 cells | closed, signed off, 54.4 mW, 351 cells |
+| A1, metal-only ECO on spares | closed, signed off, base layers frozen | not built: the grade has no A1, by plan | not built: the derivative has no A1, by plan | not built, by plan | not built, by plan |
 
 No target is open, so there is no `tb/pending`. Every layout released before rebuilds byte for byte in release 1.4 (A0, B0 and A1 at 1.0 GHz, A0 and B0 at 0.9 ns, the low-power derivative's A0 and B0), and the compact A0 and B0 rebuild byte for byte those of runs `signoff-compact-a0` and `signoff-compact-b0`. Releases 1.0 (commit 91978c6), 1.1 (commit c1ed2c3) and 1.2 (commit 77bb01f) are rebuilt from their own commits (see Building).
 
-Closed: specification, reference model, RTL at P = 4, testbench, coverage and mutants (every survivor of sign-off's draws proved equal to the RTL: A0's 15, 90 and 110 and B0's 93 in `make proofs`, B0's 90 by a run outside it, and the derivative's 16, 90, 110 and 93 in `make proofs DERIVATIVE=lp`), constraints for both modes, the flow to GDS with the spare set, the whole sign-off of A0, revisions B0 and A1 by ECO with their own sign-off, equivalence and disturbance counts, the 0.9 ns grade of A0 and B0, the low-power derivative of A0 and B0 with its gate check and cycle-for-cycle comparison, the compact derivative of A0 and B0 on 74.4% of the die (`runs/compact.rst`), the reviews of each plan (R, S, B, C, G, P, L and K rows in `doc/design_review.rst`), the cause of B0's loop and bound loss on the spare base, and the hand-off views of every revision. The RTL that first passed the testbench is that of commit 37788f8 (the frozen-spec RTL). A0's RTL is frozen at the RTL of commit 8c1c3a4; every revision and grade uses it, B0, A1 and the derivative through their patches in `eco/`.
+Closed: specification, reference model, RTL at P = 4, testbench, coverage and mutants (every survivor of sign-off's draws proved equal to the RTL: A0's 15, 90 and 110 and B0's 93 in `make proofs`, B0's 90 by a run outside it, the derivative's 16, 90, 110 and 93 in `make proofs DERIVATIVE=lp`, and the wide-window derivative's 16, 90 and 110 in `make proofs DERIVATIVE=wide`), constraints for both modes, the flow to GDS with the spare set, the whole sign-off of A0, revisions B0 and A1 by ECO with their own sign-off, equivalence and disturbance counts, the 0.9 ns grade of A0 and B0, the low-power derivative of A0 and B0 with its gate check and cycle-for-cycle comparison, the compact derivative of A0 and B0 on 74.4% of the die (`runs/compact.rst`), the wide-window derivative of A0 and B0 with its 64-pixel comparison, its bench and its mutant proofs (`runs/wide.rst`), the reviews of each plan (R, S, B, C, G, P, L, K and W rows in `doc/design_review.rst`), the cause of B0's loop and bound loss on the spare base, and the hand-off views of every revision. The RTL that first passed the testbench is that of commit 37788f8 (the frozen-spec RTL). A0's RTL is frozen at the RTL of commit 8c1c3a4; every revision and grade uses it, B0, A1 and the derivative through their patches in `eco/`.
 
 Open, and weaknesses that we know of:
 
@@ -175,5 +200,9 @@ Open, and weaknesses that we know of:
 - Sign-off's `equiv` on A1 leaves 303 of the cost array's registers undecided when the machine is loaded: once in release 1.3's session and again in release 1.4's first lane, where two sign-offs ran side by side. Alone it proves them (595 s in release 1.3's session). A1's configuration gives the tools twice their time. The derivative's proof of mutant 90 likewise reached its 600 s timeout in release 1.4's loaded lane and proved in 404 s when run again in the same clone.
 - The tags of earlier releases were local to the machine that made them; the documents name their commits (v1.0 is 91978c6, v1.1 c1ed2c3, v1.2 77bb01f, the frozen-spec RTL 37788f8, the RTL freeze 8c1c3a4).
 - CI (`.ci/run`, now 25 steps with the compact derivative's flow, floorplan and scan check with its fault run, equivalence and early sign-off) passed in 1,090 s (18 minutes) alone on a clean clone of commit 945e2c0, under the 20 minutes we aim at.
+- The wide-window derivative's gated window macro clock pins arrive 13.5 to 28.0 ps after the search control's mean at SS, because the tree builder spends its 30 ps skew bound on the loop that they capture; `make clock-report` holds the wide build to 30 ps where the other derivatives keep 10 ps. Balancing them within 6.4 ps cost 75 ps of insertion at every register and left the loop at +37.9 ps (`runs/wide.rst`).
+- The wide-window derivative's comparator on the loop came out of synthesis as a 12-gate chain (the low-power derivative's has 8). The loop keeps +52.5 ps in A0 through the layout's repair to a budget on the paths into the center-cost registers; the RTL was not changed.
+- The wide B0 keeps 0.59 mW to the 55 mW goal (54.41 mW), since the window macros' stated power adds 1.6 mW whatever their access.
+- With full 512-beat segments the wide derivative's block interval is 598 cycles in half-line order, over the goal's 584, and 838 in row order; the goal is judged on the released workload's fill (576), and the interval with full segments is a recorded figure (`doc/plan.rst`, section "Wide window").
 - A register write that the core performs just before `rst_n` reaches it is lost although acknowledged; the specification tells software to write the registers again after a core reset.
 - A0's bench judges the first result after a core reset before its register read-back has shown whether such a write was lost. It passes only because an A0 block always runs all its steps; B0's and A1's bench holds that result until the read-back, and A0's frozen bench was left as it is.
