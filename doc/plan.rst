@@ -1238,7 +1238,7 @@ Even words go to the west pair of columns and odd words to the east pair, as on 
    * - central channel
      - 30.0
      - (rows)
-     - the compare-select, next-address registers, candidate fetch, the inner macros' captures, address muxes and gates, the loop's spare clusters
+     - the next-address registers and the pick's AND-OR, candidate fetch, the inner macros' captures, address muxes and gates
    * - window, odd words, banks 0 and 1 (inner)
      - 16.72
      - R0, pins west
@@ -1266,7 +1266,7 @@ Even words go to the west pair of columns and odd words to the east pair, as on 
 
 Every macro stands flush with the north edge, so no row piece too short for a tap is left above it. A window column is 2 x 42.0 um with 0.48 um between the two macros (the lowest pins lie 48 nm above a macro's edge, closer than M4's spacing to the macro below), 84.48 um, the target macros 84.0 um and the line-motion stack 84.48 um. That leaves a south strip of about 48 um under all of them, 9,900 um2 of rows, which takes the stream input stages, the target former, the prediction builder, the cost array and the result logic. Rows keep 2.16 um from every macro, and the mouths of the central and target channels are capped at 50% over 6 um above and below the macros' south edge.
 
-The central channel has no density cap. Its rows are 25.68 x 84.48 um, 2,169 um2, and on the compact layout a channel of the same width held 1,683 um2 of the same kinds of logic; a 60% cap would allow 1,302 um2 and push the loop's registers out, as it did on the released outline, where ``center_cost`` was placed south-east of the cluster with 143 um of wire on the worst loop path. B0's room is beside the loop's spare clusters in the channel. The placement of the loop's registers (``center_cost``, ``best_cost``, the address sets) is read at global placement of each attempt.
+The central channel has no density cap. Its rows are 25.68 x 84.48 um, 2,169 um2, and on the compact layout a channel of the same width held 1,683 um2 of the same kinds of logic; a 60% cap would allow 1,302 um2 and push the loop's registers out, as it did on the released outline, where ``center_cost`` was placed south-east of the cluster with 143 um of wire on the worst loop path. B0's room is beside the loop's spare clusters, which follow the compare-select's registers. The placement of the loop's registers (``center_cost``, ``best_cost``, the address sets) is read at global placement of each attempt.
 
 The cells are a smaller share of this core than of the released one (about 5,420 of 17,100 um2 of rows outside the keep-outs, 32%), so density is no constraint; the placer keeps the released target of 0.60.
 
