@@ -190,7 +190,7 @@ Open, and weaknesses that we know of:
 - B0's ECO still re-routes A0 signal nets outside the patch (56 at 1.0 GHz and 99 at 0.9 ns); clock nets are held, and sign-off times every net.
 - Mutant 90 of B0's draw is proved by a run outside `make proofs`, since B0's search control differs; sign-off does not read the proofs and still lists the survivors. The derivative's survivors are proved by `make proofs DERIVATIVE=lp`, whose slowest proof took 279 of its 600 s beside other jobs.
 - Sign-off's `rtl` check rests about 900 compare points, the cost array's products, on random cycles. Our own equivalence runs prove each final netlist at its outputs and macro pins, not register by register.
-- DRC: sign-off's `drc` runs the deck on 52 of the die's 260 windows per draw and records no window places. The windows covered by the seed runs are derived from each clip's shapes and given in `runs/drc-cover.rst`; 46 draws on A0's 1.0 GHz GDS placed 195 of the 260 windows and found no marker, and each other GDS went through the default draw of its release run only. Seeds do not reach the rest: after the sixth a draw added 0 to 3 windows, and windows over the macros and on the east edge come up rarely or never. The compact die has 187 windows and 38 per draw; six draws on each of its GDS (the default and seeds 1 to 5) placed 104 (A0) and 105 (B0) windows with no judged marker, and 7 windows wholly over macros were never drawn. The wide die has 308 windows and 62 per draw; six draws on each of its GDS placed the same 144 windows with no judged marker, and of the 164 never drawn 113 touch a macro, 14 form the east edge's column and 10 the south-east corner.
+- DRC: sign-off's `drc` runs the deck on 52 of the die's 260 windows per draw and records no window places. The windows covered by the seed runs are derived from each clip's shapes and given in `runs/drc-cover.rst`; 46 draws on A0's 1.0 GHz GDS placed 195 of the 260 windows and found no marker, and each other GDS went through the default draw of its release run only. Seeds do not reach the rest: after the sixth a draw added 0 to 3 windows, and windows over the macros and on the east edge come up rarely or never. The compact die has 187 windows and 38 per draw; six draws on each of its GDS (the default and seeds 1 to 5) placed 104 (A0) and 105 (B0) windows with no judged marker, and 7 windows wholly over macros were never drawn. The wide die has 308 windows and 62 per draw; six draws on each of its GDS placed the same 144 windows with no judged marker, and of the 164 never drawn 113 touch a macro; 36 of the other 51 lie along the west edge, between the line-motion and window macros, between the target macros and in the south-east corner.
 - Hold at FF has 4.6 ps in hand at 1.0 GHz (the register port's write data) and 8.0 ps at 0.9 ns. The timing models carry no port driver: there `reg_wdata[17]` has −2.1 ps of hold at FF at 1.0 GHz and the 0.9 ns grade's worst input (`patch_data[63]`) −2.8 ps, while sign-off, with the BUFx4 driver of the limits, gives the figures above. The top must keep that margin with its own driver (`doc/integration.rst`).
 - The shares of the 0.9 ns grade's time that the plan gives to SLVT and to the synthesis target come from one build each and are good to about 10 ps.
 - The derivative's hold at FF is +2.3 ps (A0, `scan_in[2]` in shift mode) and +2.9 ps (B0), against the base's +4.6 ps; its worst func-mode end is `reg_wdata[5]` at +3.3 ps. The cause is traced (`runs/compact.rst`): the flow repairs hold on estimated wires, which make an input port's path slower than extraction does, and counts the port budgets from a reference register picked before any wire is known, 7.8 ps later than sign-off's. The compact derivative repairs hold once more on its routed extraction and gets +6.9 ps; the released layouts keep their repairs and figures.
