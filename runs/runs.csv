@@ -72,3 +72,5 @@ signoff-b0-wide-1,737f313,signoff,4,,6123.4,28005.3,,-0.0493,,0.0088,0,0,B0 on t
 wide-6,8101c03,fill,4,,,28005.3,,,,,0,0,A0 repairs the paths into the center-cost registers to a 700 ps budget (348.5 ps of slack in the period after global route; 780 ps gave 245.5 ps and B0 +1.6 ps) and B0's stage repairs its cells to 40 ps of estimated slack: B0's center-cost paths +33.2 ps on the flow's extraction; A0 loop +44.2 ps on the flow's extraction
 signoff-wide-a0,8101c03,signoff,4,41270,6099.5,28005.3,54.5,0.025,0.000,0.009,0,0,wide A0: SIGNOFF PASS (recorded); 28752.9 um2 die; 53.42 mW; drop 0.67%; loop +52.5 ps
 signoff-wide-b0,7105c5f,signoff,4,41553,6139.9,28005.3,54.7,0.024,0.000,0.009,0,0,wide B0 on the same A0: SIGNOFF PASS (recorded); 54.41 mW; 351 cells changed (317 added, 34 removed); loop +47.4 ps; center-cost paths +41.3 ps; bound +63.7 ps
+release-1.5-try,7105c5f,signoff,4,,,,,,,,,,first try of release 1.5 at 6 threads and 6 sign-off cores a lane: stopped after about 5 minutes when the machine's disk filled with earlier sessions' build folders (132 GB); both lanes' targets failed while writing
+release-1.5,7105c5f,signoff,4,,,,,,,,,,release 1.5 from one clean clone in two lanes at 5 threads and 5 sign-off cores: all eleven configurations SIGNOFF PASS with every record check in their first runs; lane times 4746 + 2922 s and 2888 + 3007 + 3982 s; peak memory 10.5 to 13.8 GB a target; handoff 346 s; every earlier layout byte for byte

@@ -166,7 +166,7 @@ The project needs the sign-off command `signoff`, which is the project's sign-of
 
 ## Status
 
-Release 1.4 is commit 6c1f0d3: from one clean clone beside the locked limits, with an empty HOME, sign-off's release bars and 4 threads per make, `make signoff RELEASE=1` then `make signoff-900 RELEASE=1` in one lane and `make signoff-compact RELEASE=1` then `make signoff-lp RELEASE=1` in another (run `release-1.4`, `runs/release-1.4.rst`). All nine configurations gave SIGNOFF PASS with every record check passing: A0, B0 and A1 at 1.0 GHz, A0 and B0 at 0.9 ns, and the low-power and compact derivatives' A0 and B0. Sign-off's `equiv` on A1 and the derivative's proof of mutant 90 could not decide in the loaded lanes and passed when run again in the same clone (see the weaknesses below). Every own check passed on every layout, and `make handoff` wrote the views of every revision, grade and derivative. The commits after it change documents, records and pictures only.
+Release 1.5 is commit 7105c5f: from one clean clone beside the locked limits, with an empty HOME and sign-off's release bars, `make signoff RELEASE=1` then `make signoff-compact RELEASE=1` in one lane and `make signoff-900 RELEASE=1`, `make signoff-lp RELEASE=1` and `make signoff-wide RELEASE=1` in another, each make at 5 layout threads and 5 sign-off cores (`SIGNOFF_JOBS=5`), then `make handoff` (run `release-1.5`, `runs/release-1.5.rst`). The lanes were planned from each target's measured peak memory (12 to 15 GB a lane), cores and time. All eleven configurations gave SIGNOFF PASS with every record check passing, each in its first run: A0, B0 and A1 at 1.0 GHz, A0 and B0 at 0.9 ns, and the low-power, compact and wide-window derivatives' A0 and B0. Every own check passed on every layout, and `make handoff` wrote the views of every revision, grade and derivative. A first try at 6 threads a lane stopped when the machine's disk filled with earlier sessions' build folders; it is recorded with the run. The commits after it change documents, records and pictures only.
 
 By revision, grade and derivative:
 
@@ -176,7 +176,7 @@ By revision, grade and derivative:
 | B0, all-layer ECO | closed, signed off, clock nets held, new scan insertion | closed, signed off, new scan insertion | closed, signed off, 52.9 mW against 55 | closed, signed off, 52.9 mW, 345 cells | closed, signed off, 54.4 mW, 351 cells |
 | A1, metal-only ECO on spares | closed, signed off, base layers frozen | not built: the grade has no A1, by plan | not built: the derivative has no A1, by plan | not built, by plan | not built, by plan |
 
-No target is open, so there is no `tb/pending`. Every layout released before rebuilds byte for byte in release 1.4 (A0, B0 and A1 at 1.0 GHz, A0 and B0 at 0.9 ns, the low-power derivative's A0 and B0), and the compact A0 and B0 rebuild byte for byte those of runs `signoff-compact-a0` and `signoff-compact-b0`. Releases 1.0 (commit 91978c6), 1.1 (commit c1ed2c3) and 1.2 (commit 77bb01f) are rebuilt from their own commits (see Building).
+No target is open, so there is no `tb/pending`. Every layout released before rebuilds byte for byte in release 1.5 (A0, B0 and A1 at 1.0 GHz, A0 and B0 at 0.9 ns, the low-power and compact derivatives' A0 and B0, against release 1.4's build), and the wide-window A0 and B0 rebuild byte for byte those of runs `signoff-wide-a0` and `signoff-wide-b0`. Releases 1.0 (commit 91978c6), 1.1 (commit c1ed2c3) and 1.2 (commit 77bb01f) are rebuilt from their own commits (see Building).
 
 Closed: specification, reference model, RTL at P = 4, testbench, coverage and mutants (every survivor of sign-off's draws proved equal to the RTL: A0's 15, 90 and 110 and B0's 93 in `make proofs`, B0's 90 by a run outside it, the derivative's 16, 90, 110 and 93 in `make proofs DERIVATIVE=lp`, and the wide-window derivative's 16, 90 and 110 in `make proofs DERIVATIVE=wide`), constraints for both modes, the flow to GDS with the spare set, the whole sign-off of A0, revisions B0 and A1 by ECO with their own sign-off, equivalence and disturbance counts, the 0.9 ns grade of A0 and B0, the low-power derivative of A0 and B0 with its gate check and cycle-for-cycle comparison, the compact derivative of A0 and B0 on 74.4% of the die (`runs/compact.rst`), the wide-window derivative of A0 and B0 with its 64-pixel comparison, its bench and its mutant proofs (`runs/wide.rst`), the reviews of each plan (R, S, B, C, G, P, L, K and W rows in `doc/design_review.rst`), the cause of B0's loop and bound loss on the spare base, and the hand-off views of every revision. The RTL that first passed the testbench is that of commit 37788f8 (the frozen-spec RTL). A0's RTL is frozen at the RTL of commit 8c1c3a4; every revision and grade uses it, B0, A1 and the derivative through their patches in `eco/`.
 
@@ -197,9 +197,9 @@ Open, and weaknesses that we know of:
 - The compact B0's worst setup is +11.3 ps, on the path from the compare through A0's held pick net (19 loads, 179 ps of slew) into B0's new center-cost mux, which the ECO's repair may not size. Its loop keeps +65.0 ps.
 - The compact A0's worst setup path launches `filter_sums` from the filter gate's subtree 41 ps after the free clock that captures `pred_pixels`. Balancing it would gain at most 3.4 ps before the paths into `filter_sums` limit it, less than one tree level (about 35 ps), so it was left as built.
 - The idle power is our own figure from a two-state simulation from a random start. Started from unknowns, the registers without a reset stay unknown and still, and the idle figure is about 4 mW lower in both the base and the derivative.
-- Sign-off's `equiv` on A1 leaves 303 of the cost array's registers undecided when the machine is loaded: once in release 1.3's session and again in release 1.4's first lane, where two sign-offs ran side by side. Alone it proves them (595 s in release 1.3's session). A1's configuration gives the tools twice their time. The derivative's proof of mutant 90 likewise reached its 600 s timeout in release 1.4's loaded lane and proved in 404 s when run again in the same clone.
+- Sign-off's `equiv` on A1 left 303 of the cost array's registers undecided when the machine was loaded, in release 1.3's session and in release 1.4's first lane, where two sign-offs each took every core; the derivative's proof of mutant 90 likewise reached its 600 s timeout in release 1.4. Release 1.5 pinned each run's cores (`SIGNOFF_JOBS`) and both decided in their first run. A check's time still depends on the machine's load.
 - The tags of earlier releases were local to the machine that made them; the documents name their commits (v1.0 is 91978c6, v1.1 c1ed2c3, v1.2 77bb01f, the frozen-spec RTL 37788f8, the RTL freeze 8c1c3a4).
-- CI (`.ci/run`, now 25 steps with the compact derivative's flow, floorplan and scan check with its fault run, equivalence and early sign-off) passed in 1,090 s (18 minutes) alone on a clean clone of commit 945e2c0, under the 20 minutes we aim at.
+- CI (`.ci/run`, now 32 steps with the wide-window derivative's bench, 64-pixel comparison, flow through scan stitching, floorplan and scan check with its fault run, equivalence and early sign-off) passed in 1,367 s (23 minutes) on a clean clone of commit 7105c5f, beside the release's last lane (5 cores); it was not timed alone. The 25 steps before them passed in 1,090 s alone on a clean clone of commit 945e2c0.
 - The wide-window derivative's gated window macro clock pins arrive 13.5 to 28.0 ps after the search control's mean at SS, because the tree builder spends its 30 ps skew bound on the loop that they capture; `make clock-report` holds the wide build to 30 ps where the other derivatives keep 10 ps. Balancing them within 6.4 ps cost 75 ps of insertion at every register and left the loop at +37.9 ps (`runs/wide.rst`).
 - The wide-window derivative's comparator on the loop came out of synthesis as a 12-gate chain (the low-power derivative's has 8). The loop keeps +52.5 ps in A0 through the layout's repair to a budget on the paths into the center-cost registers; the RTL was not changed.
 - The wide B0 keeps 0.59 mW to the 55 mW goal (54.41 mW), since the window macros' stated power adds 1.6 mW whatever their access.
