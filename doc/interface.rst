@@ -199,7 +199,7 @@ A candidate at window position (PX + dx, PY + dy) has the integer vector (START_
 Window segment
 --------------
 
-A segment is the 64x64 reference area of one block, sent as beats of 16 pixels. ``win_addr`` names the row (0 to 63) and the pair (0 to 7) of the 128-pixel window line; pairs 0 to 3 belong to context 0 and pairs 4 to 7 to context 1, so the context of a beat is bit 8 of its address. Byte k of ``win_data`` is the pixel of column 16·pair + k, which is column 16·(pair mod 4) + k of that context's segment. Beats may come in any order and may leave pixels unwritten; pixels of a candidate that were never written give an undefined cost. The beat with ``win_last`` ends the segment and sets the context's loaded flag. While the flag of a beat's context is set, ``win_ready`` stays low for it.
+A segment is the 64x64 reference area of one block, sent as beats of 16 pixels. ``win_addr`` names the row (0 to 63) and the pair (0 to 7) of the 128-pixel window line; pairs 0 to 3 belong to context 0 and pairs 4 to 7 to context 1, so the context of a beat is bit 8 of its address. Byte k of ``win_data`` is the pixel of column 16·pair + k, which is column 16·(pair mod 4) + k of that context's segment. Beats may come in any order and may leave pixels unwritten; pixels of a candidate that were never written give an undefined cost. The beat with ``win_last`` ends the segment and sets the context's loaded flag. While the flag of a beat's context is set, the beat is not written until that context's block has been searched. It waits on the port with ``win_ready`` low or in the two-entry input buffer, which can take up to two such beats, and the beats behind it wait too.
 
 Wide-window derivative
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -402,7 +402,7 @@ Where requests meet
    * - requests
      - outcome
    * - window fill against search reads, same macro
-     - the search read wins; the fill beat waits with ``win_ready`` low until its bank is free, never in a compare-select cycle or the cycle after it
+     - the search read wins; the fill beat waits until its bank is free, in the input buffer and then with ``win_ready`` low, never in a compare-select cycle or the cycle after it
    * - fill of a context whose loaded flag is set
      - waits until that context's block has been searched
    * - finalized-motion write against a neighbor read, same motion macro

@@ -189,7 +189,7 @@ A block's target needs its left neighbor's finalized motion, and in coding order
 - Exactly one finalized-motion beat follows each result, in result order, and carries that result's tag. It writes the above-row entries under the block and the left-column entries beside it. A beat whose tag is not that of the oldest result still waiting for its beat is dropped and sets ``STATUS.FMV_DROPPED``.
 - A block's own entries are the same entries that hold its neighbors' motion: the above-row entries over its columns and the left-column entries of its rows. The front end waits until no pending block covers any of them, reads the neighbors, and only then marks the block pending. The mark holds until the block's finalized-motion beat has been written, and the next header is taken only after the mark is set. A block therefore never waits on its own mark, and a block that shares entries with an earlier one always reads that block's final motion.
 - Pending blocks are kept in a queue of up to 8, in header order, each with its context, column range and row range. A check covers the above-row entries of every pending block and the left-column entries of pending blocks in the same context, on both sides whatever the availability bits. With the queue full, the next block's header beats are taken but its lookup waits.
-- A block's window segment ends with ``win_last``, which sets that context's loaded flag. The flag clears when the block's search ends. A ``win_`` beat for a loaded context waits with ``win_ready`` low, so a segment never overwrites one that has not been searched.
+- A block's window segment ends with ``win_last``, which sets that context's loaded flag. The flag clears when the block's search ends. A ``win_`` beat for a loaded context is not written until that block's search has ended; it waits on the port or in the input buffer, so a segment never overwrites one that has not been searched.
 
 Two adjacent blocks in one context therefore run one after the other. With the contexts alternating, the wait is only the turnaround of the finalized-motion beat, a few cycles into the other context's search.
 

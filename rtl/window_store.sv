@@ -109,9 +109,9 @@ module window_store #(
   assign win_loaded = loaded;
 
   // READY
-  // Ready is registered, so it assumes that the next beat has the context of the beat now on the port, which holds
-  // within a segment. After a segment's last beat, or with no beat on the port, the context is not known and ready
-  // waits a cycle to see the beat. A beat for a closed context is then never taken.
+  // Ready is registered: it takes the next beat's context to be that of the beat now on the port, and after a last
+  // beat or an empty port waits a cycle to see it. So a beat for a loaded context can be taken after a change of
+  // context, or after a block end while a last beat waits; it waits in the buffer, as a loaded context gets no grant.
   logic ready_next;
 
   always_comb begin
