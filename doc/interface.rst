@@ -194,12 +194,14 @@ A source packet is two header beats followed by w·h/8 pixel beats in raster ord
      -
      - zero
 
-A candidate at window position (PX + dx, PY + dy) has the integer vector (START_X + dx, START_Y + dy). The fetch side places the start inside the segment.
+A candidate at window position (PX + dx, PY + dy) has the integer vector (START_X + dx, START_Y + dy). The fetch side places the start inside the segment, that is, its top-left pixel; a start whose block reaches past the segment is never costed, like any candidate outside.
 
 Window segment
 --------------
 
-A segment is the 64x64 reference area of one block, sent as beats of 16 pixels. ``win_addr`` names the row (0 to 63) and the pair (0 to 7) of the 128-pixel window line; pairs 0 to 3 belong to context 0 and pairs 4 to 7 to context 1, so the context of a beat is bit 8 of its address. Byte k of ``win_data`` is the pixel of column 16·pair + k, which is column 16·(pair mod 4) + k of that context's segment. Beats may come in any order and may leave pixels unwritten; pixels of a candidate that were never written give an undefined cost. The beat with ``win_last`` ends the segment and sets the context's loaded flag. While the flag of a beat's context is set, the beat is not written until that context's block has been searched. It waits on the port with ``win_ready`` low or in the two-entry input buffer, which can take up to two such beats, and the beats behind it wait too.
+A segment is the 64x64 reference area of one block, sent as beats of 16 pixels. ``win_addr`` names the row (0 to 63) and the pair (0 to 7) of the 128-pixel window line; pairs 0 to 3 belong to context 0 and pairs 4 to 7 to context 1, so the context of a beat is bit 8 of its address. Byte k of ``win_data`` is the pixel of column 16·pair + k, which is column 16·(pair mod 4) + k of that context's segment. Beats may come in any order and may leave pixels unwritten; pixels of a candidate that were never written give an undefined cost. The two contexts' segments may be interleaved beat by beat, and a beat to an address already written in the segment replaces it. The beat with ``win_last`` ends the segment; the context's loaded flag is set when that beat has been written, which can be some cycles after its handshake while it waits for its row's bank. While the flag of a beat's context is set, the beat is not written until that context's block has been searched. It waits on the port with ``win_ready`` low or in the two-entry input buffer, which can take up to two such beats, and the beats behind it wait too.
+
+The order of the beats sets how fast the unit takes them while it searches, because each beat waits for its row's bank to be free of reads. With 16x16 blocks of eight steps and full 256-beat segments the block interval is 576 cycles in row order; orders with fewer than four consecutive beats of a row, such as column order or a random order, are slower.
 
 Wide-window derivative
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -219,7 +221,7 @@ In the wide-window derivative (``forktail_wide``, ``forktail_b0_wide``) a segmen
      - 57, 30:25
      - column of the block's top-left pixel in its segment at the start vector, 0 to 127; bit 57 is PX bit 6
 
-Byte k of ``win_data`` is the pixel of column 16·pair + k of the line, which is column 16·(pair mod 8) + k of that context's segment. A candidate is costed only where the whole block lies inside its context's 64x128 segment, so a block whose right edge is column 127 has no right neighbor costed, and the fetch side places the start inside the segment as before. A full segment is 512 beats. Beats may still come in any order, and the order sets how fast the unit takes them while it searches, because each beat waits for its row's bank to be free of reads. Half-line order (pairs 0 to 3 of the segment for rows 0 to 63, then pairs 4 to 7) is the fastest: a full segment then arrives within about 576 to 606 cycles of a 16x16 block's search, about 14 bytes a cycle. In row order the block interval grows to about 840 cycles, and orders with fewer than four consecutive beats of a row are slower still (``doc/plan.rst``, section "Wide window").
+Byte k of ``win_data`` is the pixel of column 16·pair + k of the line, which is column 16·(pair mod 8) + k of that context's segment. A candidate is costed only where the whole block lies inside its context's 64x128 segment, so a block whose right edge is column 127 has no right neighbor costed, and the fetch side places the start inside the segment as before. A full segment is 512 beats. Beats may still come in any order, and the order sets how fast the unit takes them while it searches, because each beat waits for its row's bank to be free of reads. Half-line order (pairs 0 to 3 of the segment for rows 0 to 63, then pairs 4 to 7) is the fastest: with full segments, 16x16 blocks and eight steps, one block's interval is then 576 to about 606 cycles, the neighbor sending about 14 bytes a cycle. In row order it grows to about 840 cycles, and orders with fewer than four consecutive beats of a row are slower still (``doc/plan.rst``, section "Wide window").
 
 Reference patches
 -----------------
@@ -256,7 +258,7 @@ A tile of t rows (t = min(h/2, 8) above, 8 left) is sent as a header beat, t + 1
      -
      - zero
 
-The unit predicts tile pixel (r, c) as ((8 − fx)(8 − fy)·p(r, c) + fx(8 − fy)·p(r, c + 1) + (8 − fx)fy·p(r + 1, c) + fx·fy·p(r + 1, c + 1) + 32) >> 6, with fx and fy the low three bits of its own entry's vector. If the header's VX, VY, SIDE, HALF or UNIT differ from what the unit expects, ``STATUS.PATCH_MISMATCH`` is set; the patch is used all the same.
+The unit predicts tile pixel (r, c) as ((8 − fx)(8 − fy)·p(r, c) + fx(8 − fy)·p(r, c + 1) + (8 − fx)fy·p(r + 1, c) + fx·fy·p(r + 1, c + 1) + 32) >> 6, with fx and fy the low three bits of its own entry's vector. If the header's VX, VY, SIDE, HALF or UNIT differ from what the unit expects, ``STATUS.PATCH_MISMATCH`` is set when the unit takes the tile's header, before the tile's last beat is taken; the patch is used all the same.
 
 Finalized motion
 ----------------
@@ -315,7 +317,7 @@ With OVERLAPPED = 1 the vector is the final center's, START plus its displacemen
 Registers
 ---------
 
-An access starts when ``reg_req`` rises with ``reg_we``, ``reg_addr`` and ``reg_wdata`` held stable. ``reg_ack`` rises when the access is done, with ``reg_rdata`` valid for a read; the requester then drops ``reg_req``, and the unit drops ``reg_ack``. The requester starts the next access only after ``reg_ack`` has fallen. Unlisted indices read as zero and ignore writes. Reserved bits read as zero.
+An access starts when ``reg_req`` rises; ``reg_we``, ``reg_addr`` and ``reg_wdata`` are held stable from ``reg_req``'s rise until ``reg_ack`` rises. ``reg_ack`` rises when the access is done, with ``reg_rdata`` valid for a read; the requester then drops ``reg_req``, and the unit drops ``reg_ack``. The requester starts the next access only after ``reg_ack`` has fallen. Unlisted indices read as zero and ignore writes. Reserved bits read as zero.
 
 .. list-table::
    :header-rows: 1
@@ -344,7 +346,7 @@ An access starts when ``reg_req`` rises with ``reg_we``, ``reg_addr`` and ``reg_
      - STATUS
      - read; write 1 to clear bits 2 and 3
      - 0
-     - bit 0 SEARCH_BUSY, bit 1 FRONT_BUSY, bit 2 PATCH_MISMATCH, bit 3 FMV_DROPPED, bit 4 WIN0_LOADED, bit 5 WIN1_LOADED, bits 15:8 RESULT_COUNT (results sent modulo 256)
+     - bit 0 SEARCH_BUSY (1 while a block is searched, from its first reads to its last compare-select cycle, so it stays 1 between back-to-back blocks), bit 1 FRONT_BUSY (1 from a block's first header beat until its target is complete, waits for the interlock and for a free target half included), bit 2 PATCH_MISMATCH, bit 3 FMV_DROPPED, bit 4 WIN0_LOADED, bit 5 WIN1_LOADED, bits 15:8 RESULT_COUNT (results sent modulo 256)
    * - 4 to 7
      - RATE0 to RATE3
      - read/write

@@ -140,7 +140,9 @@ The power rose by the window macros' stated figure, 8 x 0.2 mW, and nothing else
 Block interval with full segments
 ---------------------------------
 
-The bench's ``+test=full_window`` run sends full 512-beat segments for 16 blocks of 16x16 at eight steps, with alternating contexts. It measured 598 cycles between results in half-line order and 838 in row order on A0's RTL (sign-off's bench run of ``signoff-wide-a0``), against 576 with the released workload's fill, which the goal of 584 judges. In half-line order the unit takes 512 beats of 16 bytes in 598 cycles, 13.7 bytes a cycle or 13.7 GB/s at 1 GHz from the neighbor. The plan's cycle model gave 576 to 606 cycles for that order.
+The bench's ``+test=full_window`` run sends full 512-beat segments for 16 blocks of 16x16 at eight steps, with alternating contexts. Its longest interval between consecutive results was 598 cycles in half-line order and 838 in row order on A0's RTL (sign-off's bench run of ``signoff-wide-a0``; the bench reports the longest of the run, not a mean), against 576 with the released workload's fill, which the goal of 584 judges. In half-line order the unit takes 512 beats of 16 bytes in 598 cycles, 13.7 bytes a cycle or 13.7 GB/s at 1 GHz from the neighbor. The plan's cycle model gave 576 to 606 cycles for that order.
+
+Run ``full-window-seeds`` repeated that bench run on the same RTL (the wide source of commit a3bb29c) with seeds 1 to 221 and the bench's output trace, and took each interval between consecutive results, 15 a run in each order. In half-line order one block's interval was 576 to 598 cycles, mean 580.5 (1,995 of the 3,315 intervals at 576, 85 at 598), and the run's longest, the figure the bench reports, 582 to 598; in row order 834 to 838. Every run printed BENCH PASS.
 
 Checks on both revisions
 ------------------------

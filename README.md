@@ -119,7 +119,7 @@ The wide-window derivative widens each context's window segment to 64 x 128 pixe
 | compare-select loop, one cycle | ≥ 40 ps kept for the ECO (plan), no exception | +52.5 ps | +47.4 ps | `make loop-report` with each run's parasitics |
 | hold at FF, both modes | ≥ 0; the flow's 5 ps margin at the port inputs | +9.3 ps (a scan link into `best_top[0]`) | +9.4 ps | same runs |
 | throughput | block_cycles ≤ 584 | 576 | 578 | same runs (bench workload) |
-| block interval with full 512-beat segments | recorded figure | 598 cycles in half-line order, 838 in row order | | `+test=full_window` in the same runs |
+| block interval with full 512-beat segments | recorded figure | longest of the run 598 cycles in half-line order (one block 576 to 598 over seeds 1 to 221), 838 in row order | | `+test=full_window` in the same runs; run `full-window-seeds` (`runs/wide.rst`) |
 | function | at 64 pixels as the low-power derivative, cycle for cycle | identical on the workload and random runs | B0 with MARGIN at 0 matches the wide A0 | `make wide-compare`, `make b0-compare DERIVATIVE=wide` |
 | no gate closes on an access | bench assertion | 12 runs, 18 gates, no miss | | `make lp-gates DERIVATIVE=wide` |
 | static drop per rail at SS | ≤ 3% | worst rail 0.67% (own check 1.14%, 1.66%) | 0.67% (1.14%, 1.66%) | same runs, `make check-ir` |
@@ -203,6 +203,6 @@ Open, and weaknesses that we know of:
 - The wide-window derivative's gated window macro clock pins arrive 13.5 to 28.0 ps after the search control's mean at SS, because the tree builder spends its 30 ps skew bound on the loop that they capture; `make clock-report` holds the wide build to 30 ps where the other derivatives keep 10 ps. Balancing them within 6.4 ps cost 75 ps of insertion at every register and left the loop at +37.9 ps (`runs/wide.rst`).
 - The wide-window derivative's comparator on the loop came out of synthesis as a 12-gate chain (the low-power derivative's has 8). The loop keeps +52.5 ps in A0 through the layout's repair to a budget on the paths into the center-cost registers; the RTL was not changed.
 - The wide B0 keeps 0.59 mW to the 55 mW goal (54.41 mW), since the window macros' stated power adds 1.6 mW whatever their access.
-- With full 512-beat segments the wide derivative's block interval is 598 cycles in half-line order, over the goal's 584, and 838 in row order; the goal is judged on the released workload's fill (576), and the interval with full segments is a recorded figure (`doc/plan.rst`, section "Wide window").
+- With full 512-beat segments the wide derivative's longest block interval in the bench run is 598 cycles in half-line order, over the goal's 584 (one block's interval 576 to 598 cycles, mean 580.5, over seeds 1 to 221 of that run in run `full-window-seeds`), and 838 in row order; the goal is judged on the released workload's fill (576), and the interval with full segments is a recorded figure (`doc/plan.rst`, section "Wide window").
 - A register write that the core performs just before `rst_n` reaches it is lost although acknowledged; the specification tells software to write the registers again after a core reset.
 - A0's bench judges the first result after a core reset before its register read-back has shown whether such a write was lost. It passes only because an A0 block always runs all its steps; B0's and A1's bench holds that result until the read-back, and A0's frozen bench was left as it is.
