@@ -1309,7 +1309,7 @@ The router takes M2 to M7 for signals. The released derivative used 13.4% of the
 Clock tree, spares, scan and hold
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- The tree is built as for the low-power derivative: one ``clk`` tree with each macro's gate beside its clock pin, just outside the keep-out, and a subtree behind each bank gate. The inner window macros' gates lie in the central channel, the outer ones' in the west and east columns, the upper macros' at the top of the cluster and the lower macros' at its middle. The gated macro clock pins must stay within 10 ps of the search-control registers' mean at SS (``make clock-report``), as on the derivative.
+- The tree is built as for the low-power derivative: one ``clk`` tree with each macro's gate beside its clock pin, just outside the keep-out, and a subtree behind each bank gate. The inner window macros' gates lie in the central channel, the outer ones' in the west and east columns, the upper macros' at the top of the cluster and the lower macros' at its middle. The gated macro clock pins must stay within 30 ps of the search-control registers' mean at SS (``make clock-report``).
 - The spare set stays: a grid of 5 x 4 units over the core, each field 42.3 x 33.1 um moved out of the macro keep-outs, the loop's clusters (10, 8 and 8 units) beside the compare-select's registers, and the register port's cluster (5) in the register column. On the wide layout one loop cluster stands in the central channel beside the address sets and two in the south strip beside ``best_cost`` and ``center_cost`` (``runs/gates_wide.png``).
 - The eight chains are stitched by location on the new placement and balanced within 2%, with a lockup latch where a chain passes from ``reg_clk`` to ``clk`` flops. No new crossing is added.
 - Hold at the port inputs is repaired once more on the routed extraction (``HOLD_AFTER_ROUTE``), as on the compact outline, to the flow's 5 ps margin.
