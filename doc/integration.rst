@@ -390,7 +390,7 @@ That is 383 pins. The west edge keeps the list above.
 Window, fill and outline
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each context's segment is 64 rows by 128 pixels, pairs 0 to 7 for context 0 and 8 to 15 for context 1, and a full segment is 512 beats. The order of the beats sets how fast the unit takes them during a search, since each beat waits for its row's bank to be free of reads. In half-line order (pairs 0 to 3 of the segment for rows 0 to 63, then pairs 4 to 7) full segments for 16x16 blocks of eight steps arrived one per 576 to 598 cycles on the bench (598 the longest interval of its run, 580.5 the mean over seeds 1 to 221 in run ``full-window-seeds``, ``runs/wide.rst``), 13.7 to 14.2 bytes a cycle, up to 14.2 GB/s at 1 GHz; in row order one per 834 to 838 cycles (838 the longest). A neighbor that fills only the block and its reach, as the released workload does, keeps the unit at 576 cycles a block (``doc/plan.rst``, section "Wide window").
+Each context's segment is 64 rows by 128 pixels, pairs 0 to 7 for context 0 and 8 to 15 for context 1, and a full segment is 512 beats. The order of the beats sets how fast the unit takes them during a search, since each beat waits for its row's bank to be free of reads. In half-line order (pairs 0 to 3 of the segment for rows 0 to 63, then pairs 4 to 7) full segments for 16x16 blocks that all run eight steps arrive one per 576 to 614 cycles (614 when the search moves up at every step), 512 beats at 0.83 to 0.89 beat or 13.3 to 14.2 bytes a cycle, up to 14.2 GB/s at 1 GHz; in row order one per 834 to 838 cycles. A neighbor that fills only the block and its reach, as the released workload does, keeps the unit at 576 cycles a block (``doc/plan.rst``, section "Wide window").
 
 The die is 213.840 x 134.460 um (28,752.9 um2), the core 211.680 x 132.300 um with 1.08 um on every side. The 383 south pins stand 0.5569 um apart on M5 and the 96 west pins 1.386 um apart on M4; each revision's ``pin_order.txt`` gives every pin's edge, rank, layer and place as laid out. The drop was judged with 12 VDD and 8 VSS bumps of a 50 um lattice centered on the die.
 

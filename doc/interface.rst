@@ -221,7 +221,7 @@ In the wide-window derivative (``forktail_wide``, ``forktail_b0_wide``) a segmen
      - 57, 30:25
      - column of the block's top-left pixel in its segment at the start vector, 0 to 127; bit 57 is PX bit 6
 
-Byte k of ``win_data`` is the pixel of column 16·pair + k of the line, which is column 16·(pair mod 8) + k of that context's segment. A candidate is costed only where the whole block lies inside its context's 64x128 segment, so a block whose right edge is column 127 has no right neighbor costed, and the fetch side places the start inside the segment as before. A full segment is 512 beats. Beats may still come in any order, and the order sets how fast the unit takes them while it searches, because each beat waits for its row's bank to be free of reads. Half-line order (pairs 0 to 3 of the segment for rows 0 to 63, then pairs 4 to 7) is the fastest: with full segments, 16x16 blocks and eight steps, one block's interval is then 576 to about 606 cycles, the neighbor sending about 14 bytes a cycle. In row order it grows to about 840 cycles, and orders with fewer than four consecutive beats of a row are slower still (``doc/plan.rst``, section "Wide window").
+Byte k of ``win_data`` is the pixel of column 16·pair + k of the line, which is column 16·(pair mod 8) + k of that context's segment. A candidate is costed only where the whole block lies inside its context's 64x128 segment, so a block whose right edge is column 127 has no right neighbor costed, and the fetch side places the start inside the segment as before. A full segment is 512 beats. Beats may still come in any order, and the order sets how fast the unit takes them while it searches, because each beat waits for its row's bank to be free of reads. Half-line order (pairs 0 to 3 of the segment for rows 0 to 63, then pairs 4 to 7) is the fastest: with full segments and 16x16 blocks that all run eight steps, one block's interval is then 576 to 614 cycles (614 when the search moves up at every step), the neighbor sending 13.3 to 14.2 bytes a cycle. In row order it grows to about 840 cycles, and orders with fewer than four consecutive beats of a row are slower still (``doc/plan.rst``, section "Wide window").
 
 Reference patches
 -----------------

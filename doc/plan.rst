@@ -1144,11 +1144,11 @@ Fill bandwidth
 
 A full segment is 64 rows by 8 pairs, 512 beats, where a 64x64 segment was 256. A beat is granted only in a cycle in which its row's bank is free of search reads, never in a compare-select cycle or the cycle after it. During the search of a 16x16 block at P = 4, each group row takes 4 cycles, the three banks of rows R - 1 to R + 1 are read and the fourth is free, so the free bank moves on every 4 cycles and returns every 16. In the 8 cycles of a step's turnaround no bank is read, and 6 of them can take a beat.
 
-- In half-line order (pairs 0 to 3 of the context's segment for rows 0 to 63, then pairs 4 to 7 for rows 0 to 63), a row's four beats fill its bank's four free cycles and the next row's bank is free next, so the fill takes a beat every read cycle once it is in phase with the search. The beats that the turnaround takes are lost again at the next step's first group, whose free bank (that of center row + 2) is not the bank of the fill's next row, and the two-entry input buffer grants in order. A step therefore takes 64 beats, and 512 beats need all eight steps with no slack. Any cycle lost while the fill comes into phase at the start of a segment pushes the interval past 576: a cycle model of the search's sequencing and the fill path gives 586 cycles for a center that never moves with PY = 2 (mod 4), and 576 to 606 cycles (mean 581) over random searches.
+- In half-line order (pairs 0 to 3 of the context's segment for rows 0 to 63, then pairs 4 to 7 for rows 0 to 63), a row's four beats fill its bank's four free cycles and the next row's bank is free next, so the fill takes a beat every read cycle once it is in phase with the search. The beats that the turnaround takes are lost again at the next step's first group, whose free bank (that of center row + 2) is not the bank of the fill's next row, and the two-entry input buffer grants in order. A step therefore takes 64 beats, and 512 beats need all eight steps with no slack. Any cycle lost while the fill comes into phase at the start of a segment pushes the interval past 576: a cycle model of the search's sequencing and the fill path gives 586 cycles for a center that never moves with PY = 2 (mod 4), and 576 to 606 cycles (mean 581) over random searches. A search that moves up at every step is slower: 602, 606, 610 and 614 cycles for PY = 1, 0, 3 and 2 (mod 4) on the unit (run ``up-search``, ``runs/wide.rst``), so one block's interval is 576 to 614 cycles.
 - In row order (all 8 pairs of a row before the next row), the fifth beat of a row finds its bank busy and the row's last four beats wait 12 cycles for the bank's next turn. A row then takes 20 cycles for 8 beats, 0.4 beat a cycle, and a step about 64 x 0.4 + 6 = 31.6 beats, so the search of block k + 1 takes about 250 of the 512 beats of block k + 2's segment. The rest come at one a cycle while the search waits for the segment, about 260 cycles, and the block interval grows to about 840 cycles (834 to 838 in the cycle model).
 - Orders with fewer than four consecutive beats of a row are slower than row order, because each beat then waits for its own bank: two beats a row gives 772 to 806 cycles and one beat a row 899 to 916 in the cycle model.
 
-The segment of block k + 2 can only start when block k's search has ended and cleared its context's loaded flag, so the whole segment must arrive within one block interval. With full segments in half-line order, at about 580 to 606 cycles, the unit asks the neighbor for 512 beats of 16 bytes a block, 0.85 to 0.88 beat or 13.5 to 14.1 bytes a cycle, about 14 GB/s at 1 GHz, where the released window needs at most half of it. The goal's 584 cycles do not hold for every block with full segments; a fill buffer that grants any waiting beat whose bank is free would recover it, but it would reorder writes and is not built. The interval with full segments is a recorded figure: the bench measures it in both orders (``+test=full_window``), and the workload's interval with the released workload's fill.
+The segment of block k + 2 can only start when block k's search has ended and cleared its context's loaded flag, so the whole segment must arrive within one block interval. With full segments in half-line order, at 576 to 614 cycles, the unit asks the neighbor for 512 beats of 16 bytes a block, 0.83 to 0.89 beat or 13.3 to 14.2 bytes a cycle, about 14 GB/s at 1 GHz, where the released window needs at most half of it. The goal's 584 cycles do not hold for every block with full segments; a fill buffer that grants any waiting beat whose bank is free would recover it, but it would reorder writes and is not built. The interval with full segments is a recorded figure: the bench measures it in both orders (``+test=full_window``), and the workload's interval with the released workload's fill.
 
 The throughput goal is judged on the released workload's blocks. Each segment is filled over the area that the released workload fills (the block and its reach, at most 256 beats) and placed in the wider segment, so the workload's interval stays at 576 cycles and the goal at 584.
 

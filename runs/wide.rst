@@ -144,6 +144,8 @@ The bench's ``+test=full_window`` run sends full 512-beat segments for 16 blocks
 
 Run ``full-window-seeds`` repeated that bench run on the same RTL (the wide source of commit a3bb29c) with seeds 1 to 221 and the bench's output trace, and took each interval between consecutive results, 15 a run in each order. In half-line order one block's interval was 576 to 598 cycles, mean 580.5 (1,995 of the 3,315 intervals at 576, 85 at 598), and the run's longest, the figure the bench reports, 582 to 598; in row order 834 to 838. Every run printed BENCH PASS.
 
+Run ``up-search`` aimed each block's source at the window 8 rows above its start, so that the search moves up one row at every step and runs all eight steps, on the wide source of commit 5365349 (A0, and B0 with MARGIN 0): 16 blocks of 16x16 without neighbors, contexts alternating, STEPS 8 and LAMBDA 4, each full 512-beat segment sent whole with ``win_valid`` held high, the source stream without gaps and ``res_ready`` high. It used a variant of the bench with one added test, which is not committed, so the run cannot be repeated from committed files. In half-line order on A0 every interval but the last was 614 cycles with PY = 2 (mod 4), and 602, 606 and 610 with PY = 1, 0 and 3 (seed 1); row order gave 838 (seed 3). Aims 8 pixels down, left or right, or at the start, gave 576 to 594 cycles (seeds 2, 4 to 6), and diagonal or mixed aims up 576 to 614 (seeds 8 to 11). Column order gave 898 to 909 cycles (seed 12) and bank order 894 to 910 (seed 13). On B0 (seed 7) the intervals were those of A0 (nine of 15 at 614 with PY = 2, mod 4), except where a block's center stayed before the eighth step: that block ended early and the next interval grew by about as much (322 then 826 cycles, 394 then 750, 462 then 706, each pair 1,144 to 1,168 cycles). Every run printed BENCH PASS.
+
 Checks on both revisions
 ------------------------
 

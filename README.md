@@ -203,6 +203,6 @@ Open, and weaknesses that we know of:
 - The wide-window derivative's gated window macro clock pins arrive 13.5 to 28.0 ps after the search control's mean at SS, because the tree builder spends its 30 ps skew bound on the loop that they capture; `make clock-report` holds the wide build to 30 ps where the other derivatives keep 10 ps. Balancing them within 6.4 ps cost 75 ps of insertion at every register and left the loop at +37.9 ps (`runs/wide.rst`).
 - The wide-window derivative's comparator on the loop came out of synthesis as a 12-gate chain (the low-power derivative's has 8). The loop keeps +52.5 ps in A0 through the layout's repair to a budget on the paths into the center-cost registers; the RTL was not changed.
 - The wide B0 keeps 0.59 mW to the 55 mW goal (54.41 mW), since the window macros' stated power adds 1.6 mW whatever their access.
-- With full 512-beat segments the wide derivative's longest block interval in the bench run is 598 cycles in half-line order, over the goal's 584 (one block's interval 576 to 598 cycles, mean 580.5, over seeds 1 to 221 of that run in run `full-window-seeds`), and 838 in row order; the goal is judged on the released workload's fill (576), and the interval with full segments is a recorded figure (`doc/plan.rst`, section "Wide window").
+- With full 512-beat segments the wide derivative's block interval in half-line order reaches 614 cycles, over the goal's 584, when the search moves up at every step (run `up-search`, from a bench variant that is not committed); the bench run's longest is 598 cycles (one block's interval 576 to 598 cycles, mean 580.5, over seeds 1 to 221 of that run in run `full-window-seeds`), and 838 in row order; the goal is judged on the released workload's fill (576), and the interval with full segments is a recorded figure (`doc/plan.rst`, section "Wide window").
 - A register write that the core performs just before `rst_n` reaches it is lost although acknowledged; the specification tells software to write the registers again after a core reset.
 - A0's bench judges the first result after a core reset before its register read-back has shown whether such a write was lost. It passes only because an A0 block always runs all its steps; B0's and A1's bench holds that result until the read-back, and A0's frozen bench was left as it is.
