@@ -346,7 +346,7 @@ An access starts when ``reg_req`` rises; ``reg_we``, ``reg_addr`` and ``reg_wdat
      - STATUS
      - read; write 1 to clear bits 2 and 3
      - 0
-     - bit 0 SEARCH_BUSY (1 while a block is searched, from its first reads to its last compare-select cycle, so it stays 1 between back-to-back blocks), bit 1 FRONT_BUSY (1 from a block's first header beat until its target is complete, waits for the interlock and for a free target half included), bit 2 PATCH_MISMATCH, bit 3 FMV_DROPPED, bit 4 WIN0_LOADED, bit 5 WIN1_LOADED, bits 15:8 RESULT_COUNT (results sent modulo 256)
+     - bit 0 SEARCH_BUSY (1 while a block is searched, from its first reads to its last compare-select cycle, so it stays 1 between back-to-back blocks), bit 1 FRONT_BUSY (1 while the front end holds a block, from taking its first header beat until its target is complete, waits for the interlock and for a free target half included; a header can wait in the source input register while the block before is formed, and between two such blocks the bit reads 0 for one cycle), bit 2 PATCH_MISMATCH, bit 3 FMV_DROPPED, bit 4 WIN0_LOADED, bit 5 WIN1_LOADED, bits 15:8 RESULT_COUNT (results sent modulo 256)
    * - 4 to 7
      - RATE0 to RATE3
      - read/write
